@@ -8,7 +8,7 @@ import scan_chains
 
 UTILIZATION = {"tile": 0.68, "top": 0.62}
 TOLERANCE = 0.03
-SRAM_HALO_UM = 20.0
+SRAM_HALO_UM = {"pin": 10.0, "back": 2.4, "side": 5.0}
 EDGE_UM = 1.0
 MAX_CHAIN = 600
 TILE_ORIENTATION = {"u_tile0": "R0", "u_tile1": "MY", "u_tile2": "MX", "u_tile3": "R180"}
@@ -246,20 +246,34 @@ def macros(facts, failures):
         failures.append(f"top: {len(clocks)} tile clock pins found, not 4")
 
 
+def sram_halo(block):
+    x0, y0, x1, y1 = block["box"]
+    pin_below = block["orient"] == "R0"
+    below = SRAM_HALO_UM["pin"] if pin_below else SRAM_HALO_UM["back"]
+    above = SRAM_HALO_UM["back"] if pin_below else SRAM_HALO_UM["pin"]
+    side = SRAM_HALO_UM["side"]
+    return [x0 - side, y0 - below, x1 + side, y1 + above]
+
+
 def keepouts(facts, failures):
     hard = [[float(value) for value in row[1:5]] for row in facts.rows.get("blockage", []) if row[0] == "hard"]
     inside = {row[0]: int(row[1]) for row in facts.rows.get("halo_cells", [])}
     for name, block in srams(facts).items():
-        halo = clip(grown(block["box"], SRAM_HALO_UM), facts.core)
+        halo = clip(sram_halo(block), facts.core)
         covered = any(box[0] <= halo[0] + 0.01 and box[1] <= halo[1] + 0.01 and
                       box[2] >= halo[2] - 0.01 and box[3] >= halo[3] - 0.01 for box in hard)
         if not covered:
-            failures.append(f"top: no hard blockage covers the {SRAM_HALO_UM:.0f} um halo of {name}")
+            failures.append(f"top: no hard blockage covers the halo of {name}")
         if inside.get(name, 0):
             failures.append(f"top: {inside[name]} cells lie in the halo of {name}")
-    print(f"top: {len(hard)} hard blockages, {sum(inside.values())} cells in the SRAM halos of {SRAM_HALO_UM:.0f} um")
-    if facts.settings.get("sram_halo") is None or float(facts.settings["sram_halo"]) != SRAM_HALO_UM:
-        failures.append(f"top: the flow's sram_halo is {facts.settings.get('sram_halo')}, not {SRAM_HALO_UM:.0f}")
+    print(f"top: {len(hard)} hard blockages, {sum(inside.values())} cells in the SRAM halos "
+          f"({SRAM_HALO_UM['pin']:.1f} um at the pins, {SRAM_HALO_UM['back']:.1f} um at the back, "
+          f"{SRAM_HALO_UM['side']:.1f} um at the sides)")
+    for side in ("pin", "back", "side"):
+        key = "sram_side_halo" if side == "side" else f"sram_{side}_halo" if side == "pin" else "sram_back_gap"
+        value = facts.settings.get(key)
+        if value is None or abs(float(value) - SRAM_HALO_UM[side]) > 1e-6:
+            failures.append(f"top: the flow's {key} is {value}, not {SRAM_HALO_UM[side]}")
 
 
 def layer_number(name):

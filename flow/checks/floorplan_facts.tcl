@@ -88,25 +88,6 @@ foreach blockage [$block getBlockages] {
   fact blockage [expr {[$blockage isSoft] ? "soft" : "hard"}] {*}[box [$blockage getBBox]]
 }
 
-# cells that sit in an SRAM's 20 um halo
-set halo [expr {20.0 * $micron}]
-foreach sram $srams {
-  set outline [$sram getBBox]
-  set x0 [expr {[$outline xMin] - $halo}]
-  set y0 [expr {[$outline yMin] - $halo}]
-  set x1 [expr {[$outline xMax] + $halo}]
-  set y1 [expr {[$outline yMax] + $halo}]
-  set inside 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set cell [$inst getBBox]
-    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
-      incr inside
-    }
-  }
-  fact halo_cells [$sram getName] $inside
-}
-
 # ports, and the clock pins of the tile instances
 foreach term [$block getBTerms] {
   foreach bpin [$term getBPins] {
@@ -178,6 +159,31 @@ foreach name [lsort [settings eval {info vars}]] {
       || [settings eval [list array exists $name]]} continue
   fact setting $name [string map {"\n" " " "\t" " "} [settings eval [list set $name]]]
 }
+
+# cells that sit in an SRAM's halo, as wide on each side as the flow's settings make it
+if {$level eq "top"} {
+  set pin_halo [expr {[settings eval {set sram_pin_halo}] * $micron}]
+  set back_gap [expr {[settings eval {set sram_back_gap}] * $micron}]
+  set side_halo [expr {[settings eval {set sram_side_halo}] * $micron}]
+}
+foreach sram $srams {
+  set outline [$sram getBBox]
+  set pin_below [expr {[$sram getOrient] eq "R0"}]
+  set x0 [expr {[$outline xMin] - $side_halo}]
+  set y0 [expr {[$outline yMin] - ($pin_below ? $pin_halo : $back_gap)}]
+  set x1 [expr {[$outline xMax] + $side_halo}]
+  set y1 [expr {[$outline yMax] + ($pin_below ? $back_gap : $pin_halo)}]
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      incr inside
+    }
+  }
+  fact halo_cells [$sram getName] $inside
+}
+
 interp delete settings
 
 # netlist for the chain trace

@@ -4,7 +4,7 @@ set sdc constraints/geneva_tile.func.sdc
 
 # floorplan
 set utilization 0.68
-set core_aspect 0.76
+set core_aspect 0.86
 set core_margin {3.78 3.78 4.8 4.8}
 set channel 29.76
 set pin_layer Metal3
@@ -46,3 +46,8 @@ set antenna_diode sg13g2_antennanp
 # hand-off views
 set abstract_bloat 10
 set abstract_exact_layers {Metal5 TopMetal1}
+
+# floorplan attempts, each in a build folder of its own
+if {[info exists ::env(TILE_VARIANT)] && $::env(TILE_VARIANT) ne ""} {
+  source flow/tile/variants/$::env(TILE_VARIANT).tcl
+}

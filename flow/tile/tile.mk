@@ -1,7 +1,9 @@
-TILE = build/geneva_tile
+TILE_VARIANT ?=
+TILE = build/geneva_tile$(if $(TILE_VARIANT),-$(TILE_VARIANT))
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/geneva_tile.json"))["files"]))')
-TILE_COMMON = flow/common/setup.tcl flow/tile/settings.tcl constraints/geneva_tile.func.sdc tools/tools.mk
-TILE_ENV = FLOW_LEVEL=tile FLOW_RESULTS=$(TILE)
+TILE_COMMON = flow/common/setup.tcl flow/tile/settings.tcl constraints/geneva_tile.func.sdc tools/tools.mk \
+	$(if $(TILE_VARIANT),flow/tile/variants/$(TILE_VARIANT).tcl)
+TILE_ENV = FLOW_LEVEL=tile FLOW_RESULTS=$(TILE) TILE_VARIANT=$(TILE_VARIANT)
 TILE_VIEWS = $(TILE)/views/geneva_tile.lef \
 	$(TILE)/views/geneva_tile_slow.lib $(TILE)/views/geneva_tile_typical.lib $(TILE)/views/geneva_tile_fast.lib
 CLEAN_DIRS += $(TILE)

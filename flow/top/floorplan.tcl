@@ -70,14 +70,13 @@ set horizontal_channel [expr {floor($channel_max / $row_height) * $row_height}]
 set block_width [expr {2 * $tile_width + $vertical_channel}]
 set block_height [expr {2 * $tile_height + $horizontal_channel}]
 set strip_height [expr {$pair_strip_rows * $row_height}]
-set pair_height [expr {2 * $sram_height + 2 * $sram_halo + $strip_height}]
-set column_height [expr {4 * $pair_height + 3 * $sram_halo}]
-set column_width [expr {$sram_width + 2 * $sram_halo}]
+set pair_height [expr {2 * $sram_height + 2 * $sram_pin_halo + $strip_height}]
+set column_height [expr {4 * $pair_height + 3 * $sram_back_gap}]
+set column_width [expr {$sram_width + 2 * $sram_side_halo}]
 set fixed_width [expr {$west_strip + $block_width + $column_width + $east_strip}]
 
-# die at 2:1, grown by rows until the top's cells fit the free area at the target
-# pairs stand one halo apart, since their back edges carry no pins, and the
-# end halos may reach into the core margin
+# die at 2:1, grown by rows until the logic column has its width and the
+# top's cells fit the free area at the target
 lassign $core_margin bottom top left right
 set rows [expr {int(ceil(max($block_height, $column_height) / $row_height))}]
 while 1 {
@@ -85,12 +84,22 @@ while 1 {
   set die_height [expr {$bottom + $core_height + $top}]
   set core_width [expr {floor((2.0 * $die_height - $left - $right) / $site_width) * $site_width}]
   set logic_column [expr {$core_width - $fixed_width}]
-  set keepout [expr {$column_width * (min($core_height, $column_height + 2 * $sram_halo) - 4 * $strip_height)}]
+  set keepout [expr {$column_width * $column_height - 4 * $sram_width * $strip_height}]
   set free_area [expr {$core_width * $core_height - $block_width * $block_height - $keepout}]
   if {$logic_column >= $logic_column_min && $cell_area <= $utilization * $free_area} break
   incr rows
 }
 set die_width [expr {$left + $core_width + $right}]
+
+# where the die is set by its width, the pair strips take the height that
+# the column has left, since their mouths carry every net of the pair
+if {$pair_strip_fill} {
+  set spare [expr {$core_height - $column_height}]
+  set strip_rows [expr {int(floor(($strip_height + $spare / 4.0) / $row_height))}]
+  set strip_height [expr {$strip_rows * $row_height}]
+  set pair_height [expr {2 * $sram_height + 2 * $sram_pin_halo + $strip_height}]
+  set column_height [expr {4 * $pair_height + 3 * $sram_back_gap}]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -164,9 +173,9 @@ set core_right [expr {$left + $core_width}]
 if {![holds_both_nets $left $block_x]} {
   error "floorplan: the west strip of $west_strip um holds no TopMetal1 strap of one net"
 }
-set column_x [on_grid [expr {$core_right - $east_strip - $sram_halo - $sram_width}] $site_width]
+set column_x [on_grid [expr {$core_right - $east_strip - $sram_side_halo - $sram_width}] $site_width]
 while {[under_strap $column_x] || [under_strap [expr {$column_x + $sram_width}]] ||
-       ![holds_both_nets [expr {$column_x + $sram_width + $sram_halo}] $core_right]} {
+       ![holds_both_nets [expr {$column_x + $sram_width + $sram_side_halo}] $core_right]} {
   set column_x [expr {$column_x - $site_width}]
 }
 set column_top [expr {$bottom + ($core_height + $column_height) / 2.0}]
@@ -176,7 +185,7 @@ foreach sram $srams {
     error "floorplan: [$sram getName] names no free pair and bank"
   }
   lappend taken "$pair,$bank"
-  set pair_top [expr {$column_top - $pair * ($pair_height + $sram_halo)}]
+  set pair_top [expr {$column_top - $pair * ($pair_height + $sram_back_gap)}]
   if {$bank == 0} {
     set y [on_grid [expr {$pair_top - $sram_height}] 0.005]
     place_macro -macro_name [$sram getName] -location [list $column_x $y] -orientation R0 -exact
@@ -186,8 +195,8 @@ foreach sram $srams {
   }
 }
 
-set logic_column [expr {$column_x - $sram_halo - $block_x - $block_width}]
-set east_strip [expr {$core_right - $column_x - $sram_width - $sram_halo}]
+set logic_column [expr {$column_x - $sram_side_halo - $block_x - $block_width}]
+set east_strip [expr {$core_right - $column_x - $sram_width - $sram_side_halo}]
 
 foreach inst [concat $tiles $srams] {
   $inst setPlacementStatus FIRM
@@ -201,11 +210,13 @@ set core_top [expr {$bottom + $core_height}]
 set halos {}
 foreach sram $srams {
   set box [$sram getBBox]
+  set below [expr {[$sram getOrient] eq "R0" ? $sram_pin_halo : $sram_back_gap}]
+  set above [expr {[$sram getOrient] eq "R0" ? $sram_back_gap : $sram_pin_halo}]
   set halo [list \
-    [expr {[$box xMin] / $micron - $sram_halo}] \
-    [expr {max($bottom, [$box yMin] / $micron - $sram_halo)}] \
-    [expr {[$box xMax] / $micron + $sram_halo}] \
-    [expr {min($core_top, [$box yMax] / $micron + $sram_halo)}]]
+    [expr {[$box xMin] / $micron - $sram_side_halo}] \
+    [expr {max($bottom, [$box yMin] / $micron - $below)}] \
+    [expr {[$box xMax] / $micron + $sram_side_halo}] \
+    [expr {min($core_top, [$box yMax] / $micron + $above)}]]
   create_blockage -region $halo
   lappend halos [lmap value $halo { expr {round($value * $micron)} }]
 }
@@ -331,7 +342,7 @@ place_over_srams $capture_high east [expr {$channel_y + $sample_band}] $block_to
 
 # north and south groups end at the SRAM column's halo, since the column
 # stands flush with the core and leaves only the core margin to route along
-set column_edge [expr {$column_x - $sram_halo}]
+set column_edge [expr {$column_x - $sram_side_halo}]
 
 # north: the ring, over the ring node at the north end of the logic column
 set ring_span 200.0
@@ -361,14 +372,30 @@ foreach direction {in out} {
 }
 place_edge $west_scan south $block_x [expr {$block_x + $scan_span}]
 place_edge {scan_en clk_core scan_mode} south [expr {$clock_x - 10.0}] [expr {$clock_x + 10.0}]
-place_edge $east_scan south [expr {$logic_x - $scan_span}] $logic_x
+# the BIST port's pins stand below the side that holds its registers: the
+# logic column, reaching west under u_tile3, or the east strip
+set bist_spans [dict create \
+  west [list [expr {min($logic_x, $column_edge - $bist_pin_span)}] $column_edge] \
+  east [list [expr {$column_x + $sram_width + $sram_side_halo}] [expr {$core_right - $strip_buffer_lane}]]]
+set scan_end [expr {min($logic_x, [lindex [dict get $bist_spans west] 0])}]
+place_edge $east_scan south [expr {$scan_end - $scan_span}] $scan_end
 
 set bist_inputs [concat bist_en [port_bits bist_select*] [port_bits bist_address*] bist_write bist_read \
   [port_bits bist_wdata*] [port_bits bist_mask*]]
-set bist_split [expr {$logic_x + 10.0 + ($column_edge - $logic_x - 10.0) * 2.0 / 3.0}]
-place_edge rst_core_n south $logic_x [expr {$logic_x + 10.0}]
-place_edge $bist_inputs south [expr {$logic_x + 10.0}] $bist_split
-place_edge [port_bits bist_rdata*] south $bist_split $column_edge
+place_edge rst_core_n south $scan_end [expr {$scan_end + 10.0}]
+set write_pins [expr {$bist_write_side eq "east" ? "east" : "west"}]
+set return_pins [expr {$bist_return_side eq "east" ? "east" : "west"}]
+lassign [dict get $bist_spans $write_pins] input_start input_end
+lassign [dict get $bist_spans $return_pins] return_start return_end
+if {$write_pins eq "west"} {
+  set input_start [expr {$input_start + 10.0}]
+}
+if {$write_pins eq $return_pins} {
+  set input_end [expr {$input_start + ($input_end - $input_start) * 2.0 / 3.0}]
+  set return_start $input_end
+}
+place_edge $bist_inputs south $input_start $input_end
+place_edge [port_bits bist_rdata*] south $return_start $return_end
 
 # Metal5 tracks over a tile that its own shapes leave free
 set metal5_pitch 0.42

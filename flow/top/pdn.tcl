@@ -64,9 +64,18 @@ set top_strap_offset [expr {fmod($vdd_phase - $core_left, $top_strap_pitch)}]
 if {$top_strap_offset < 0.0} {
   set top_strap_offset [expr {$top_strap_offset + $top_strap_pitch}]
 }
+
+# the pattern only begins at its offset, so where the first VDD strap lies
+# over half a pitch into the core, the VSS strap before it leads instead
+set first_net POWER
+set first_offset $top_strap_offset
+if {$top_strap_offset >= $top_strap_pitch / 2.0} {
+  set first_net GROUND
+  set first_offset [expr {$top_strap_offset - $top_strap_pitch / 2.0}]
+}
 add_pdn_stripe -grid top -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
-  -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] -offset $top_strap_offset \
-  -starts_with POWER -extend_to_boundary
+  -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] -offset $first_offset \
+  -starts_with $first_net -extend_to_boundary
 
 # rows narrower than the strap pitch (the west strip, the vertical channel)
 # can miss one net altogether. each such row segment gets one strap of that

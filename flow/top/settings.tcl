@@ -5,7 +5,11 @@ set sdc constraints/geneva_top.func.sdc
 # macros
 set tile_master geneva_tile
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set tile_views build/geneva_tile/views
+set tile_results build/geneva_tile
+if {[info exists ::env(TILE_RESULTS)]} {
+  set tile_results $::env(TILE_RESULTS)
+}
+set tile_views $tile_results/views
 lappend block_lefs $platform/lef/$sram_master.lef $tile_views/$tile_master.lef
 set block_liberty(slow) [list $platform/lib/${sram_master}_slow_1p08V_125C.lib $tile_views/${tile_master}_slow.lib]
 set block_liberty(typical) [list $platform/lib/${sram_master}_typ_1p20V_25C.lib $tile_views/${tile_master}_typical.lib]
@@ -18,13 +22,20 @@ set sram_name_pattern {(\d)[^0-9]*g_bank\W*(\d)}
 set utilization 0.62
 set core_margin {18.9 18.9 19.2 19.2}
 set channel_max 30.0
-set sram_halo 20.0
+set sram_pin_halo 10.0
+set sram_back_gap 2.4
+set sram_side_halo 5.0
 set west_strip 60.48
-set east_strip 40.32
-set logic_column_min 60.0
-set pair_strip_rows 16
+set east_strip 100.0
+set logic_column_min 150.0
+set pair_strip_rows 10
+set pair_strip_fill 1
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
+set bist_pin_span 300.0
+set bist_write_side east
+set bist_return_side west
+set bist_fence_span {0.0 0.5}
 
 # power grid
 set rail_width 0.44
@@ -85,10 +96,9 @@ set hold_margin 0.1
 set signal_layers Metal2-Metal5
 # the slow corner reads 12% more wire capacitance than the nominal extraction
 set limit_margin 15
-# Metal4 carries the trunks that run along the logic column to the pair
-# strips, and Metal5 the buses over the tiles and into the strips. Both reach
-# few pins, so they keep more of their tracks than the lower layers.
-set layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.15}
+# Metal3 and Metal5 carry every net of a pair strip through its two mouths,
+# and the top's cells are sparse, so both keep nearly all their tracks.
+set layer_adjustment {Metal2 0.3 Metal3 0.05 Metal4 0.2 Metal5 0.05}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
@@ -100,3 +110,8 @@ set routed_stage 9_eco
 # hand-off views
 set abstract_bloat 10
 set abstract_exact_layers {Metal5 TopMetal1}
+
+# floorplan attempts, each in a build folder of its own
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source flow/top/variants/$::env(FLOW_VARIANT).tcl
+}

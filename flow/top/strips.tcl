@@ -93,3 +93,79 @@ foreach entry $tile_edge_registers {
   }
 }
 puts "strips: $placed tile edge registers placed at their tiles' pins"
+
+# BIST registers and return multiplexer
+# the placer puts the BIST registers that feed all four pairs, and the 4:1
+# multiplexer of the pair read registers, at the centroid of the pairs,
+# inside a pair strip, whose mouth then has to carry every BIST bus. each
+# group is held in a fence instead: a band of the logic column, or
+# the east strip, whose nets enter the pair strips from their east ends.
+proc cone {iterm members} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return $members
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[$inst getName] in $members || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+    lappend members [$inst getName]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set members [cone $input $members]
+      }
+    }
+  }
+  return $members
+}
+
+set tile_right 0
+set sram_left [$core xMax]
+set sram_right 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master getName] eq $tile_master} {
+    set tile_right [expr {max($tile_right, [$box xMax])}]
+  } elseif {[$master getName] eq $sram_master} {
+    set sram_left [expr {min($sram_left, [$box xMin])}]
+    set sram_right [expr {max($sram_right, [$box xMax])}]
+  }
+}
+set side_halo [expr {int(round($sram_side_halo * $micron))}]
+set fences [dict create \
+  west [list $tile_right [expr {[$core yMin] + int(round([lindex $bist_fence_span 0] * ([$core yMax] - [$core yMin])))}] \
+    [expr {$sram_left - $side_halo}] \
+    [expr {[$core yMin] + int(round([lindex $bist_fence_span 1] * ([$core yMax] - [$core yMin])))}]] \
+  east [list [expr {$sram_right + $side_halo}] [$core yMin] [expr {[$core xMax] - $lane}] [$core yMax]]]
+
+set bist_return {}
+set bist_write {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bist\.bist_rdata\W} [$inst getName]]} {
+    lappend bist_return [$inst getName]
+    set bist_return [cone [$inst findITerm D] $bist_return]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bist\.} [$inst getName]] && [$inst getName] ni $bist_return} {
+    lappend bist_write [$inst getName]
+  }
+}
+if {[llength $bist_return] < 64} {
+  error "strips: the BIST return path has [llength $bist_return] cells, fewer than its 64 registers"
+}
+
+foreach {name side} [list bist_write $bist_write_side bist_return $bist_return_side] {
+  if {$side eq "none"} continue
+  set region [$block findRegion bist_$side]
+  if {$region eq "NULL"} {
+    set region [odb::dbRegion_create $block bist_$side]
+    odb::dbBox_create $region {*}[dict get $fences $side]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach member [set $name] {
+    $group addInst [$block findInst $member]
+  }
+  puts [format "strips: %d cells of %s fenced on the %s side" [llength [set $name]] $name $side]
+}

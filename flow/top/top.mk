@@ -1,7 +1,9 @@
-TOP = build/geneva_top
+FLOW_VARIANT ?=
+TOP = build/geneva_top$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc
-TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP)
+TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc \
+	$(if $(FLOW_VARIANT),flow/top/variants/$(FLOW_VARIANT).tcl)
+TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_VARIANT=$(FLOW_VARIANT) TILE_RESULTS=$(TILE)
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(TOP_SRAM).gds
