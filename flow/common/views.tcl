@@ -32,6 +32,9 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_factor 0 $views/${design}_exact.lef
 
   set merged [read_text $views/${design}_merged.lef]
+  source flow/common/pin_antennas.tcl
+  check_pin_antennas $merged $reports/views_antennas.rpt
+
   set layers [obstruction_layers $merged]
   set exact [obstruction_layers [read_text $views/${design}_exact.lef]]
   foreach layer $abstract_exact_layers {

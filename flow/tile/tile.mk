@@ -54,7 +54,7 @@ $(TILE)/views/geneva_tile.sdc: constraints/geneva_tile.func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TILE)/views/geneva_tile.lef: $(TILE)/final.odb flow/common/views.tcl $(TILE_COMMON)
+$(TILE)/views/geneva_tile.lef: $(TILE)/final.odb flow/common/views.tcl flow/common/pin_antennas.tcl $(TILE_COMMON)
 	$(TILE_ENV) VIEW=abstract $(PNR_RUN) flow/common/views.tcl > $(TILE)/logs/views_abstract.log 2>&1 \
 		|| { tail -20 $(TILE)/logs/views_abstract.log; exit 1; }
 

@@ -67,7 +67,7 @@ $(TOP)/views/geneva_top.sdc: constraints/geneva_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP)/views/geneva_top.lef: $(TOP)/final.odb flow/common/views.tcl $(TOP_COMMON)
+$(TOP)/views/geneva_top.lef: $(TOP)/final.odb flow/common/views.tcl flow/common/pin_antennas.tcl $(TOP_COMMON)
 	$(TOP_ENV) VIEW=abstract $(PNR_RUN) flow/common/views.tcl > $(TOP)/logs/views_abstract.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/views_abstract.log; exit 1; }
 
