@@ -24,13 +24,18 @@ CHECK_CAP_SCALE ?=
 CHECK_TILE_LEF ?= $(CHECK_TILE)/views/geneva_tile.lef
 CHECK_DATABASE_tile ?= $(CHECK_TILE)/5_place.odb
 CHECK_DATABASE_top ?= $(CHECK_TOP)/5_place.odb
+CHECK_FINAL_tile ?= $(CHECK_TILE)/final.odb
+CHECK_FINAL_top ?= $(CHECK_TOP)/final.odb
+CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/geneva_tile.lef
+CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/geneva_top.lef
 CHECK_LEVELS ?= tile top
 CHECK_PENDING ?= signoff/pending
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
-	check-ci-gate test-checks
+	check-ci-gate check-abstract-antennas test-checks
 
-checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate
+checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate \
+	check-abstract-antennas
 
 # flat timing: both netlists linked, each tile's parasitics under its instance, one session a mode and corner
 flat_session = echo "$(3): $(1) mode, $(2) corner" && \
@@ -86,6 +91,17 @@ check-ci-gate:
 	@$(CHECK_PYTHON) flow/checks/ci_gate.py geneva_tile=$(CHECK_TILE)/reports geneva_top=$(CHECK_TOP)/reports \
 		--pending $(CHECK_PENDING)
 
+# antenna figures of each level's abstract against the cells behind its pins
+abstract_antennas = CHECK_LEVEL=$(1) CHECK_DATABASE=$(CHECK_FINAL_$(1)) CHECK_ABSTRACT=$(CHECK_ABSTRACT_$(1)) \
+	CHECK_RESULTS=$(CHECKS) TILE_LEF=$(CHECK_TILE_LEF) \
+	$(CHECK_PNR) flow/checks/abstract_antennas.tcl > $(CHECKS)/abstract_antennas/$(1).log 2>&1 \
+	&& tail -n 1 $(CHECKS)/abstract_antennas/$(1).log \
+	|| { tail -n 20 $(CHECKS)/abstract_antennas/$(1).log; exit 1; };
+
+check-abstract-antennas:
+	@rm -rf $(CHECKS)/abstract_antennas && mkdir -p $(CHECKS)/abstract_antennas
+	@$(foreach level,$(CHECK_LEVELS),$(call abstract_antennas,$(level)))
+
 # each bad input under tests/cases must fail its check with the message given
 CHECK_CASES = tests/cases
 
@@ -123,4 +139,10 @@ test-checks:
 		CHECK_PENDING=$(CHECK_CASES)/ci_gate/pending,geneva_tile-route-drc is 2)
 	$(call expect_failure,ci-gate-missing,check-ci-gate,CHECK_TILE=$(CHECK_CASES)/ci_gate/absent \
 		CHECK_TOP=$(CHECK_CASES)/ci_gate/absent CHECK_PENDING=$(CHECK_CASES)/ci_gate/pending,no DRC report)
+	$(call expect_failure,abstract-antennas-untraced,check-abstract-antennas,CHECK_LEVELS=tile \
+		CHECK_FINAL_tile=$(CHECK_CASES)/abstract_antennas/geneva_tile.def \
+		CHECK_ABSTRACT_tile=$(CHECK_CASES)/abstract_antennas/geneva_tile.lef,its net strobe reaches no cell)
+	$(call expect_failure,abstract-antennas-blind,check-abstract-antennas,CHECK_LEVELS=tile \
+		CHECK_FINAL_tile=$(CHECK_CASES)/abstract_antennas/geneva_tile.def \
+		CHECK_ABSTRACT_tile=$(CHECK_CASES)/abstract_antennas/geneva_tile_blind.lef,advance has no ANTENNAGATEAREA)
 	@echo "test-checks: every bad input was caught"
