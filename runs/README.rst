@@ -91,3 +91,13 @@ timing of each mode with that mode's constraints.
      - 0
      - 10,281
      - 175,431
+   * - ``antenna-01-tile-edge``
+     - top
+     - antenna check
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
