@@ -19,7 +19,8 @@ Views
      - tiles and SRAMs merged, standard cells from the PDK
    * - Abstract
      - ``geneva_top/geneva_top.lef``
-     - real shapes on Metal5 and TopMetal1, other layers merged
+     - real shapes on Metal5 and TopMetal1, other layers merged, antenna
+       figures of every signal pin
    * - Timing
      - ``geneva_top/geneva_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one corner per file, each written in a session of its own
