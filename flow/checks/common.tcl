@@ -17,3 +17,23 @@ proc require_files {check args} {
 set platform [input FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set results [input CHECK_RESULTS build/checks]
 file mkdir $results
+
+# the extraction is nominal, so each corner takes the capacitance spread that the flow's own timing uses
+proc spread {spef spread name} {
+  if {$spread == 1.0} {
+    return $spef
+  }
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\*C_UNIT\s+1\s+PF} $text "*C_UNIT $spread PF" text]} {
+    puts "$::check: FAIL, $spef has no *C_UNIT 1 PF line to scale"
+    exit 1
+  }
+  file mkdir $::results/parasitics
+  set copy $::results/parasitics/${name}_$::corner.spef
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}

@@ -1,0 +1,6 @@
+create_clock -name clk_core -period 6.667 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_propagated_clock [get_clocks clk_core]
+set_input_delay 0.0 -clock clk_core [get_ports adc_valid]
+set_output_delay 0.0 -clock clk_core [get_ports dac_valid]
