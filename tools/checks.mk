@@ -22,15 +22,24 @@ CHECK_TOP_SPEF_fast ?= $(CHECK_TOP)/final.spef
 CHECK_TOP_SDC ?=
 CHECK_CAP_SCALE ?=
 CHECK_TILE_LEF ?= $(CHECK_TILE)/views/geneva_tile.lef
+CHECK_TILE_SPEF_typical ?= $(CHECK_TILE)/final.spef
+CHECK_TILE_SDC ?= constraints/geneva_tile.func.sdc
+CHECK_TILE_VIEW_slow ?= $(CHECK_TILE)/views/geneva_tile_slow.lib
+CHECK_TILE_VIEW_typical ?= $(CHECK_TILE)/views/geneva_tile_typical.lib
+CHECK_TILE_VIEW_fast ?= $(CHECK_TILE)/views/geneva_tile_fast.lib
+CHECK_TOP_VIEW_slow ?= $(CHECK_TOP)/views/geneva_top_slow.lib
+CHECK_TOP_VIEW_typical ?= $(CHECK_TOP)/views/geneva_top_typical.lib
+CHECK_TOP_VIEW_fast ?= $(CHECK_TOP)/views/geneva_top_fast.lib
 CHECK_DATABASE_tile ?= $(CHECK_TILE)/5_place.odb
 CHECK_DATABASE_top ?= $(CHECK_TOP)/5_place.odb
 CHECK_LEVELS ?= tile top
 CHECK_PENDING ?= signoff/pending
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
-	check-ci-gate test-checks
+	check-ci-gate compare-views test-checks
 
-checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate
+checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate \
+	compare-views
 
 # flat timing: both netlists linked, each tile's parasitics under its instance, one session a mode and corner
 flat_session = echo "$(3): $(1) mode, $(2) corner" && \
@@ -51,6 +60,24 @@ check-clock-tree:
 	@rm -rf $(CHECKS)/clock_tree && mkdir -p $(CHECKS)/clock_tree
 	@$(foreach corner,slow fast,$(call flat_session,func,$(corner),clock-tree))
 	@$(CHECK_PYTHON) flow/checks/flat_summary.py clock $(CHECKS)/clock_tree/slow.tsv $(CHECKS)/clock_tree/fast.tsv
+
+# the tile's timing views against the tile alone at every corner and against flat timing at the top
+view_session = echo "compare-views: $(1) context, $(2) corner" && \
+	CHECK_CONTEXT=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(CHECKS) \
+	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) TILE_SDC=$(CHECK_TILE_SDC) \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) TOP_SDC=$(CHECK_TOP_SDC) \
+	TILE_LIBERTY=$(if $(filter model top,$(1)),$(CHECK_TILE_VIEW_$(2))) \
+	$(CHECK_PNR) flow/checks/view_timing.tcl > $(CHECKS)/compare_views/$(1)-$(2).log 2>&1 \
+	|| { tail -n 20 $(CHECKS)/compare_views/$(1)-$(2).log; exit 1; };
+
+compare-views:
+	@rm -rf $(CHECKS)/compare_views && mkdir -p $(CHECKS)/compare_views
+	@$(foreach corner,slow typical fast,$(foreach context,netlist model,$(call view_session,$(context),$(corner))))
+	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner))))
+	@$(CHECK_PYTHON) flow/checks/view_compare.py --tables $(CHECKS)/compare_views \
+		--views geneva_tile $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
+		$(if $(CHECK_TOP_VIEW_slow),--views geneva_top $(foreach corner,slow typical fast,$(CHECK_TOP_VIEW_$(corner)))) \
+		--out $(CHECKS)/compare_views/differences.tsv
 
 # floorplan facts of each level's placed database
 floorplan_facts = CHECK_LEVEL=$(1) CHECK_DATABASE=$(CHECK_DATABASE_$(1)) CHECK_FACTS=$(CHECKS)/floorplan/$(1).facts \
@@ -104,6 +131,13 @@ flat_case = CHECK_TOP_NETLIST=$(CHECK_CASES)/flat_design/geneva_top.v \
 	CHECK_TILE_SPEF_$(corner)=$(CHECK_CASES)/flat_design/geneva_tile.spef) \
 	CHECK_TOP_SDC=$(CHECK_CASES)/flat_design/geneva_top.sdc
 
+view_case = CHECK_TILE_NETLIST=$(CHECK_CASES)/compare_views/geneva_tile.v \
+	CHECK_TOP_NETLIST=$(CHECK_CASES)/compare_views/geneva_top.v \
+	$(foreach corner,slow typical fast,CHECK_TILE_SPEF_$(corner)=$(CHECK_CASES)/compare_views/geneva_tile.spef \
+	CHECK_TOP_SPEF_$(corner)=$(CHECK_CASES)/compare_views/geneva_top.spef \
+	CHECK_TILE_VIEW_$(corner)=$(CHECK_CASES)/compare_views/geneva_tile_$(corner).lib CHECK_TOP_VIEW_$(corner)=) \
+	CHECK_TILE_SDC=$(CHECK_CASES)/compare_views/geneva_tile.sdc CHECK_TOP_SDC=$(CHECK_CASES)/compare_views/geneva_top.sdc
+
 test-checks:
 	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
 	$(call expect_failure,flat-timing-missed,check-flat-timing,$(flat_case),setup -)
@@ -123,4 +157,7 @@ test-checks:
 		CHECK_PENDING=$(CHECK_CASES)/ci_gate/pending,geneva_tile-route-drc is 2)
 	$(call expect_failure,ci-gate-missing,check-ci-gate,CHECK_TILE=$(CHECK_CASES)/ci_gate/absent \
 		CHECK_TOP=$(CHECK_CASES)/ci_gate/absent CHECK_PENDING=$(CHECK_CASES)/ci_gate/pending,no DRC report)
+	$(call expect_failure,compare-views-fast-view,compare-views,$(view_case),the fast view is not the fastest)
+	$(call expect_failure,compare-views-missing,compare-views,$(view_case) \
+		CHECK_TILE_VIEW_typical=$(CHECK_CASES)/compare_views/absent.lib,is missing or empty)
 	@echo "test-checks: every bad input was caught"
