@@ -33,18 +33,71 @@ clean:
 
 FORCE:
 
-# hand-off views of both levels
+# hand-off views of both levels, from the final routed database of each
 HANDOFF = build/handoff
+HANDOFF_LEVELS = geneva_tile geneva_top
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SPREAD_slow = 1.12
+HANDOFF_SPREAD_typical = 1.0
+HANDOFF_SPREAD_fast = 0.88
 .PHONY: handoff
 
-handoff: tile top
-	@for level in geneva_tile geneva_top; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
-		cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-		$(PYTHON) flow/common/pin_order.py build/$$level/final.def $(HANDOFF)/$$level/$$level.pins; \
-	done
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pins .straps .figures .func.sdc .shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D) && cp $$< $$@
+
+# The session that writes a corner's timing view also writes the extraction
+# it timed, with that corner's capacitance spread. The copy is refused if the
+# spread is missing, since the scaling would otherwise fail without a word.
+$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D)
+	@head -20 build/$(1)/views/$(1)_$$*.spef | grep -q -x -F "*C_UNIT $$(HANDOFF_SPREAD_$$*) PF" \
+		|| { echo "handoff: build/$(1)/views/$(1)_$$*.spef lacks *C_UNIT $$(HANDOFF_SPREAD_$$*) PF"; exit 1; }
+	cp build/$(1)/views/$(1)_$$*.spef $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: build/$(1)/final.odb constraints/$(1).%.sdc flow/common/handoff_sdc.tcl
+	@mkdir -p $$(@D) build/$(1)/logs
+	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=build/$(1) MODE=$$* HANDOFF_SDC=$$@ \
+		$(PNR_RUN) flow/common/handoff_sdc.tcl > build/$(1)/logs/handoff_$$*.log 2>&1 \
+		|| { tail -20 build/$(1)/logs/handoff_$$*.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1).pins: build/$(1)/final.def flow/common/pin_order.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/common/pin_order.py $$< $$@
+
+$(HANDOFF)/$(1)/$(1).straps $(HANDOFF)/$(1)/$(1).figures &: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) flow/common/handoff_facts.py \
+		flow/common/timing_view.py
+	$(PYTHON) flow/common/handoff_facts.py $(1) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
+		--views $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+		--straps $(HANDOFF)/$(1)/$(1).straps > $(HANDOFF)/$(1)/$(1).figures
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Files left over from an earlier hand-off are removed, so that the folder
+# holds what the manifest names. The manifest says so when the work tree
+# differs from the commit that it names.
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort \
+		| comm -23 - <(printf '%s\n' $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | sort) | xargs -r rm -v
+	@commit=$$(git rev-parse HEAD) && { test -z "$$(git status --porcelain)" || commit="$$commit with uncommitted changes"; } \
+		&& { echo "# Geneva-RTS hand-off, commit $$commit"; \
+		cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/geneva_top/geneva_top.figures
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed with their checksums in $(HANDOFF)/MANIFEST"
 
 # sign-off of every level from RTL, then the project's own checks
 .PHONY: signoff
