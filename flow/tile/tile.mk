@@ -71,3 +71,15 @@ equiv-tile: $(TILE)/final.v
 $(TILE)/final.png: $(TILE)/final.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1 \
 		|| { tail -5 $(TILE)/logs/picture.log; exit 1; }
+
+# the tile's final database extracted with each of the kit's other rule sets, against the flow's extraction
+TILE_RCX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+.PHONY: extraction-rules
+extraction-rules: $(TILE)/final.odb $(TILE)/final.spef
+	@mkdir -p $(TILE)/extraction
+	@for corner in min nom max; do \
+		$(TILE_ENV) EXTRACTION_RULES=$(TILE_RCX)/ihp-sg13g2.$$corner.magic.rules \
+		EXTRACTION_SPEF=$(TILE)/extraction/$$corner.spef $(PNR_RUN) flow/common/extraction.tcl \
+		> $(TILE)/extraction/$$corner.log 2>&1 || { tail -20 $(TILE)/extraction/$$corner.log; exit 1; }; \
+	done
+	@$(PYTHON) flow/common/spef_totals.py $(TILE)/final.spef $(foreach corner,min nom max,$(TILE)/extraction/$(corner).spef)
