@@ -68,11 +68,20 @@ $(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/views/$(1)_%.lib
 		|| { echo "handoff: build/$(1)/views/$(1)_$$*.spef lacks *C_UNIT $$(HANDOFF_SPREAD_$$*) PF"; exit 1; }
 	cp build/$(1)/views/$(1)_$$*.spef $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: build/$(1)/final.odb constraints/$(1).%.sdc flow/common/handoff_sdc.tcl
+# written back from the final database, and read again to see the same worst slacks as the source
+$(HANDOFF)/$(1)/$(1).%.sdc: build/$(1)/final.odb build/$(1)/views/$(1)_slow.lib constraints/$(1).%.sdc \
+		flow/common/handoff_sdc.tcl
 	@mkdir -p $$(@D) build/$(1)/logs
-	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=build/$(1) MODE=$$* HANDOFF_SDC=$$@ \
+	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=build/$(1) SDC_SOURCE=constraints/$(1).$$*.sdc SDC_WRITE=$$@.new \
 		$(PNR_RUN) flow/common/handoff_sdc.tcl > build/$(1)/logs/handoff_$$*.log 2>&1 \
 		|| { tail -20 build/$(1)/logs/handoff_$$*.log; exit 1; }
+	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=build/$(1) SDC_SOURCE=$$@.new \
+		$(PNR_RUN) flow/common/handoff_sdc.tcl > build/$(1)/logs/handoff_$$*_read.log 2>&1 \
+		|| { tail -20 build/$(1)/logs/handoff_$$*_read.log; exit 1; }
+	@grep -h "^handoff slacks:" build/$(1)/logs/handoff_$$*.log build/$(1)/logs/handoff_$$*_read.log | uniq -c \
+		| awk '$$$$1 == 2 { found = 1; print "$(1) $$*:", $$$$0 } END { exit !found }' \
+		|| { echo "handoff: $$@ times differently from its source"; exit 1; }
+	@mv $$@.new $$@
 
 $(HANDOFF)/$(1)/$(1).pins: build/$(1)/final.def flow/common/pin_order.py
 	@mkdir -p $$(@D)
