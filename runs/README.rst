@@ -91,3 +91,13 @@ timing of each mode with that mode's constraints.
      - 0
      - 10,281
      - 175,431
+   * - ``handoff-01-views``
+     - tile and top, layouts of ``tile-02`` and ``top-05``
+     - hand-off views
+     - +0.180, +0.227
+     - 0
+     - +0.054, +0.066
+     - 0
+     - 0
+     - 22,112 and 10,281
+     - 299,599 and 175,431

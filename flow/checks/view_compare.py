@@ -156,6 +156,10 @@ def main():
             print(line)
     for level, corners in views.items():
         print(f"figure: {level} views hold {corners['slow'].combinational} combinational arcs")
+        (pin, side), table = max(corners["slow"].clock_to_output.items(), key=lambda item: item[1][0][0])
+        shown = ", ".join(f"{corners[corner].clock_to_output[(pin, side)][0][0]:.3f} {corner}" for corner in CORNERS
+                          if (pin, side) in corners[corner].clock_to_output)
+        print(f"figure: {level} slowest clock-to-output, {pin} {side}: {shown} ns")
 
     for failure in failures:
         print(f"compare-views: FAIL, {failure}")

@@ -2,9 +2,9 @@ source flow/common/setup.tcl
 
 # The constraints name the clock pin of a register near the mean arrival as
 # the reference of every port budget. Written out from the final database,
-# they carry that pin by name and need no helper to be read. The worst slacks
-# at the slow corner are printed so that the written file can be checked
-# against its source.
+# they carry that pin by name and can be read without the sign-off's Tcl
+# file. The worst slacks at the slow corner are printed so that the written
+# file can be checked against its source.
 read_libraries slow
 read_db $results/final.odb
 set ::clock_tree_built 1
