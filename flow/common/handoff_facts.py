@@ -7,6 +7,7 @@ from timing_view import CORNERS, View, ViewError
 
 SUPPLY_LAYER = "TopMetal1"
 CLOCK_SLEW_NS = 0.1
+PIN_GROUP_GAP_UM = 50.0
 
 
 def read_lef(path, level):
@@ -111,15 +112,22 @@ def main():
         print(f"figure: {level} {net} {len(whole)} straps are pins over the whole height, {len(partial)} only in part")
         for spans in sorted({tuple(map(tuple, strap[3])) for strap in partial}):
             xs = [strap[1] for strap in partial if tuple(map(tuple, strap[3])) == spans]
-            shown = ", ".join(f"{low:.2f} to {high:.2f}" for low, high in spans)
+            shown = ", ".join(f"{low:.2f} to {high:.2f}" for low, high in spans) + " um"
             if len(spans) > 4:
-                shown = f"{spans[0][0]:.2f} to {spans[-1][1]:.2f}, in {len(spans)} pieces,"
+                shown = f"{spans[0][0]:.2f} to {spans[-1][1]:.2f} um in {len(spans)} pieces"
             print(f"figure: {level} {net} {len(xs)} straps from x {min(xs):.2f} to {max(xs):.2f} um "
-                  f"are pins at y {shown} um")
+                  f"are pins at y {shown}")
 
+    # a gap of more than PIN_GROUP_GAP_UM along the edge starts a new group
     for (base, edge, layer), positions in interfaces(arguments.pins).items():
-        print(f"figure: {level} pins {base} {len(positions)} on the {edge} edge, {layer}, "
-              f"{min(positions):.2f} to {max(positions):.2f} um along it")
+        positions.sort()
+        groups = [[positions[0], positions[0]]]
+        for position in positions[1:]:
+            if position - groups[-1][1] > PIN_GROUP_GAP_UM:
+                groups.append([position, position])
+            groups[-1][1] = position
+        shown = ", ".join(f"{low:.2f} to {high:.2f}" for low, high in groups)
+        print(f"figure: {level} pins {base} {len(positions)} on the {edge} edge, {layer}, at {shown} um along it")
 
     try:
         views = {corner: View(level, corner, path) for corner, path in zip(CORNERS, arguments.views)}
