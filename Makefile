@@ -88,10 +88,11 @@ $(HANDOFF)/$(1)/$(1).pins: build/$(1)/final.def flow/common/pin_order.py
 	$(PYTHON) flow/common/pin_order.py $$< $$@
 
 $(HANDOFF)/$(1)/$(1).straps $(HANDOFF)/$(1)/$(1).figures &: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) flow/common/handoff_facts.py \
-		flow/common/timing_view.py
-	$(PYTHON) flow/common/handoff_facts.py $(1) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
+		$(HANDOFF)/$(1)/$(1).gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+		flow/common/handoff_facts.py flow/common/timing_view.py
+	$(PYTHON_EXE) flow/common/handoff_facts.py $(1) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
 		--views $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+		--gds $(HANDOFF)/$(1)/$(1).gds --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		--straps $(HANDOFF)/$(1)/$(1).straps > $(HANDOFF)/$(1)/$(1).figures
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))

@@ -3,6 +3,8 @@ import collections
 import re
 import sys
 
+import klayout.db
+
 from timing_view import CORNERS, View, ViewError
 
 SUPPLY_LAYER = "TopMetal1"
@@ -84,6 +86,8 @@ def main():
     parser.add_argument("pins")
     parser.add_argument("--views", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"))
     parser.add_argument("--straps", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--layer-map", required=True)
     arguments = parser.parse_args()
     level = arguments.level
 
@@ -128,6 +132,25 @@ def main():
             groups[-1][1] = position
         shown = ", ".join(f"{low:.2f} to {high:.2f}" for low, high in groups)
         print(f"figure: {level} pins {base} {len(positions)} on the {edge} edge, {layer}, at {shown} um along it")
+
+    # layers of the GDS by the kit's names, to show what the block leaves to the chip
+    names = {}
+    with open(arguments.layer_map) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[2].isdigit() and fields[3].isdigit():
+                names.setdefault(int(fields[2]), fields[0])
+    layout = klayout.db.Layout()
+    layout.read(arguments.gds)
+    top = layout.top_cell()
+    used = set()
+    for index in layout.layer_indexes():
+        if not top.begin_shapes_rec(index).at_end():
+            used.add(layout.get_info(index).layer)
+    found = {names.get(layer) for layer in used}
+    stack = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
+    print(f"figure: {level} GDS metal and top via layers {', '.join(name for name in stack if name in found)}, "
+          f"none on {', '.join(name for name in stack if name not in found) or 'no layer'}")
 
     try:
         views = {corner: View(level, corner, path) for corner, path in zip(CORNERS, arguments.views)}
