@@ -1,110 +1,544 @@
 Integration notes
 =================
 
-Geneva-RTS is delivered as one hard block, ``geneva_top``, that contains its
-four tiles and eight SRAMs. The chip places it once. ``make handoff`` collects
-the views of both levels in ``build/handoff/``.
+Geneva-RTS is delivered as one hard block, ``geneva_top``, which contains
+its four scatterer tiles (``geneva_tile``) and eight table SRAMs
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``). The chip places it once, feeds its
+single supply from TopMetal2, drives its two clocks and two resets, and
+connects its port interfaces on all four edges.
+
+Every figure below names its source, either a make target or a run record
+under ``runs/``. The top floorplan is being reworked, and a source marked
+*(floorplan)* gives a figure that will change with it, such as the outline,
+the strap positions and the pin positions. Such a figure is refreshed by
+running its target again on the new layout.
 
 Views
 -----
+
+``make handoff`` builds the views from the final routed database of each
+level into ``build/handoff/`` and writes ``MANIFEST`` there. The manifest
+names the git commit of the build, notes uncommitted changes, and gives the
+SHA-256 checksum of every file, so that ``sha256sum -c MANIFEST`` checks a
+copy.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Note
+     - File in ``geneva_top/``
+     - Content
    * - Layout
-     - ``geneva_top/final.gds``
-     - tiles and SRAMs merged, standard cells from the PDK
+     - ``geneva_top.gds``
+     - standard cells, tiles and the kit's SRAM layout merged
    * - Abstract
-     - ``geneva_top/geneva_top.lef``
-     - real shapes on Metal5 and TopMetal1, other layers merged
+     - ``geneva_top.lef``
+     - outline, signal pins, obstructions on Metal1 to TopMetal1, supply
+       pins on TopMetal1
    * - Timing
-     - ``geneva_top/geneva_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - one corner per file, each written in a session of its own
+     - ``geneva_top_slow.lib``, ``geneva_top_typical.lib``,
+       ``geneva_top_fast.lib``
+     - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
    * - Netlist
-     - ``geneva_top/final.v``
-     - with the tile as a module of its own, ``geneva_tile/final.v``
+     - ``geneva_top.v``
+     - tiles as instances of ``geneva_tile``, SRAMs as the kit's cell
    * - Parasitics
-     - ``geneva_top/final.spef``
-     - nominal RC, one file per level
+     - ``geneva_top_slow.spef``, ``geneva_top_typical.spef``,
+       ``geneva_top_fast.spef``
+     - one extraction, capacitance times 1.12, 1.0 and 0.88
    * - Constraints
-     - ``geneva_top/geneva_top.func.sdc``, ``.shift.sdc``
-     - one file per mode
+     - ``geneva_top.func.sdc``, ``geneva_top.shift.sdc``
+     - functional and scan shift mode
    * - Pin order
-     - ``geneva_top/geneva_top.pins``
-     - edge, position and layer of every signal pin, written from the
-       final layout
+     - ``geneva_top.pins``
+     - edge, order along the edge, pin, layer and position of every signal
+       pin
+   * - Supply straps
+     - ``geneva_top.straps``
+     - net, layer, position, width and pin spans of every strap
+   * - Figures
+     - ``geneva_top.figures``
+     - outline, straps, pin groups and clock latency of the views
 
-The tile's own views are beside them in ``geneva_tile/`` for a flat
-analysis of the chip.
+``geneva_tile/`` holds the same set for the tile. A flat analysis of the chip
+links ``geneva_tile.v`` under each of ``u_tile0`` to ``u_tile3`` and reads
+the tile's SPEF once for each instance path. The SRAM's own views are those of
+the kit (``libs.ref/sg13g2_sram``). Its fast Liberty view is characterized at
+-55 C, against -40 C for the standard cells.
 
-Clocks and resets
------------------
+Each timing view is written in a session of its own that loads only its
+corner's libraries, so the fast view carries the fast clock-to-output. The
+views are written from the functional constraints with ``scan_en`` left free,
+and they hold no combinational arc and no power tables. ``make
+compare-views`` checks that every file states its own corner and that every
+clock-to-output arc is fastest in the fast view.
 
-``clk_core`` enters at the middle of the south edge and ``clk_ring`` on the
-north edge. Both are driven like ``sg13g2_buf_8``. The block's clock trees
-start at these pins, so the chip balances its own tree against the latency
-that the timing views give. The ``clk_core`` insertion delay is within the
-specification's 4.6 ns at every corner, and the tile registers are balanced
-against the top's own registers.
+The constraint files are written back by the timer from the final database.
+Each port budget is referenced to the clock pin of a named register near the
+mean clock arrival, so the files can be read without the project's sign-off
+scripts. ``make handoff`` times each written file again and refuses it unless
+its worst slacks equal those of its source.
 
-``rst_core_n`` and ``rst_ring_n`` are asynchronous and are synchronized
-inside. Each must stay low for at least 160 ns with both clocks running.
-In shift mode, with ``scan_mode`` high, they reach the registers directly and
-must be held inactive while the tester shifts.
+The flow extracts each level once, with the kit's pattern rules for OpenRCX,
+which are nominal only. The slow and fast files are that extraction with the
+capacitance scaled and the resistance unchanged, as the sign-off times the
+block. The kit's min, nom and max rule sets give 2.2 to 2.9 times the wire
+capacitance of the pattern rules on the tile (``make extraction-rules``, run
+``handoff-01-views``). No timing of the block was closed on them, so no SPEF
+is made from them.
 
-Power
------
+Outline and placement
+---------------------
 
-The block has one supply, ``VDD`` and ``VSS``, with its pins on vertical
-TopMetal1 straps. The chip feeds them from TopMetal2, which the block never
-uses. The block's own static IR drop is at most 1.5% of the supply, half of
-the 3% budget for the rail, and the chip's grid must hold the rest.
+.. list-table::
+   :header-rows: 1
 
-Ports
------
+   * - Item
+     - Value
+     - Source
+   * - Outline
+     - 2903.04 x 1451.52 um, 4.214 mm2, origin at the south-west corner
+     - ``make handoff`` *(floorplan)*
+   * - Core inside the outline
+     - 18.90 um at the north and south edges, 19.20 um at the west and east
+       edges
+     - run ``top-05-signoff`` *(floorplan)*
+   * - Signal routing
+     - Metal2 to Metal5
+     - run ``top-05-signoff``
+   * - Supply pins
+     - TopMetal1, vertical straps
+     - ``make handoff``
+   * - Layers left to the chip
+     - TopVia2 and TopMetal2
+     - ``make handoff``
 
-Port budgets count from the mean clock arrival at the block's registers and
-apply in both modes. Inputs are assumed to be driven like ``sg13g2_buf_2``
-and outputs to drive 20 fF.
+Place the block in R0, the orientation in which it was signed off. The
+abstract gives no SYMMETRY statement. The supply straps run north-south on
+TopMetal1, and the kit's technology LEF gives TopMetal2 a horizontal preferred
+direction, so a rotation by 90 degrees would leave the block's straps
+parallel to the chip's and is not allowed. MX, MY and R180 keep the straps vertical but move each interface to
+the opposite edge. None of them has been checked.
+
+The abstract carries obstructions on Metal1 to TopMetal1, with the real
+shapes on Metal5 and TopMetal1 and merged shapes on Metal1 to Metal4. The
+block's GDS has no shape on TopVia2 or TopMetal2 (``make handoff``). The
+chip routes nothing over the block below TopMetal2. The block needs no
+keep-out outside its outline, but every signal pin sits on the outline's
+edge and must be reached from outside it.
+
+The block holds no metal fill, and its own DRC ran without the density
+rules. The chip's fill must bring the area of the block within the kit's
+global density rules, among them M1.j to M5.k for Metal1 to Metal5, TM1.c and
+TM1.d for TopMetal1, and TM2.c and TM2.d for TopMetal2.
+
+Pins
+----
+
+The west and east edges carry their pins on Metal3 and the north and south
+edges on Metal4. ``geneva_top.pins`` gives every pin in order, walking the
+edges anticlockwise from the south-west corner. The positions below are
+along the edge, from the south end of the west and east edges and from the
+west end of the north and south edges, all *(floorplan)* from ``make
+handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Ports
      - Edge
-     - Input delay (ns)
-     - Output delay (ns)
-   * - Sample in (``adc_*``)
+     - Position (um)
+   * - Sample in
+     - ``adc_i``, ``adc_q``, ``adc_valid``, ``adc_ramp_start``
      - west
-     - 2.7
-     -
-   * - DAC out (``dac_*``)
+     - 669.48 to 785.82
+   * - Capture monitor in
+     - ``cap_in[159:0]``
+     - west
+     - 240.66 to 1210.86 in four groups, at the heights of the SRAM bodies
+   * - DAC out
+     - ``dac_i``, ``dac_q``, ``dac_valid``
      - east
-     -
-     - 3.0
-   * - Capture monitor (``cap_in``, ``cap_out``)
-     - west in, east out
-     - 3.3
-     - 3.3
-   * - Ring (``ring_*``)
+     - 669.90 to 785.40
+   * - Capture monitor out
+     - ``cap_out[159:0]``
+     - east
+     - 240.66 to 1210.86 in four groups
+   * - Ring in
+     - ``ring_in_valid``, ``ring_in_data``
      - north
-     - 20.0
-     - 20.0
-   * - BIST and scan (``bist_*``, ``scan_*``)
+     - 1570.56 to 1766.40
+   * - Ring clock and reset
+     - ``clk_ring``, ``rst_ring_n``
+     - north
+     - 1773.12, 1783.20
+   * - Ring out
+     - ``ring_out_valid``, ``ring_out_data``
+     - north
+     - 1790.40 to 1986.24
+   * - Scan, tiles 0 and 2
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3 and 8 to 11
      - south
-     - 3.5
-     - 3.5
+     - 85.92 to 273.60
+   * - Core clock and scan control
+     - ``scan_en``, ``clk_core``, ``scan_mode``
+     - south
+     - 837.60, 844.32, 851.04
+   * - Scan, tiles 1 and 3 and the top
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 20
+     - south
+     - 1412.64 to 1605.12
+   * - Core reset
+     - ``rst_core_n``
+     - south
+     - 1613.76
+   * - BIST
+     - ``bist_en``, ``bist_select``, ``bist_address``, ``bist_write``,
+       ``bist_read``, ``bist_wdata``, ``bist_mask``, ``bist_rdata``
+     - south
+     - 1620.00 to 1987.20
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its pins are vertical
+TopMetal1 straps, 2.2 um wide, with one strap of each net every 72.96 um.
+Positions are strap centres from the west edge of the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Positions (um)
+     - Source
+   * - ``VDD``
+     - 39
+     - 41.76 + n x 72.96 for n = 0 to 38 (41.76 to 2814.24)
+     - ``make handoff`` *(floorplan)*
+   * - ``VSS``
+     - 41
+     - 5.28 + n x 72.96 for n = 1 to 39 (78.24 to 2850.72), and 48.24 and
+       838.40
+     - ``make handoff`` *(floorplan)*
+
+The straps west and east of the tile block, and the ``VDD`` strap at 844.32
+um between the tile columns, are pins over the full height. The 20 straps of
+each net that cross the tile block are pins only in three bands, y = 0 to
+140.36 um, 717.57 to 737.60 um and 1314.81 to 1451.52 um (inner edges 0.13
+um higher for ``VSS``). Between the bands they are the tiles' own straps,
+which the abstract shows as obstruction. The ``VSS`` strap at 838.40 um,
+between the tile columns, is a pin in 76 pieces from y = 139.23 to 1312.29
+um. ``geneva_top.straps`` lists the pin spans of every strap, all
+*(floorplan)* from ``make handoff``.
+
+The chip's TopMetal2 straps run east-west and join the block's straps by
+TopVia2 wherever they cross a pin span. Over the tile block that is only
+within the three bands. A TopVia2 is 0.9 um square (TV2.a) and needs 0.5 um
+of TopMetal1 around it (TV2.c), so each 2.2 um strap takes one column of
+vias. The chip's own TopMetal2 straps must keep the kit's layout rules of
+section 5.25, at least 2.0 um wide (TM2.a) and 2.0 um apart (TM2.b), and 5.0
+um apart where one of two lines is wider than 5.0 um over a parallel run of
+more than 50 um (TM2.bR). The block uses no TopMetal2, so the chip's straps
+and fill provide the TopMetal2 density over it (TM2.c, TM2.d).
+
+The specification allows a static IR drop of 3% of the supply on the rail,
+of which 1.5% is given to each level of the block. The sign-off analysis
+holds every TopMetal1 pin shape at the supply, at the typical corner
+(1.2 V), with the power of the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Share of the limit
+     - Source
+   * - Static drop inside a tile
+     - 0.034% (0.41 mV)
+     - 2.3% of the tile's 1.5%
+     - run ``tile-02-signoff``
+   * - Static drop of the top, with each tile as a load at its pins
+     - 0.116% (1.40 mV)
+     - 7.8% of the top's 1.5%
+     - run ``top-05-signoff`` *(floorplan)*
+   * - Static drop of the block, both added
+     - 0.150% (1.80 mV)
+     - 5.0% of the 3% for the rail
+     - both runs *(floorplan)*
+   * - Power at the typical corner
+     - 48.4 mW, of which 7.57 mW in each tile
+     - not limited
+     - run ``top-05-signoff``
+
+The chip's grid must keep its own drop to the block's pin shapes within the
+rest of the budget, 2.85% of the supply, and must connect every pin shape for
+the block's figure to hold.
+
+Clocks
+------
+
+``clk_core`` runs at 150 MHz and ``clk_ring`` at 25 MHz in the functional
+mode, both at 20 MHz in shift mode, and the two are asynchronous. Every
+crossing between them lies inside the block. The clock trees start at the
+block's clock pins. The chip's tree balances against the latency that the
+timing views give, and the port budgets count from the mean clock arrival at
+the block's registers. A chip register that exchanges data with the block
+therefore meets the budgets when its clock edge comes later than the edge at
+the block's clock pin by that mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - ``clk_core`` latency in the views, least to most, at a 0.1 ns
+       transition
+     - 1.346 to 1.541
+     - 0.863 to 1.007
+     - 0.577 to 0.701
+     - ``make handoff`` *(floorplan)*
+   * - ``clk_core`` mean arrival at the registers
+     - 1.548
+     - 0.998
+     - 0.681
+     - run ``top-05-signoff`` *(floorplan)*
+   * - ``clk_core`` port registers, largest distance from the mean
+     - 0.088
+     - 0.083
+     - 0.081
+     - run ``top-05-signoff`` *(floorplan)*
+   * - ``clk_core`` insertion delay, latest register
+     - 1.647
+     -
+     - 0.721
+     - ``make check-clock-tree`` *(floorplan)*
+   * - ``clk_core`` skew across the registers of all four tiles
+     - 0.115
+     -
+     - 0.051
+     - ``make check-clock-tree`` *(floorplan)*
+   * - ``clk_ring`` latency in the views, at a 0.1 ns transition
+     - 0.302 to 0.322
+     - 0.205 to 0.219
+     - 0.145 to 0.157
+     - ``make handoff`` *(floorplan)*
+   * - ``clk_ring`` mean arrival at the registers
+     - 0.361
+     - 0.225
+     - 0.150
+     - run ``top-05-signoff`` *(floorplan)*
+   * - ``clk_ring`` port registers, largest distance from the mean
+     - 0.013
+     - 0.010
+     - 0.008
+     - run ``top-05-signoff`` *(floorplan)*
+
+The specification limits the ``clk_core`` insertion delay to 4.6 ns and the
+skew across the tile registers to 0.7 ns. The sign-off holds the clock
+transition at the registers to 150 ps at the typical corner, and the block
+reaches 72 ps. The flat figures come from both routed netlists with their
+parasitics, so they include the tiles, which the views represent by their
+own latency. The constraints that go with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, functional
+     - Period, shift
+     - Uncertainty, setup and hold
+     - Driver assumed
+   * - ``clk_core``
+     - south edge
+     - 6.667 ns
+     - 50 ns
+     - 0.2 ns, 0.05 ns
+     - ``sg13g2_buf_8``
+   * - ``clk_ring``
+     - north edge
+     - 40 ns
+     - 50 ns
+     - 1.2 ns, 0.05 ns
+     - ``sg13g2_buf_8``
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers and are
+the same in both modes. The maximum is the latest arrival that the block
+accepts at an input, or the time that an output leaves for the chip, and the
+minimum is the earliest. Inputs are assumed to be driven like
+``sg13g2_buf_2`` and every output to drive 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input, max and min (ns)
+     - Output, max and min (ns)
+   * - Sample in
+     - ``adc_*``
+     - ``clk_core``
+     - 2.7, 0.0
+     -
+   * - DAC out
+     - ``dac_*``
+     - ``clk_core``
+     -
+     - 3.0, 0.0
+   * - Capture monitor
+     - ``cap_in``, ``cap_out``
+     - ``clk_core``
+     - 3.3, 0.0
+     - 3.3, 0.0
+   * - Ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 20.0, 0.0
+     - 20.0, 0.0
+   * - BIST
+     - ``bist_*``
+     - ``clk_core``
+     - 3.5, 0.0
+     - 3.5, 0.0
+   * - Scan, chains 0 to 19, and scan control
+     - ``scan_in[19:0]``, ``scan_out[19:0]``, ``scan_en``, ``scan_mode``
+     - ``clk_core``
+     - 3.5, 0.0
+     - 3.5, 0.0
+   * - Scan, chain 20
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``clk_ring``
+     - 3.5, 0.0
+     - 3.5, 0.0
+
+The reset ports are asynchronous. They are bounded to 6.667 ns in the
+functional mode and to 25 ns in shift mode, in both cases without clock
+latency and without a hold check. In the views they appear as setup arcs to
+both clocks and have no hold arc. ``scan_mode`` is held constant in each mode
+and has no arc in the views.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. The tiles receive the
+synchronized core reset. Each reset must be held low for at least 160 ns,
+four ``clk_ring`` periods, with both clocks running. Either domain can be
+reset alone and in either order, and a reset of one domain creates no command
+in the other (specification, section Reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Least low time
+     - Ring commands accepted again
+   * - ``rst_core_n``
+     - ``clk_core`` and the tiles
+     - 160 ns
+     - from the fifth ``clk_ring`` edge after ``rst_core_n`` rises
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - 160 ns
+     - from the fourth ``clk_ring`` edge after ``rst_ring_n`` rises
+
+At power-up both resets are held low together for 160 ns with both clocks
+running and can then be released in either order. From the third
+``clk_ring`` edge after ``rst_core_n`` falls, the ring node answers writes,
+plays and mutes with "not accepted", and it still answers status reads and
+clears. The DAC outputs stay zero until the first valid sample after the
+core reset reaches the DAC register, on the ninth advancing cycle
+(specification, section Output valid and fill).
+
+In shift mode ``scan_mode`` routes both reset ports around their
+synchronizers to every register, the tiles' included. The tester must hold
+them inactive while it shifts, and may change them only in the half of the
+50 ns shift period that the constraints leave free.
 
 Test
 ----
 
-The block has 21 scan chains of at most 425 flops. Chains 0 to 15 run
-through the tiles (four each, tile ``t`` on chains ``4t`` to ``4t + 3``),
-chains 16 to 19 through the top's ``clk_core`` domain and chain 20 through
-its ``clk_ring`` domain. In shift mode ``scan_en`` opens every clock gate and
-``scan_mode`` deselects every SRAM and bypasses the reset synchronizers. The
-SRAMs are tested through the BIST port (``bist_*``), which reaches each
-SRAM's own BIST pins through registers.
+The block has full scan with mux-D flops in 21 chains. ``scan_en`` high
+shifts and opens every clock gate, and ``scan_mode`` high bypasses the reset
+synchronizers and deselects every SRAM. Both clocks shift at 20 MHz, and each
+chain shifts on its own clock. ``make check-scan-shift`` shifts a pattern
+through every chain of the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops in each chain
+     - Source
+   * - 4t to 4t + 3, for tile ``u_tile<t>``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``
+     - 425, 425, 425, 424
+     - ``make tile``
+   * - 16 to 19, top
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``clk_core``
+     - 349, 349, 349, 348
+     - ``make top`` *(floorplan)*
+   * - 20, top
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``clk_ring``
+     - 132
+     - ``make top`` *(floorplan)*
+
+The SRAMs are on no chain and are tested through the BIST port, which reaches
+each SRAM's own BIST pins through registers in the ``clk_core`` domain.
+``bist_select`` chooses SRAM ``tile * 2 + bank`` (bank A is 0). ``bist_en`` is
+registered twice, so an access starts at least two cycles after ``bist_en``
+rises, and ``bist_en`` stays high for two cycles after the last access. A
+write takes ``bist_address``, ``bist_wdata`` and ``bist_mask`` (1 writes the
+bit) with ``bist_write``. A read sampled with ``bist_read`` at edge ``c``
+reads the SRAM at ``c + 1``, and ``bist_rdata`` holds the word from edge
+``c + 3`` until the next read. While ``bist_en`` is high the functional table
+reads stop, every ramp boundary is an overrun and ring table writes are
+refused (specification, section BIST).
+
+What the views leave out
+------------------------
+
+* The tiles' TopMetal1 straps are obstruction in the abstract, so the chip's
+  grid sees the straps over the tile block as pins only in the three bands.
+* The antenna figures of the abstract are being revised with the LEF and
+  will be refreshed with it.
+* The timing views leave out path exceptions that name a ``-to`` or
+  ``-through`` point. The crossings between the clocks lie wholly inside the
+  block and were closed there, and the reset bounds appear as setup arcs.
+* The views hold no power. The block's power is the sign-off figure above.
+* The parasitics of every corner come from one nominal extraction, with the
+  capacitance scaled and the resistance unchanged.
+* The block's DRC left out the density rules, and the tiles and SRAMs were
+  checked in their own runs, not inside the top's (runs ``tile-02-signoff``
+  and ``top-05-signoff``).
+
+Some figures rest on an abstract or on a typical-only model:
+
+* The top's sign-off times the tiles through the tile's timing views. Run
+  ``handoff-01-views`` compares them with the tile alone and with flat timing
+  of both routed netlists (``make compare-views``). The functional tile pins
+  agree with flat timing within 14 ps at the slow and fast corners. The scan
+  ports differ by up to 62 ps, on the pessimistic side for setup, and the
+  view is up to 55 ps optimistic there. At the corner where each check binds
+  the optimism stays within that check's clock uncertainty. The reset's recovery check is 50 to 215 ps pessimistic in the view.
+* The top's IR drop takes each tile as one load at its pins with the power
+  of the tile's own sign-off, and the tile's drop is added from its own run.
+* The IR drop, the power and the clock transition are figures of the typical
+  corner only.
+* The top's own views were checked for their corner and their clock-to-output
+  order, but not compared with the top's netlist.
