@@ -34,7 +34,7 @@ class CheckError(Exception):
 
 def check_order(level, views):
     failures = []
-    for key, slow in views["slow"].clock_to_output.items():
+    for key in views["slow"].clock_to_output:
         pin, side = key
         figures = {}
         for corner in CORNERS:
@@ -130,6 +130,8 @@ def main():
             rows += compare("top", TOP_CLASSES, tables["top"], tables["flat"], corner, tile[corner])
     except (CheckError, ViewError) as error:
         failures.append(str(error))
+    if not rows and not failures:
+        failures.append("no figure was compared")
 
     with open(arguments.out, "w") as out:
         out.write("against\tcorner\tclass\tinstance\tpin\tview_ns\tnetlist_ns\tdifference_ns\n")
