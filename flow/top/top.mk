@@ -104,3 +104,9 @@ early-top: $(TOP)/5_place.def
 .PHONY: equiv-top
 equiv-top: $(TOP)/final.v
 	$(call equiv_check,geneva_top,$(TOP_RTL),$(TOP)/final.v,$(TOP)/equiv,clk_core clk_ring,scan_en scan_mode,scan_out,geneva_tile,$(TOP_KIT)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib)
+
+# nets at the mouths of the pair strips, at a stage of the layout
+TOP_MOUTH_STAGE ?= 7_groute
+.PHONY: mouths-top
+mouths-top: $(TOP)/$(TOP_MOUTH_STAGE).odb
+	$(TOP_ENV) STAGE=$(TOP_MOUTH_STAGE) $(PNR_RUN) flow/top/mouths.tcl 2>&1 | grep '^mouths:'

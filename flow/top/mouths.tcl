@@ -1,0 +1,65 @@
+source flow/common/setup.tcl
+load_stage $::env(STAGE)
+
+# nets that leave each pair strip, by the end of the strip they must use
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  lappend srams [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set srams [lsort -integer -index 2 $srams]
+
+foreach {below above} $srams {
+  lassign $below below_name x_low - x_high strip_low
+  lassign $above above_name - strip_high
+  set west 0
+  set east 0
+  set shared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set inside 0
+    set west_pins 0
+    set east_pins 0
+    set other_pins 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getName] in [list $below_name $above_name]} {
+        incr inside
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $x_low && $x <= $x_high && $y >= $strip_low && $y <= $strip_high} {
+        incr inside
+      } elseif {$x < $x_low} {
+        incr west_pins
+      } elseif {$x > $x_high} {
+        incr east_pins
+      } else {
+        incr other_pins
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$x < $x_low} {
+        incr west_pins
+      } else {
+        incr east_pins
+      }
+    }
+    if {!$inside || $west_pins + $east_pins + $other_pins == 0} continue
+    if {$other_pins || ($west_pins && $east_pins)} {
+      incr shared
+    } elseif {$west_pins} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  puts [format "mouths: strip %.2f to %.2f um, %d nets west, %d east, %d to other strips or both ends" \
+    [expr {$strip_low / $micron}] [expr {$strip_high / $micron}] $west $east $shared]
+}
