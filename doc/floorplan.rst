@@ -13,26 +13,54 @@ an east strip.
 The sizes below are derived from the tile's abstract and the SRAM's LEF by
 the floorplan script, which also checks the power-strap alignment. Each
 *measured* figure names the run record under ``runs/`` and the stage that
-gave it, and figures counted from the tile's abstract are marked as
-estimates. Figures marked *planned* are settings or results of the
-derivation.
+gave it. Figures marked *planned* are settings or results of the derivation.
+The outline in this section is the one adopted in run ``top-09-split``; the
+attempts that led to it are compared under Outline attempts.
 
 Die and core
 ------------
 
-The height of the die is set by the SRAM column, not by the tiles, and the
-2:1 aspect then sets the width. The SRAM column stacks four pairs. Each pair
-is a bank A SRAM, a 20 um halo, a strip of 16 rows (60.48 um), a 20 um halo
-and a bank B SRAM, and the pairs stand one halo apart because their back
-edges carry no pins:
+The die is set by its width. The SRAMs block Metal1 to Metal4 over their
+whole area, and Metal5 runs east-west, so every net that joins a pair strip
+to the sequencer, the combiner or the BIST port turns north or south in the
+logic column or in the east strip. Those two regions are therefore sized by
+their vertical routing rather than by their cells, and the 2:1 aspect then
+gives the height:
 
-    8 x 118.78 + 4 x (2 x 20 + 60.48) + 3 x 20 = 1412.16 um
+.. list-table::
+   :header-rows: 1
 
-This rounds up to 374 rows of 3.78 um, a core height of 1413.72 um. The core
-margin is 18.90 um (five rows) at the north and south edges and 19.20 um (40
-sites) at the west and east edges, which leaves room for the port pins and
-their routing. The die is 1451.52 um high, and its width of 2903.04 um
-follows from the aspect on whole sites.
+   * - Region, west to east
+     - Width
+     - Set by
+   * - Core margin
+     - 19.20 um
+     - port pins and their buffers
+   * - West strip
+     - 60.48 um
+     - vertical routing of the west tiles' pins (run top-02)
+   * - Tile block
+     - 1440.96 um
+     - two tiles of 705.60 um and the 29.76 um channel
+   * - Logic column
+     - 147.64 um (at least 150 um planned, less the SRAM column's shift)
+     - vertical routing past the pairs, about 350 nets at its south end
+   * - SRAM column
+     - 794.48 um
+     - 784.48 um of SRAM and a 5 um side halo on each side
+   * - East strip
+     - 103.32 um (100 um planned, and the shift)
+     - the BIST write buses, 142 nets up the strip
+   * - Core margin
+     - 19.20 um
+     - as the west margin
+
+The core is 2546.88 um wide on whole sites and the die 2585.28 um, so the
+2:1 aspect gives a die height of 1292.76 um and a core of 332 rows
+(1254.96 um), with margins of 18.90 um north and south. The SRAM column is
+moved west by whole sites from its planned position until no TopMetal1 strap
+straddles an SRAM edge and the east strip holds a strap of each net, which
+takes 2.36 um from the logic column and gives it to the east strip.
 
 .. list-table::
    :header-rows: 1
@@ -41,27 +69,44 @@ follows from the aspect on whole sites.
      - Value
      - Source
    * - Die
-     - 2903.04 x 1451.52 um, 4.214 mm2, aspect 2.000
-     - measured (top-04, sign-off)
+     - 2585.28 x 1292.76 um, 3.342 mm2, aspect 2.000
+     - measured (top-09, floorplan)
    * - Core
-     - 2864.64 x 1413.72 um
-     - measured (top-04, sign-off)
+     - 2546.88 x 1254.96 um
+     - measured (top-09, floorplan)
    * - Core margin
      - 18.90 um north and south, 19.20 um west and east
      - planned
    * - Limit
      - die under 7 mm2, aspect 1.98 to 2.02
      - specification
+   * - Goal
+     - die at most 3,170,000 um2
+     - specification, outline at the utilization targets, missed by 5.4%
 
-The tile block alone is 1168.02 um high, so it is centred vertically with
-bands of 124.74 um (south) and 120.96 um (north) that hold rows for top
-logic and buffers.
+Tile outline
+------------
+
+The tile keeps its 68% utilization and takes a core aspect of 0.86, which
+gives a core of 696.00 x 601.02 um and a die of 705.60 x 608.58 um
+(429,414 um2, measured in run tile-03). The aspect is chosen so that the
+tile block fills the core height that the width gives. With the regions
+beside the block fixed at 1134.72 um (west strip, channel, logic column,
+SRAM column and east strip), a die of 2:1 whose height is the block's
+2 h + 26.46 um plus the margins needs
+
+    2 (2 h + 26.46 + 37.80) - 38.40 = 1134.72 + 2 w,  with w h = 429,414 um2
+
+which holds near h = 608 um. A flatter tile leaves bands above and below the
+block that add height without adding routing, and a taller one makes the
+block set the height. At the first outline (aspect 0.76, 749.76 x 570.78 um)
+the same arrangement gives 3.44 mm2 (run top-06).
 
 Tile block
 ----------
 
-The tile is 749.76 x 570.78 um (from its abstract, which has the tile's die
-size). The four instances form a 2 x 2 block at x = 79.68 um, y = 143.64 um:
+The four instances form a 2 x 2 block at x = 79.68 um, y = 22.68 um, which
+fills the core height but for 11.34 um:
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +141,70 @@ The vertical channel is 29.76 um. It is not chosen freely: a mirrored tile
 maps a strap at x to x0 + 2 W + c - x, so the TopMetal1 straps of all four
 instances meet VDD on VDD only when the channel equals 2 (x_VDD - W) modulo
 the strap pitch, with W the tile width and x_VDD the position of a tile VDD
-strap. With x_VDD = 35.04 um, W = 749.76 um and a pitch of 72.96 um this
-gives 29.76 um, inside the limit of 30 um. The horizontal channel is 26.46 um,
-the largest whole number of rows within 30 um. Both channels carry soft
-placement blockages, so that only the clock tree and repair can put buffers
-there.
+strap. The tile places its straps symmetrically about the middle of that
+channel for any width, and the top's floorplan script confirms the channel
+from the abstract (29.76 um, inside the limit of 30 um). The horizontal
+channel is 26.46 um, the largest whole number of rows within 30 um. Both
+channels carry soft placement blockages, so that only the clock tree and
+repair can put buffers there.
+
+SRAM column
+-----------
+
+The SRAMs stand from north to south as pairs 0 to 3 for tiles 0 to 3. In
+each pair bank A is in R0 above the pair strip and bank B in MX below it, so
+both face their pins to the strip that holds the pair read register, the bank
+multiplexer and the address, data and BIST multiplexers. The column is
+
+    8 x 118.78 + 3 x 2.40 + 4 x (2 x 10.00 + 14 x 3.78) = 1248.12 um
+
+high: eight SRAMs, three gaps between pairs, whose back edges carry no pins,
+and four pair mouths. A mouth is the pair strip and the two pin-side halos.
+The strip takes the rows that the core height leaves after the SRAMs, the
+gaps and the halos (14 rows, 52.92 um), so the mouth is 72.92 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Halo
+     - Width
+     - Reason
+   * - Pin side
+     - 10.0 um
+     - pin access for the router, no cells against the pin edge
+   * - Back, between pairs
+     - 2.4 um
+     - no pins, space for the SRAMs' own edge rules
+   * - West and east sides
+     - 5.0 um
+     - no pins
+
+The halos are hard placement blockages, and the floorplan removes the rows
+inside them, since their rails would tie a stack of vias to every TopMetal1
+strap there. The specification's 20 um halo is thereby kept only in the
+planned outline figure of the limits. It was sized down per side because
+the mouths, not the halos, carry the pair's nets (see below).
+
+Each pair exchanges about 350 nets with the rest of the top: its read and
+write requests from the sequencer (about 60), its load word to its tile
+(67), the BIST write data, mask, address and control (142) and its 64 read
+bits back to the BIST port. The SRAMs close Metal1 to Metal4 above and below
+the strip, so every one of them passes a mouth on Metal3 or Metal5. A
+72.92 um mouth offers 173 tracks on each of the two layers at 0.42 um, so
+both ends of every strip are used:
+
+* The BIST write registers stand in a fence over the east strip, so the 142
+  BIST write nets enter each strip from its east end.
+* The BIST return path (the 4:1 multiplexer of the pair read registers and
+  the ``bist_rdata`` registers) stands in a fence over the south half of the
+  logic column, and the functional nets and read bits leave by the west end.
+
+Without the fences the placer put these registers and the return
+multiplexer at the centroid of the four pairs, inside a pair strip, whose
+mouth then carried every BIST bus (runs top-06 and top-07). At global route
+in run top-09 (``make mouths-top``) each strip had 130 to 211 nets that leave
+only by its west end, 50 to 172 only by its east end, and 138 to 239 shared
+with other strips, such as the request and BIST write buses.
 
 Columns and strips
 ------------------
@@ -117,45 +221,20 @@ Columns and strips
        and reset release registers for ``u_tile0`` and ``u_tile2``, sample
        delay line
    * - Tile block
-     - 1529.28 um
+     - 1440.96 um
      - four tiles and two channels
    * - Logic column
-     - 379.36 um
+     - 147.64 um
      - combiner, sequencer, core side of the ring crossing, advance and
        strobe copies and reset release registers for ``u_tile1`` and
-       ``u_tile3``, ring node at the north end, BIST port at the south end
+       ``u_tile3``, ring node at the north end, BIST return path in the
+       south half
    * - SRAM column
-     - 824.48 um
-     - four pairs, 784.48 um of SRAM and a 20 um halo on each side
+     - 794.48 um
+     - four pairs, 784.48 um of SRAM and a 5 um halo on each side
    * - East strip
-     - 71.04 um
-     - DAC registers, second capture-monitor stage
-
-The west strip width is planned. At 40.32 um it held the port registers, the
-sample delay line and the west tiles' stage 2 registers, but its vertical
-tracks could not carry the sample and scan nets of ``u_tile0`` and
-``u_tile2`` past the tile outputs, and global routing overflowed there by 55
-tracks (run top-02). At 60.48 um that overflow is gone. The logic column
-takes what the 2:1 aspect leaves, and the SRAM column is then moved west by
-whole sites until no TopMetal1 strap straddles an SRAM edge and the east
-strip is crossed by a strap of each supply net, which widens the east strip
-from its planned 40.32 um to 71.04 um.
-
-The SRAMs stand from north to south as pairs 0 to 3 for tiles 0 to 3. In
-each pair bank A is in R0 above the pair strip and bank B in MX below it, so
-both face their pins to the strip that holds the pair read register, the bank
-multiplexer and the address and enable logic. The SRAM halos are hard
-placement blockages of 20 um, and the floorplan removes the rows inside them.
-No cell may stand there, and their rails would otherwise tie a stack of vias
-to each TopMetal1 strap in the halo, which takes Metal3 and Metal5 tracks
-from the mouth of every pair strip.
-
-Every signal of a pair strip enters or leaves it through its west mouth,
-since the SRAMs close Metal1 to Metal4 above and below it. The mouth is the
-strip and its two halos, 100.48 um high. In run top-02 it carried 203 to 271
-nets per pair, the capture bits that crossed at its height included, and
-pair 3, beside the BIST port, carried the most. Its capacity on Metal3 and
-Metal5 is what limits the top's routing.
+     - 103.32 um
+     - BIST write registers, DAC registers, second capture-monitor stage
 
 The registers of the edge interfaces are placed by the flow before global
 placement, each in the row nearest its own pin, and held there:
@@ -171,8 +250,9 @@ each tile (``tile_rst_q``) are placed in the same step at the end of the row
 nearest the tile pin that they drive, against the tile's row halo: in the west
 strip for ``u_tile0`` and ``u_tile2`` and at the west side of the logic column
 for ``u_tile1`` and ``u_tile3``. They are placed after the scan swap, which
-rebuilds every flop and would drop a fence or region set before it. The east
-copies of valid and ramp start are left to the placer.
+rebuilds every flop and would drop a fence or region set before it. The BIST
+fences are set in the same step for the same reason. The east copies of
+valid and ramp start are left to the placer.
 
 Ports
 -----
@@ -193,7 +273,8 @@ Ports
      - at the heights of the matching west ports
    * - North
      - ``ring_in_*``, ``clk_ring``, ``rst_ring_n``, ``ring_out_*``
-     - over the logic column, ending at the SRAM column halo
+     - ending at the SRAM column halo, over the logic column and the east
+       end of ``u_tile1``
    * - South
      - scan chains of ``u_tile0`` and ``u_tile2``
      - below the west end of the tile block
@@ -201,30 +282,34 @@ Ports
      - ``scan_en``, ``clk_core``, ``scan_mode``
      - below the vertical channel
    * - South
-     - scan chains of ``u_tile1``, ``u_tile3`` and the top
-     - below the east end of the tile block
+     - scan chains of ``u_tile1``, ``u_tile3`` and the top, then
+       ``rst_core_n``
+     - below ``u_tile3``, ending 300 um west of the SRAM column halo
    * - South
-     - ``rst_core_n``, BIST inputs, ``bist_rdata``
-     - below the logic column, ending at the SRAM column halo
+     - ``bist_rdata``
+     - the last 300 um before the SRAM column halo, below ``u_tile3`` and
+       the logic column
+   * - South
+     - BIST inputs
+     - below the east strip
 
-Horizontal-edge pins use Metal3, and vertical-edge pins use Metal4. North and
-south groups stop at the SRAM column because the column stands flush with
-the core, which leaves only the core margin to route along below and above
-it. The capture-bus pins on both edges are spread over the heights at which
-SRAM bodies stand, so that each bit crosses the SRAM column on Metal5 above a
-macro and none passes through a pair strip. This took the last global-routing
-overflow at the pair strip mouths away (run top-02).
+Horizontal-edge pins use Metal3, and vertical-edge pins use Metal4. No pin
+stands below or above the SRAM column, which stands within 3.78 um of the
+core's north and south edges and leaves only the core margin to route along.
+The capture-bus pins on both edges are spread over the heights at which SRAM
+bodies stand, so that each bit crosses the SRAM column on Metal5 above a
+macro and none passes through a pair strip (run top-02).
 
 Utilization
 -----------
 
-The macros set the die, so the top's own logic fills only a small part of
-the area that the tiles, the SRAMs and their halos leave free. The planned
-62% of that area cannot be met: the SRAM column fixes the die height, the
-locked 2:1 aspect then fixes the width, and the top's cells come to about 14%
-of the free area after routing. The design is not padded to reach the
-target. The 62% is applied instead as the placement density, the density at
-which the top logic packs where its pins pull it.
+The macros set the die, so the top's own logic fills only part of the area
+that the tiles, the SRAMs and their halos leave free. The planned 62% of that
+area is not met. The die is set by the width of the regions that carry the
+pairs' vertical routing, and the top's cells come to about a quarter of the
+free area. The design is not padded to reach the target. The 62% is applied
+instead as the placement density, the density at which the top logic packs
+where its pins pull it.
 
 .. list-table::
    :header-rows: 1
@@ -235,30 +320,84 @@ which the top logic packs where its pins pull it.
      - Utilization
      - Source
    * - Tile
-     - 282,965 um2
-     - 416,873 um2 of tile core
-     - 67.9%
-     - measured (tile floorplan)
+     - 282,930 um2
+     - 418,310 um2 of tile core
+     - 67.6%
+     - measured (tile-03, floorplan)
    * - Top, synthesized with scan flops
-     - 127,193 um2
-     - 1,297,444 um2 free of macros and halos
+     - 127,160 um2
+     - 578,489 um2 free of macros and halos
+     - 22.0%
+     - measured (top-09, floorplan)
+
+Outline attempts
+----------------
+
+The first floorplan (runs top-01 to top-05) stacked the pairs with 20 um
+halos and 16-row strips. Its column of 1412.16 um set the die height, and
+the 2:1 aspect doubled it into a width of 2903.04 um, with a logic column of
+379 um that was about a tenth full. Each attempt below starts from the
+derivation above with one change of kind, and is judged at global route
+(run records ``top-06`` to ``top-09``). Overflow is the global router's
+count of tracks over the adjusted capacity, first route and after the
+repairs. Setup and hold are the flow's own at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Arrangement
+     - Die
+     - Top cells over free area
+     - Overflow
+     - Setup, hold (ns)
+   * - top-05
+     - first column, 20 um halos, 16-row strips, fed from the west
+     - 4.214 mm2
      - 9.8%
-     - measured (top-04, floorplan)
-   * - Top, placed
-     - 132,948 um2
-     - 1,297,444 um2
-     - 10.3%
-     - measured (top-04, placement)
-   * - Top, routed
-     - 175,930 um2
-     - 1,297,444 um2
-     - 13.6%
-     - measured (top-04, sign-off)
-   * - Core, cells and macros
-     - 2,633,166 um2
-     - 4,049,799 um2
-     - 65.0%
-     - measured (top-04, sign-off)
+     - 0
+     - +0.227, +0.066 (sign-off)
+   * - top-06
+     - halos sized per side, strips fill the column, BIST return path
+       fenced in the logic column, first tile outline
+     - 3.441 mm2
+     - 18.7%
+     - 432
+     - +0.140, +0.096
+   * - top-07
+     - BIST port in a 130 um east strip, logic column 85 um, first tile
+       outline
+     - 3.480 mm2
+     - 17.7%
+     - 202, 258
+     - -0.597, +0.090
+   * - top-08
+     - as top-07 beside the taller tile, east strip 150 um, logic column
+       100 um
+     - 3.342 mm2
+     - 22.0%
+     - 310
+     - +0.056, +0.100
+   * - top-09 (adopted)
+     - taller tile, BIST writes from the east strip, BIST return path and
+       functional nets to the logic column, 5% track reserve on Metal3 and
+       Metal5
+     - 3.342 mm2
+     - 22.0%
+     - 9, 20
+     - +0.178, +0.101
+
+Run top-09 has the smallest die of these attempts that routes: its detailed
+route ended with no violation. Its global route left 20 tracks over the
+adjusted capacity after repair, at the west mouths of pairs 2 and 3, and
+every one of those edges still had free tracks. The outline goal of
+3,170,000 um2 is missed by 5.4%. It assumes that the SRAMs, their 20 um
+halos, the tiles and the top's cells at 62% pack into one rectangle, while
+the SRAM column alone takes 794.48 um of the width and the pairs' vertical
+routing needs about 250 um beside it, in the logic column and the east
+strip. Two arrangements were derived and not run: SRAMs in R90 stand
+784.48 um high, so only one fits the height and eight side by side take
+950 um of width, and two columns of pairs need 1569 um of width.
 
 Metal5 over the tiles
 ---------------------

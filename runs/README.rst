@@ -91,6 +91,36 @@ timing of each mode with that mode's constraints.
      - 0
      - 10,281
      - 175,431
+   * - ``top-06-column``
+     - top, first tile outline
+     - global route
+     - +0.140
+     - 0
+     - +0.096
+     - 432
+     - not routed
+     - 9,893
+     - not recorded
+   * - ``top-07-east``
+     - top, first tile outline
+     - global route
+     - -0.597
+     - -2.349
+     - +0.090
+     - 258
+     - not routed
+     - 10,220
+     - not recorded
+   * - ``top-08-tall``
+     - top
+     - global route
+     - +0.056
+     - 0
+     - +0.100
+     - 310
+     - not routed
+     - 10,106
+     - not recorded
    * - ``antenna-01-tile-edge``
      - top
      - antenna check
