@@ -42,10 +42,13 @@ The package ``geneva_pkg`` holds the sizing parameter
      - S + 6 samples
      - 11
 
-The design is built at S = 5. Trial synthesis gave 16,721 cells for a tile
-at S = 4 and 20,050 at S = 5, and the top about 4,700, so five scatterers per
-tile brings the block nearest the planned 124,000 placed cells (98,729 in the
-signed-off layouts). The run records give the counts at each stage.
+The design is built at S = 5, the largest size that the specification
+accepts (2 to 5). Trial synthesis gave 16,721 cells for
+a tile at S = 4 and 20,050 at S = 5, and the top about 4,700. The first
+estimate of 124,000 placed cells assumed a larger top. The planned size is
+therefore the measured one at S = 5, 98,729 placed cells at RTL freeze
+(4 x 22,112 in the tiles and 10,281 in the top). The run records give the
+counts of each later layout.
 
 Scatterers are numbered globally. Scatterer ``n`` lives in tile ``n / S`` as
 local scatterer ``n % S``.
