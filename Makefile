@@ -113,8 +113,8 @@ handoff: $(HANDOFF_FILES)
 .PHONY: signoff
 
 signoff: tile top
-	signoff run signoff/geneva_tile.toml -j 8 --out build/signoff-run/geneva_tile
-	signoff run signoff/geneva_top.toml -j 8 --out build/signoff-run/geneva_top
+	signoff run signoff/geneva_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_tile
+	signoff run signoff/geneva_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_top
 	$(MAKE) checks xcheck
 
 # continuous integration

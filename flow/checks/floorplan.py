@@ -100,7 +100,7 @@ def utilization(facts, failures):
     free = area(core)
     if facts.level == "top":
         taken = [clip(block["box"], core) for block in tiles(facts).values()]
-        taken += [clip(grown(block["box"], SRAM_HALO_UM), core) for block in srams(facts).values()]
+        taken += [clip(sram_halo(block), core) for block in srams(facts).values()]
         if len(taken) != 12:
             failures.append(f"{facts.level}: found {len(taken)} tiles and SRAMs, not 12")
         blocked = union_area(taken)
@@ -226,7 +226,7 @@ def macros(facts, failures):
             failures.append(f"top: pair {pair} lacks a bank")
             continue
         gap = banks[0]["box"][1] - banks[1]["box"][3]
-        if gap < 2 * SRAM_HALO_UM:
+        if gap < 2 * SRAM_HALO_UM["pin"]:
             failures.append(f"top: pair {pair} has bank A {gap:.2f} um above bank B, not above their strip")
     print("top: " + ", ".join(f"{name} {block['orient']}" for name, block in sorted(blocks.items()))
           + f"; {len(memories)} SRAMs in " + ", ".join(sorted({block["orient"] for block in memories.values()})))
