@@ -1,0 +1,2 @@
+source flow/top/settings.tcl
+set sram_pin_halo 20.0
