@@ -181,4 +181,6 @@ test-checks:
 	$(call expect_failure,compare-views-fast-view,compare-views,$(view_case),the fast view is not the fastest)
 	$(call expect_failure,compare-views-missing,compare-views,$(view_case) \
 		CHECK_TILE_VIEW_typical=$(CHECK_CASES)/compare_views/absent.lib,is missing or empty)
+	$(call expect_failure,floorplan-halo,check-floorplan,CHECK_LEVELS=top \
+		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/top_wide_halo.tcl,cells lie in the halo)
 	@echo "test-checks: every bad input was caught"
