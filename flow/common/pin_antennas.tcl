@@ -10,6 +10,32 @@ proc pin_area {entries} {
   return $area
 }
 
+# layers on which a net's routed wire has at least one segment
+proc wire_segment_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points 0
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set points 0
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      incr points
+      if {$points >= 2} {
+        lappend layers [[$decoder getLayer] getName]
+      }
+    }
+  }
+  return [lsort -unique $layers]
+}
+
 # antenna statements of each pin of an abstract
 proc abstract_pins {text} {
   set pins {}
@@ -104,10 +130,16 @@ proc check_pin_antennas {abstract report_file} {
       }
     }
 
-    # the next level counts the block's own metal on a pin layer only from this figure
+    # The next level counts the block's own metal on a pin layer only from
+    # this figure. The writer leaves it out where the net meets the pin by a
+    # via alone, with no wire on that layer, and such a pin is only reported.
+    set segments [wire_segment_layers $net]
     foreach layer [lsort -unique [dict get $pin layers]] {
-      if {$layer ni [dict get $pin partial]} {
+      if {$layer in [dict get $pin partial]} continue
+      if {$layer in $segments} {
         lappend faults "$name has no partial metal area on its layer $layer"
+      } else {
+        puts $report "# $name: no wire on its pin layer $layer, no partial metal area written"
       }
     }
   }

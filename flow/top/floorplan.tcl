@@ -293,14 +293,15 @@ proc place_edge {ports edge from to} {
 
 # The capture bus crosses the SRAM column on Metal5 above the macros, so its
 # pins face the SRAM bodies and keep off the heights of the pair strips,
-# whose mouths are filled by the strips' own buses.
+# whose mouths are filled by the strips' own buses. A pin right at an SRAM
+# edge still took Metal3 through a mouth, so the pins keep an inset.
 proc place_over_srams {ports edge from to} {
   set spans {}
   set length 0.0
   foreach sram $::srams {
     set box [$sram getBBox]
-    set low [expr {max($from, [$box yMin] / $::micron)}]
-    set high [expr {min($to, [$box yMax] / $::micron)}]
+    set low [expr {max($from, [$box yMin] / $::micron + $::capture_inset)}]
+    set high [expr {min($to, [$box yMax] / $::micron - $::capture_inset)}]
     if {$high > $low} {
       lappend spans [list $low $high]
       set length [expr {$length + $high - $low}]

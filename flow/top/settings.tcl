@@ -28,14 +28,15 @@ set sram_side_halo 5.0
 set west_strip 60.48
 set east_strip 100.0
 set logic_column_min 150.0
-set pair_strip_rows 10
+set pair_strip_rows 14
 set pair_strip_fill 1
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 set bist_pin_span 300.0
 set bist_write_side east
 set bist_return_side west
-set bist_fence_span {0.0 0.5}
+set bist_fence_span {0.025 0.5}
+set capture_inset 6.0
 
 # power grid
 set rail_width 0.44

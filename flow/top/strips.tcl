@@ -148,6 +148,11 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
+  if {[regexp {^u_bist\.return_} [$inst getName]]} {
+    lappend bist_return [$inst getName]
+  }
+}
+foreach inst [$block getInsts] {
   if {[regexp {^u_bist\.} [$inst getName]] && [$inst getName] ni $bist_return} {
     lappend bist_write [$inst getName]
   }
