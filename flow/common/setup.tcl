@@ -60,8 +60,32 @@ proc read_constraints {} {
   read_sdc $::sdc
   unset_case_analysis [get_ports $::scan_enable_port]
   set_false_path -setup -from [get_ports $::scan_enable_port]
+  set_kit_rc
+}
+
+# The platform's RC script sets every via to a tenth of the resistance per cut
+# that the kit's technology LEF states, and the database keeps that value, so
+# estimates and extraction read vias ten times too light (a load-word net of
+# the top 649 ohm against the sign-off's 1831). The LEF's values are set again.
+proc set_kit_rc {} {
   source $::platform/setRC.tcl
   set_extraction_rules_file $::rc_rules
+  set channel [open $::tech_lef]
+  set text [read $channel]
+  close $channel
+  set layer ""
+  foreach line [split $text \n] {
+    if {[regexp {^LAYER (\S+)$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END (\S+)$} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {[$tech_layer getType] eq "CUT"} {
+        $tech_layer setResistance $ohms
+      }
+    }
+  }
 }
 
 proc load_stage {name} {

@@ -8,8 +8,7 @@ read_libraries $corner
 read_db $results/$stage.odb
 set ::clock_tree_built [expr {$stage ni {2_floorplan 3_scan 4_pdn 5_place}}]
 read_sdc [string map [list .func. .$mode.] $sdc]
-source $platform/setRC.tcl
-set_extraction_rules_file $rc_rules
+set_kit_rc
 
 # The routed layout is timed from its extraction, with the capacitance spread
 # of the corner as the sign-off reads it. Earlier stages take the estimates of

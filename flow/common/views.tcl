@@ -64,8 +64,7 @@ read_db $results/final.odb
 set ::clock_tree_built 1
 read_sdc $views/$design.sdc
 unset_case_analysis [get_ports $scan_enable_port]
-source $platform/setRC.tcl
-set_extraction_rules_file $rc_rules
+set_kit_rc
 
 # the extraction at nominal wires, with the capacitance spread of the corner
 set spread [dict get {slow 1.12 typical 1.0 fast 0.88} $view]

@@ -153,7 +153,8 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^u_bist\.} [$inst getName]] && [$inst getName] ni $bist_return} {
+  if {[regexp {^u_bist\.(address|write_data|bit_mask|memory_enable|write_enable|read_enable|select)\W} \
+         [$inst getName]]} {
     lappend bist_write [$inst getName]
   }
 }
