@@ -43,8 +43,10 @@ $(eval $(call tile_stage,7_groute,flow/common/groute.tcl,$(TILE)/6_cts.odb))
 $(eval $(call tile_stage,8_droute,flow/common/droute.tcl,$(TILE)/7_groute.odb))
 $(eval $(call tile_stage,final,flow/common/finish.tcl,$(TILE)/8_droute.odb))
 
-$(TILE)/5_place.def: $(TILE)/5_place.odb
-$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
+# written beside the database by the same stage; the empty recipe has make
+# look at their dates again, so that the GDS and the views follow them
+$(TILE)/5_place.def: $(TILE)/5_place.odb ;
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 
 # layout merged with the cells
 $(TILE)/final.gds: $(TILE)/final.def flow/common/gds.py
