@@ -15,6 +15,22 @@ proc require_files {check args} {
 }
 
 set platform [input FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+
+# a DEF needs the views, an .odb carries them
+proc read_layout {check level database tile_lef} {
+  if {[file extension $database] eq ".def"} {
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
+    if {$level eq "top"} {
+      require_files $check $tile_lef
+      read_lef $::platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+      read_lef $tile_lef
+    }
+    read_def $database
+  } else {
+    read_db $database
+  }
+}
 set results [input CHECK_RESULTS build/checks]
 file mkdir $results
 

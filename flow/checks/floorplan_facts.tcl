@@ -8,19 +8,7 @@ set tile_lef [input TILE_LEF build/geneva_tile/views/geneva_tile.lef]
 set facts_file [input CHECK_FACTS $results/floorplan/$level.facts]
 require_files $check $database $settings_file
 
-# a DEF needs the views, an .odb carries them
-if {[file extension $database] eq ".def"} {
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  if {$level eq "top"} {
-    require_files $check $tile_lef
-    read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-    read_lef $tile_lef
-  }
-  read_def $database
-} else {
-  read_db $database
-}
+read_layout $check $level $database $tile_lef
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
