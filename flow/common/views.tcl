@@ -40,6 +40,60 @@ if {$view eq "abstract"} {
   foreach layer $abstract_exact_layers {
     dict set layers $layer [expr {[dict exists $exact $layer] ? [dict get $exact $layer] : {}}]
   }
+
+  # The block's own wire meets each pin some way inside it, and the next
+  # level's router kept its line ends a spacing away from that wire as from a
+  # foreign shape. A real shape that touches a pin on its layer is of the
+  # pin's net, so it becomes part of the pin.
+  set pin_rects {}
+  set pin ""
+  set pin_layer ""
+  foreach line [split $merged \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} continue
+    if {[regexp {^  END } $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> pin_layer]} {
+      continue
+    } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      lappend pin_rects [list $pin $pin_layer $x0 $y0 $x1 $y1]
+    }
+  }
+  set pin_extensions {}
+  set moved 0
+  foreach layer $abstract_exact_layers {
+    set kept {}
+    foreach line [dict get $layers $layer] {
+      set owner ""
+      if {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+        foreach rect $pin_rects {
+          lassign $rect name rect_layer px0 py0 px1 py1
+          if {$rect_layer eq $layer && $x1 >= $px0 && $x0 <= $px1 && $y1 >= $py0 && $y0 <= $py1} {
+            set owner $name
+            break
+          }
+        }
+      }
+      if {$owner eq ""} {
+        lappend kept $line
+      } else {
+        dict lappend pin_extensions $owner "        RECT  $x0 $y0 $x1 $y1 ;"
+        incr moved
+      }
+    }
+    dict set layers $layer $kept
+  }
+  set extended {}
+  set pin ""
+  foreach line [split $merged \n] {
+    regexp {^  PIN (\S+)$} $line -> pin
+    lappend extended $line
+    if {$pin ne "" && [dict exists $pin_extensions $pin] && [regexp {^\s+RECT } $line]} {
+      lappend extended {*}[dict get $pin_extensions $pin]
+      dict unset pin_extensions $pin
+    }
+  }
+  set merged [join $extended \n]
+  puts "views: $moved wire shapes that touch one of [llength $pin_rects] pin shapes moved into their pins"
   set start [string first "\n  OBS\n" $merged]
   set end [string first "\n  END\n" $merged $start]
   set channel [open $views/$design.lef w]

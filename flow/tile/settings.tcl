@@ -45,7 +45,7 @@ set antenna_diode sg13g2_antennanp
 
 # hand-off views
 set abstract_bloat 10
-set abstract_exact_layers {Metal5 TopMetal1}
+set abstract_exact_layers {Metal3 Metal5 TopMetal1}
 
 # floorplan attempts, each in a build folder of its own
 if {[info exists ::env(TILE_VARIANT)] && $::env(TILE_VARIANT) ne ""} {

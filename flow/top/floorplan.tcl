@@ -78,7 +78,7 @@ set fixed_width [expr {$west_strip + $block_width + $column_width + $east_strip}
 # die at 2:1, grown by rows until the logic column has its width and the
 # top's cells fit the free area at the target
 lassign $core_margin bottom top left right
-set rows [expr {int(ceil(max($block_height, $column_height) / $row_height))}]
+set rows [expr {int(ceil(max($block_height, $column_height) / $row_height - 1e-6))}]
 while 1 {
   set core_height [expr {$rows * $row_height}]
   set die_height [expr {$bottom + $core_height + $top}]

@@ -20,15 +20,15 @@ set sram_name_pattern {(\d)[^0-9]*g_bank\W*(\d)}
 
 # floorplan
 set utilization 0.62
-set core_margin {18.9 18.9 19.2 19.2}
+set core_margin {7.56 7.56 9.6 9.6}
 set channel_max 30.0
 set sram_pin_halo 10.0
 set sram_back_gap 2.4
 set sram_side_halo 5.0
 set west_strip 60.48
-set east_strip 100.0
-set logic_column_min 150.0
-set pair_strip_rows 14
+set east_strip 70.0
+set logic_column_min 130.0
+set pair_strip_rows 13
 set pair_strip_fill 1
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
@@ -98,8 +98,10 @@ set signal_layers Metal2-Metal5
 # the slow corner reads 12% more wire capacitance than the nominal extraction
 set limit_margin 15
 # Metal3 and Metal5 carry every net of a pair strip through its two mouths,
-# and the top's cells are sparse, so both keep nearly all their tracks.
-set layer_adjustment {Metal2 0.3 Metal3 0.05 Metal4 0.2 Metal5 0.05}
+# and Metal2 and Metal4 every bus past the pairs in the logic column and the
+# east strip. The top's cells are sparse, so all four keep most of their
+# tracks.
+set layer_adjustment {Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
