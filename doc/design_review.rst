@@ -157,6 +157,108 @@ Second review
        on every clock with advance and masked by the fill counter.
      - bench run ``workload`` (one ``dac_valid`` per result)
 
+Floorplan review
+----------------
+
+The compact outline of run top-09 was given, with the requirements and the
+floorplan document, to a reviewer who had no part in it, to break it by
+concrete cases. The items below are its findings on the first routed layout
+of that outline, and the fixes went into the layout that the release signs
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The BIST return fence covered the south end of the logic column, and
+       no rows lie under ``u_tile3``, so 98 port buffers of ``bist_rdata``,
+       the scan ports and ``rst_core_n`` stood in pair 3's strip, whose west
+       mouth was already the busiest (296 nets).
+     - high
+     - The fence starts 2.5% of the core height (31 um) above the core's
+       south edge, which leaves those rows to the port buffers. 8 cells on
+       port nets remain within the SRAM column's width.
+     - global route and detailed route of top-09
+   * - F-2
+     - At S = 2 or 3 the tile block is lower than the SRAM column, the column
+       sets the height, and the strips fall back to their minimum of 10 rows
+       (57.8 um mouths), while a pair's mouth demand hardly depends on S.
+     - medium
+     - The strips keep at least 14 rows (72.92 um mouths), the adopted size.
+       No layout at S = 2 or 3 has been built.
+     - not covered by a run
+   * - F-3
+     - Capture pins placed right at an SRAM edge took Metal3 through a pair
+       mouth (bits 68, 91 and 138), against the rule that the capture bus
+       crosses on Metal5 over SRAM bodies.
+     - medium
+     - The capture pins keep 6 um inside each SRAM body's height. A script
+       run once on the routed layout found none of the 207 nets that cross
+       the column from west to east on a layer below Metal5 to be a capture
+       bit (13 such nets are scan links, BIST and DAC nets).
+     - a one-off script on top-09's routed layout, not part of ``make checks``
+   * - F-4
+     - The sign-off found ``rebuffer2218/X`` at 302.3 fF against 300 fF at
+       the slow corner, on a load-word net of pair 2 to ``u_tile2`` of
+       1145 um. The routed repair had priced that net only roughly.
+     - medium
+     - The routed repair extracts every net exactly.
+     - sign-off electrical check of the top
+   * - F-5
+     - Paths across the SRAM column are thin: ``u_combiner.dac_q[8]`` had
+       +0.035 ns in flat timing, and the BIST enable of pair 3 bank B +0.090 ns
+       through three stages with slews near 1.1 ns.
+     - low
+     - No change. The routed repair keeps 0.1 ns of setup margin.
+     - sign-off setup at the slow corner, ``make check-flat-timing``
+   * - F-6
+     - The ``clk_core`` port net runs 1552 um, up the vertical channel and
+       east over ``u_tile3`` on Metal5 to a root buffer in pair 2's west
+       mouth, and two more tree buffers stand in mouths.
+     - low
+     - No change to the tree. The floorplan document describes the tree as
+       built.
+     - ``make check-clock-tree`` (insertion and skew)
+   * - F-7
+     - The BIST return-select registers (``return_pair``, ``return_valid``)
+       were in the write fence in the east strip, so their nets crossed a
+       pair strip to the return multiplexer. Scan links cross the mouths too
+       (30 nets at pair 0's west mouth).
+     - low
+     - The return-select registers join the return fence. Scan stitching is
+       unchanged.
+     - global route of top-09
+   * - F-8
+     - The SRAM halos of 10 um at the pins, 2.4 um between pairs and 5 um at
+       the sides replace the 20 um of DR-11, while the outline goal's
+       derivation in the limits still counts 20 um halos, and the floorplan
+       check held the flow to its own settings.
+     - medium
+     - The floorplan document derives each halo, and the floorplan check
+       holds the layout to those documented values, with a bad input of
+       20 um that it catches. The 2.4 um gap rests on the sign-off's DRC.
+     - sign-off DRC, ``make check-floorplan``
+   * - F-9
+     - The tile reset release is not part of the flat timing check. Flat
+       recovery at the slow corner was +1.362 ns at ``u_tile3``.
+     - low
+     - No change. The top's sign-off times the release into the tiles
+       through the tiles' views.
+     - sign-off recovery timing of the top
+   * - F-10
+     - Figures of the floorplan document did not match the layout (column
+       height, utilization by two definitions, mouth counts before and after
+       detailed routing).
+     - low
+     - The document was corrected, and each figure names its run and stage.
+     - this review
+
 Found later
 -----------
 

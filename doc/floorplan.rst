@@ -14,18 +14,23 @@ The sizes below are derived from the tile's abstract and the SRAM's LEF by
 the floorplan script, which also checks the power-strap alignment. Each
 *measured* figure names the run record under ``runs/`` and the stage that
 gave it. Figures marked *planned* are settings or results of the derivation.
-The outline in this section is the one adopted in run ``top-09-split``; the
-attempts that led to it are compared under Outline attempts.
+The outline in this section is the one adopted in run ``top-10-goal``, and
+the attempts that led to it are compared under Outline attempts.
 
 Die and core
 ------------
 
-The die is set by its width. The SRAMs block Metal1 to Metal4 over their
-whole area, and Metal5 runs east-west, so every net that joins a pair strip
-to the sequencer, the combiner or the BIST port turns north or south in the
-logic column or in the east strip. Those two regions are therefore sized by
-their vertical routing rather than by their cells, and the 2:1 aspect then
-gives the height:
+The die is set by the tile block's height and by the width of the regions
+beside it. The SRAMs block Metal1 to Metal4 over their whole area, and
+Metal5 runs east-west, so every net that joins a pair strip to the
+sequencer, the combiner or the BIST port turns north or south in the logic
+column or in the east strip. Those two regions are therefore sized by their
+vertical routing rather than by their cells.
+
+The tile block is 1243.62 um high (two tiles of 608.58 um and the 26.46 um
+channel), exactly 329 rows, and the core takes that height. With margins of
+7.56 um north and south the die is 1258.74 um high, and the 2:1 aspect gives
+a width of 2517.48 um, of which the core takes 2497.92 um on whole sites:
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +39,8 @@ gives the height:
      - Width
      - Set by
    * - Core margin
-     - 19.20 um
-     - port pins and their buffers
+     - 9.60 um
+     - port pins
    * - West strip
      - 60.48 um
      - vertical routing of the west tiles' pins (run top-02)
@@ -43,24 +48,24 @@ gives the height:
      - 1440.96 um
      - two tiles of 705.60 um and the 29.76 um channel
    * - Logic column
-     - 147.64 um (at least 150 um planned, less the SRAM column's shift)
+     - 129.40 um (at least 130 um planned, less the SRAM column's shift)
      - vertical routing past the pairs, about 350 nets at its south end
    * - SRAM column
      - 794.48 um
      - 784.48 um of SRAM and a 5 um side halo on each side
    * - East strip
-     - 103.32 um (100 um planned, and the shift)
+     - 72.60 um (70 um planned, and the shift)
      - the BIST write buses, 142 nets up the strip
    * - Core margin
-     - 19.20 um
+     - 9.60 um
      - as the west margin
 
-The core is 2546.88 um wide on whole sites and the die 2585.28 um, so the
-2:1 aspect gives a die height of 1292.76 um and a core of 332 rows
-(1254.96 um), with margins of 18.90 um north and south. The SRAM column is
-moved west by whole sites from its planned position until no TopMetal1 strap
-straddles an SRAM edge and the east strip holds a strap of each net, which
-takes 2.36 um from the logic column and gives it to the east strip.
+The die is 2517.12 x 1258.74 um. The SRAM column is moved west by whole
+sites from its planned position until no TopMetal1 strap straddles an SRAM
+edge and the east strip holds a strap of each net, which takes 2.60 um from
+the logic column and gives it to the east strip. The port registers keep a
+lane of 10.08 um inside the core for the port buffers, so the margins carry
+only the pins.
 
 .. list-table::
    :header-rows: 1
@@ -69,20 +74,21 @@ takes 2.36 um from the logic column and gives it to the east strip.
      - Value
      - Source
    * - Die
-     - 2585.28 x 1292.76 um, 3.342 mm2, aspect 2.000
-     - measured (top-09, floorplan)
+     - 2517.12 x 1258.74 um, 3.168 mm2, aspect 2.000
+     - measured (top-10, floorplan)
    * - Core
-     - 2546.88 x 1254.96 um
-     - measured (top-09, floorplan)
+     - 2497.92 x 1243.62 um
+     - measured (top-10, floorplan)
    * - Core margin
-     - 18.90 um north and south, 19.20 um west and east
+     - 7.56 um north and south, 9.60 um west and east
      - planned
    * - Limit
      - die under 7 mm2, aspect 1.98 to 2.02
      - specification
    * - Goal
      - die at most 3,170,000 um2
-     - specification, outline at the utilization targets, missed by 5.4%
+     - specification, outline at the utilization targets, met with
+       3,168,400 um2
 
 Tile outline
 ------------
@@ -91,8 +97,9 @@ The tile keeps its 68% utilization and takes a core aspect of 0.86, which
 gives a core of 696.00 x 601.02 um and a die of 705.60 x 608.58 um
 (429,414 um2, measured in run tile-03). The aspect is chosen so that the
 tile block fills the core height that the width gives. With the regions
-beside the block fixed at 1134.72 um (west strip, channel, logic column,
-SRAM column and east strip), a die of 2:1 whose height is the block's
+beside the block fixed at 1134.72 um (west strip, channel, logic column of
+150 um, SRAM column and east strip of 100 um, as first planned) and margins
+of 19.2 um and 18.9 um, a die of 2:1 whose height is the block's
 2 h + 26.46 um plus the margins needs
 
     2 (2 h + 26.46 + 37.80) - 38.40 = 1134.72 + 2 w,  with w h = 429,414 um2
@@ -100,13 +107,15 @@ SRAM column and east strip), a die of 2:1 whose height is the block's
 which holds near h = 608 um. A flatter tile leaves bands above and below the
 block that add height without adding routing, and a taller one makes the
 block set the height. At the first outline (aspect 0.76, 749.76 x 570.78 um)
-the same arrangement gives 3.44 mm2 (run top-06).
+the same arrangement gives 3.44 mm2 (run top-06). The final outline keeps
+this tile and narrows the margins and the regions beside it instead (run
+top-10).
 
 Tile block
 ----------
 
-The four instances form a 2 x 2 block at x = 79.68 um, y = 22.68 um, which
-fills the core height but for 11.34 um:
+The four instances form a 2 x 2 block at x = 70.08 um, y = 7.56 um, which
+fills the core height:
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +165,14 @@ each pair bank A is in R0 above the pair strip and bank B in MX below it, so
 both face their pins to the strip that holds the pair read register, the bank
 multiplexer and the address, data and BIST multiplexers. The column is
 
-    8 x 118.78 + 3 x 2.40 + 4 x (2 x 10.00 + 14 x 3.78) = 1248.12 um
+    8 x 118.78 + 3 x 2.40 + 4 x (2 x 10.00 + 13 x 3.78) = 1234.00 um
 
 high: eight SRAMs, three gaps between pairs, whose back edges carry no pins,
 and four pair mouths. A mouth is the pair strip and the two pin-side halos.
 The strip takes the rows that the core height leaves after the SRAMs, the
-gaps and the halos (14 rows, 52.92 um), so the mouth is 72.92 um high.
+gaps and the halos, and at least 13 rows (49.14 um), so the mouth is
+69.14 um high. The column stands 4.81 um clear of the core's north and south
+edges.
 
 .. list-table::
    :header-rows: 1
@@ -190,21 +201,26 @@ write requests from the sequencer (about 60), its load word to its tile
 (67), the BIST write data, mask, address and control (142) and its 64 read
 bits back to the BIST port. The SRAMs close Metal1 to Metal4 above and below
 the strip, so every one of them passes a mouth on Metal3 or Metal5. A
-72.92 um mouth offers 173 tracks on each of the two layers at 0.42 um, so
+69.14 um mouth offers 164 tracks on each of the two layers at 0.42 um, so
 both ends of every strip are used:
 
-* The BIST write registers stand in a fence over the east strip, so the 142
-  BIST write nets enter each strip from its east end.
-* The BIST return path (the 4:1 multiplexer of the pair read registers and
-  the ``bist_rdata`` registers) stands in a fence over the south half of the
-  logic column, and the functional nets and read bits leave by the west end.
+* The BIST port registers that drive the SRAMs' BIST pins (write data,
+  mask, address and enables) stand in a fence over the east strip, so the
+  142 BIST write nets enter each strip from its east end. The BIST enable
+  registers, which also feed the sequencer, are left to the placer.
+* The BIST return path (the 4:1 multiplexer of the pair read registers, the
+  ``bist_rdata`` registers and their select registers) stands in a fence
+  over the south half of the logic column, and the functional nets and read
+  bits leave by the west end.
 
 Without the fences the placer put these registers and the return
 multiplexer at the centroid of the four pairs, inside a pair strip, whose
 mouth then carried every BIST bus (runs top-06 and top-07). At global route
-in run top-09 (``make mouths-top``) each strip had 130 to 211 nets that leave
-only by its west end, 50 to 172 only by its east end, and 138 to 239 shared
-with other strips, such as the request and BIST write buses.
+in run top-10 (``make mouths-top``) each strip had 107 to 165 nets that leave
+only by its west end, 55 to 141 only by its east end, and 134 to 241 shared
+with other strips, such as the request and BIST write buses. The fence over
+the logic column leaves its southmost 31 um free, where the port buffers of
+``bist_rdata``, the scan ports and ``rst_core_n`` stand beside their pins.
 
 Columns and strips
 ------------------
@@ -307,7 +323,11 @@ The macros set the die, so the top's own logic fills only part of the area
 that the tiles, the SRAMs and their halos leave free. The planned 62% of that
 area is not met. The die is set by the width of the regions that carry the
 pairs' vertical routing, and the top's cells come to about a quarter of the
-free area. The design is not padded to reach the target. The 62% is applied
+free area. The floorplan script counts the synthesized cells with scan flops
+over the core less the tile block and the SRAM column with its halos. The
+floorplan check (``make check-utilization``) counts the placed cells over
+the core less each tile and each SRAM with its halos, so the channels count
+as free there. The design is not padded to reach the target. The 62% is applied
 instead as the placement density, the density at which the top logic packs
 where its pins pull it.
 
@@ -325,10 +345,10 @@ where its pins pull it.
      - 67.6%
      - measured (tile-03, floorplan)
    * - Top, synthesized with scan flops
-     - 127,160 um2
-     - 578,489 um2 free of macros and halos
-     - 22.0%
-     - measured (top-09, floorplan)
+     - 127,041 um2
+     - 488,266 um2 free of macros and halos
+     - 26.0%
+     - measured (top-10, floorplan)
 
 Outline attempts
 ----------------
@@ -338,7 +358,7 @@ halos and 16-row strips. Its column of 1412.16 um set the die height, and
 the 2:1 aspect doubled it into a width of 2903.04 um, with a logic column of
 379 um that was about a tenth full. Each attempt below starts from the
 derivation above with one change of kind, and is judged at global route
-(run records ``top-06`` to ``top-09``). Overflow is the global router's
+(run records ``top-06`` to ``top-10``). Overflow is the global router's
 count of tracks over the adjusted capacity, first route and after the
 repairs. Setup and hold are the flow's own at global route.
 
@@ -378,26 +398,33 @@ repairs. Setup and hold are the flow's own at global route.
      - 22.0%
      - 310
      - +0.056, +0.100
-   * - top-09 (adopted)
+   * - top-09
      - taller tile, BIST writes from the east strip, BIST return path and
        functional nets to the logic column, 5% track reserve on Metal3 and
        Metal5
      - 3.342 mm2
      - 22.0%
-     - 9, 20
-     - +0.178, +0.101
+     - 65, 77
+     - +0.173, +0.100
+   * - top-10 (adopted)
+     - as top-09 with margins of 7.56 and 9.6 um, logic column 130 um, east
+       strip 70 um, 20% and 10% track reserve on Metal2 and Metal4
+     - 3.168 mm2
+     - 26.0%
+     - 147, 106
+     - +0.136, +0.100
 
-Run top-09 has the smallest die of these attempts that routes: its detailed
-route ended with no violation. Its global route left 20 tracks over the
-adjusted capacity after repair, at the west mouths of pairs 2 and 3, and
-every one of those edges still had free tracks. The outline goal of
-3,170,000 um2 is missed by 5.4%. It assumes that the SRAMs, their 20 um
-halos, the tiles and the top's cells at 62% pack into one rectangle, while
-the SRAM column alone takes 794.48 um of the width and the pairs' vertical
-routing needs about 250 um beside it, in the logic column and the east
-strip. Two arrangements were derived and not run: SRAMs in R90 stand
-784.48 um high, so only one fits the height and eight side by side take
-950 um of width, and two columns of pairs need 1569 um of width.
+Run top-10 has the smallest die of these attempts, and it routes with no
+router or antenna violation. Its global route left 106 tracks over the
+adjusted capacity after repair, beside the west mouths, and every one of
+those edges still had free tracks. It meets the outline goal of
+3,170,000 um2 with 1,600 um2 to spare. Run top-09 routed at 3.342 mm2, and
+the width that top-10 takes from it comes from the margins (19 um), the
+logic column (18 um) and the east strip (31 um), which the vertical buses
+then fill more densely (``make mouths-top``). Two arrangements were derived
+and not run: SRAMs in R90 stand 784.48 um high, so only one fits the height
+and eight side by side take 950 um of width, and two columns of pairs need
+1569 um of width.
 
 Metal5 over the tiles
 ---------------------

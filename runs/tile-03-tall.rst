@@ -49,5 +49,11 @@ The sign-off ran on the working tree of commit ``1fa13a5`` with the
 testbench of that commit (``signoff run signoff/geneva_tile.toml``), and gave
 SIGNOFF PASS with all 29 applicable checks passed and the goal on the die
 area met. The same four control mutants survived as in run 02 (91, 93, 101,
-104). The figures of the release are those of the clean run recorded in the
-release record.
+104).
+
+The tile was then rebuilt once the flow read vias at the kit's resistance
+per cut (run top-09 gives the cause), and signed off again with SIGNOFF PASS
+at +0.299 ns of setup and +0.077 ns of hold, with 22,100 placed cells. The
+repairs now see the via resistance that the sign-off's extraction counts, so
+the tile's own margins grew. The figures of the release are those of the
+clean run recorded in the release record.
