@@ -117,6 +117,13 @@ signoff: tile top
 	signoff run signoff/geneva_top.toml -j 8 --out build/signoff-run/geneva_top
 	$(MAKE) checks xcheck
 
+# the quarter-wave tables against their formula
+QUARTER_WAVE ?= rtl/geneva_quarter_wave.sv
+.PHONY: check-tables
+
+check-tables:
+	$(PYTHON) rtl/gen/quarter_wave_tables.py | diff - $(QUARTER_WAVE)
+
 # continuous integration
 CI = build/ci
 .PHONY: ci

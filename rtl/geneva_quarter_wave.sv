@@ -4,7 +4,9 @@ module geneva_quarter_wave (
   output logic [7:0]  slope
 );
 
-  // T, 13 bits unsigned
+  // written by rtl/gen/quarter_wave_tables.py, not to be edited by hand
+
+  // sine at index * pi / 128, full scale 8191, 13 bits unsigned
   always_comb begin
     case (index)
       6'd0: value = 13'd0;
@@ -74,7 +76,7 @@ module geneva_quarter_wave (
     endcase
   end
 
-  // D, 8 bits unsigned
+  // rise to the next sine entry (8191 after index 63), 8 bits unsigned
   always_comb begin
     case (index)
       6'd0: slope = 8'd201;
