@@ -121,6 +121,36 @@ timing of each mode with that mode's constraints.
      - not routed
      - 10,106
      - not recorded
+   * - ``tile-03-tall``
+     - tile
+     - sign-off
+     - +0.299
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 22,100
+     - 299,680
+   * - ``top-09-split``
+     - top
+     - routed
+     - +0.196
+     - 0
+     - +0.101
+     - 77
+     - 0
+     - 10,675
+     - not recorded
+   * - ``top-10-goal``
+     - top
+     - sign-off
+     - +0.095
+     - 0
+     - +0.072
+     - 106
+     - 0
+     - 9,941
+     - 176,540
    * - ``antenna-01-tile-edge``
      - top
      - antenna check
