@@ -240,7 +240,7 @@ Columns and strips
      - 1440.96 um
      - four tiles and two channels
    * - Logic column
-     - 147.64 um
+     - 129.40 um
      - combiner, sequencer, core side of the ring crossing, advance and
        strobe copies and reset release registers for ``u_tile1`` and
        ``u_tile3``, ring node at the north end, BIST return path in the
@@ -249,7 +249,7 @@ Columns and strips
      - 794.48 um
      - four pairs, 784.48 um of SRAM and a 5 um halo on each side
    * - East strip
-     - 103.32 um
+     - 72.60 um
      - BIST write registers, DAC registers, second capture-monitor stage
 
 The registers of the edge interfaces are placed by the flow before global
@@ -298,20 +298,21 @@ Ports
      - ``scan_en``, ``clk_core``, ``scan_mode``
      - below the vertical channel
    * - South
-     - scan chains of ``u_tile1``, ``u_tile3`` and the top, then
-       ``rst_core_n``
+     - scan chains of ``u_tile1``, ``u_tile3`` and the top
      - below ``u_tile3``, ending 300 um west of the SRAM column halo
    * - South
-     - ``bist_rdata``
+     - ``rst_core_n``, ``bist_rdata``
      - the last 300 um before the SRAM column halo, below ``u_tile3`` and
-       the logic column
+       the logic column, with ``rst_core_n`` between the first two
+       ``bist_rdata`` pins
    * - South
      - BIST inputs
      - below the east strip
 
 Horizontal-edge pins use Metal3, and vertical-edge pins use Metal4. No pin
-stands below or above the SRAM column, which stands within 3.78 um of the
-core's north and south edges and leaves only the core margin to route along.
+stands below or above the SRAM column, which stands 4.81 um clear of the
+core's north and south edges and leaves little more than the core margin to
+route along.
 The capture-bus pins on both edges are spread over the heights at which SRAM
 bodies stand, so that each bit crosses the SRAM column on Metal5 above a
 macro and none passes through a pair strip (run top-02).

@@ -8,10 +8,8 @@ single supply from TopMetal2, drives its two clocks and two resets, and
 connects its port interfaces on all four edges.
 
 Every figure below names its source, either a make target or a run record
-under ``runs/``. The top floorplan is being reworked, and a source marked
-*(floorplan)* gives a figure that will change with it, such as the outline,
-the strap positions and the pin positions. Such a figure is refreshed by
-running its target again on the new layout.
+under ``runs/``. The layouts are those of runs ``tile-03-tall`` and
+``top-10-goal``.
 
 Views
 -----
@@ -34,7 +32,7 @@ copy.
    * - Abstract
      - ``geneva_top.lef``
      - outline, signal pins with their antenna figures, obstructions on
-       Metal1 to TopMetal1, supply pins on TopMetal1
+       Metal1 to Metal5, supply pins on TopMetal1
    * - Timing
      - ``geneva_top_slow.lib``, ``geneva_top_typical.lib``,
        ``geneva_top_fast.lib``
@@ -97,21 +95,21 @@ Outline and placement
      - Value
      - Source
    * - Outline
-     - 2903.04 x 1451.52 um, 4.214 mm2, origin at the south-west corner
-     - ``make handoff`` *(floorplan)*
+     - 2517.12 x 1258.74 um, 3.168 mm2, origin at the south-west corner
+     - run ``top-10-goal``
    * - Core inside the outline
-     - 18.90 um at the north and south edges, 19.20 um at the west and east
+     - 7.56 um at the north and south edges, 9.60 um at the west and east
        edges
-     - run ``top-05-signoff`` *(floorplan)*
+     - run ``top-10-goal``
    * - Signal routing
      - Metal2 to Metal5
-     - run ``top-05-signoff``
+     - run ``top-10-goal``
    * - Supply pins
      - TopMetal1, vertical straps
-     - ``make handoff``
+     - run ``top-10-goal``
    * - Layers left to the chip
      - TopVia2 and TopMetal2
-     - ``make handoff``
+     - run ``top-10-goal``
 
 Place the block in R0, the orientation in which it was signed off. The
 abstract gives no SYMMETRY statement. The supply straps run north-south on
@@ -120,12 +118,14 @@ direction, so a rotation by 90 degrees would leave the block's straps
 parallel to the chip's and is not allowed. MX, MY and R180 keep the straps vertical but move each interface to
 the opposite edge. None of them has been checked.
 
-The abstract carries obstructions on Metal1 to TopMetal1, with the real
-shapes on Metal5 and TopMetal1 and merged shapes on Metal1 to Metal4. The
-block's GDS has no shape on TopVia2 or TopMetal2 (``make handoff``). The
-chip routes nothing over the block below TopMetal2. The block needs no
-keep-out outside its outline, but every signal pin sits on the outline's
-edge and must be reached from outside it.
+The abstract carries obstructions on Metal1 to Metal5, with the real shapes on
+Metal5 and merged shapes on Metal1 to Metal4. A shape that touches a pin on
+its own layer is given as part of that pin, so every TopMetal1 shape of the
+block, the tiles' straps included, is a supply pin and the abstract has no
+TopMetal1 obstruction. The block's GDS has no shape on TopVia2 or TopMetal2
+(run ``top-10-goal``). The chip routes nothing over the block below TopMetal2.
+The block needs no keep-out outside its outline, but every signal pin sits on
+the outline's edge and must be reached from outside it.
 
 The block holds no metal fill, and its own DRC ran without the density
 rules. The chip's fill must bring the area of the block within the kit's
@@ -139,8 +139,8 @@ The west and east edges carry their pins on Metal3 and the north and south
 edges on Metal4. ``geneva_top.pins`` gives every pin in order, walking the
 edges anticlockwise from the south-west corner. The positions below are
 along the edge, from the south end of the west and east edges and from the
-west end of the north and south edges, all *(floorplan)* from ``make
-handoff``.
+west end of the north and south edges, all from the routed layout of run
+``top-10-goal``.
 
 .. list-table::
    :header-rows: 1
@@ -152,52 +152,61 @@ handoff``.
    * - Sample in
      - ``adc_i``, ``adc_q``, ``adc_valid``, ``adc_ramp_start``
      - west
-     - 669.48 to 785.82
+     - 571.20 to 687.54
    * - Capture monitor in
      - ``cap_in[159:0]``
      - west
-     - 240.66 to 1210.86 in four groups, at the heights of the SRAM bodies
+     - 20.58 to 1238.16 in six groups, at the heights of the SRAM bodies
    * - DAC out
      - ``dac_i``, ``dac_q``, ``dac_valid``
      - east
-     - 669.90 to 785.40
+     - 571.62 to 687.12
    * - Capture monitor out
      - ``cap_out[159:0]``
      - east
-     - 240.66 to 1210.86 in four groups
+     - 20.58 to 1238.16 in six groups
    * - Ring in
      - ``ring_in_valid``, ``ring_in_data``
      - north
-     - 1570.56 to 1766.40
+     - 1222.56 to 1418.40
    * - Ring clock and reset
      - ``clk_ring``, ``rst_ring_n``
      - north
-     - 1773.12, 1783.20
+     - 1425.60, 1435.68
    * - Ring out
      - ``ring_out_valid``, ``ring_out_data``
      - north
-     - 1790.40 to 1986.24
+     - 1442.40 to 1638.24
    * - Scan, tiles 0 and 2
      - ``scan_in`` and ``scan_out`` of chains 0 to 3 and 8 to 11
      - south
-     - 85.92 to 273.60
+     - 76.32 to 264.00
    * - Core clock and scan control
      - ``scan_en``, ``clk_core``, ``scan_mode``
      - south
-     - 837.60, 844.32, 851.04
+     - 783.84, 790.56, 797.28
    * - Scan, tiles 1 and 3 and the top
      - ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 20
      - south
-     - 1412.64 to 1605.12
+     - 1144.32 to 1336.80
    * - Core reset
      - ``rst_core_n``
      - south
-     - 1613.76
-   * - BIST
-     - ``bist_en``, ``bist_select``, ``bist_address``, ``bist_write``,
-       ``bist_read``, ``bist_wdata``, ``bist_mask``, ``bist_rdata``
+     - 1345.44, between ``bist_rdata[0]`` and ``bist_rdata[1]``
+   * - BIST read data
+     - ``bist_rdata``
      - south
-     - 1620.00 to 1987.20
+     - 1342.56 to 1638.24
+   * - BIST inputs
+     - ``bist_en``, ``bist_select``, ``bist_address``, ``bist_write``,
+       ``bist_read``, ``bist_wdata``, ``bist_mask``
+     - south
+     - 2435.04 to 2502.72
+
+The ring pins stand over the east end of ``u_tile1`` and the logic column,
+and ``bist_rdata`` under ``u_tile3`` and the logic column. The BIST inputs
+stand under the east strip, below the registers that drive the SRAMs' BIST
+pins. No pin stands on the north or south edge over the SRAM column.
 
 Power
 -----
@@ -214,34 +223,34 @@ Positions are strap centres from the west edge of the outline.
      - Positions (um)
      - Source
    * - ``VDD``
-     - 39
-     - 41.76 + n x 72.96 for n = 0 to 38 (41.76 to 2814.24)
-     - ``make handoff`` *(floorplan)*
+     - 34
+     - 60.96 + n x 72.96 for n = 0 to 33 (60.96 to 2468.64)
+     - run ``top-10-goal``
    * - ``VSS``
-     - 41
-     - 5.28 + n x 72.96 for n = 1 to 39 (78.24 to 2850.72), and 48.24 and
-       838.40
-     - ``make handoff`` *(floorplan)*
+     - 36
+     - 24.48 + n x 72.96 for n = 0 to 34 (24.48 to 2505.12), and 783.68
+     - run ``top-10-goal``
 
-The straps west and east of the tile block, and the ``VDD`` strap at 844.32
-um between the tile columns, are pins over the full height. The 20 straps of
-each net that cross the tile block are pins only in three bands, y = 0 to
-140.36 um, 717.57 to 737.60 um and 1314.81 to 1451.52 um (inner edges 0.13
-um higher for ``VSS``). Between the bands they are the tiles' own straps,
-which the abstract shows as obstruction. The ``VSS`` strap at 838.40 um,
-between the tile columns, is a pin in 76 pieces from y = 139.23 to 1312.29
-um. ``geneva_top.straps`` lists the pin spans of every strap, all
-*(floorplan)* from ``make handoff``.
+The 38 straps that cross the tile block, ``VSS`` from 97.44 to 1483.68 um
+and ``VDD`` from 133.92 to 1447.20 um, are pins from y = 7.56 to 1251.18 um,
+the height of the tile block, and stop 7.56 um short of the north and south
+edges. Over the tiles they are the tiles' own straps, which the top joins
+across the horizontal channel. The ``VSS`` strap at 783.68 um, in the
+vertical channel, is a pin from y = 6.93 to 620.55 um and from 634.41 to
+1251.40 um. Every other strap, the ``VDD`` strap at 790.56 um between the
+tile columns included, is a pin over the full height. ``geneva_top.straps``
+lists the pin spans of every strap.
 
 The chip's TopMetal2 straps run east-west and join the block's straps by
-TopVia2 wherever they cross a pin span. Over the tile block that is only
-within the three bands. A TopVia2 is 0.9 um square (TV2.a) and needs 0.5 um
-of TopMetal1 around it (TV2.c), so each 2.2 um strap takes one column of
-vias. The chip's own TopMetal2 straps must keep the kit's layout rules of
-section 5.25, at least 2.0 um wide (TM2.a) and 2.0 um apart (TM2.b), and 5.0
-um apart where one of two lines is wider than 5.0 um over a parallel run of
-more than 50 um (TM2.bR). The block uses no TopMetal2, so the chip's straps
-and fill provide the TopMetal2 density over it (TM2.c, TM2.d).
+TopVia2 wherever they cross a pin span. Within 7.56 um of the north and south
+edges a TopMetal2 strap therefore meets only the straps west and east of the
+tile block and the ``VDD`` strap at 790.56 um. A TopVia2 is 0.9 um square
+(TV2.a) and needs 0.5 um of TopMetal1 around it (TV2.c), so each 2.2 um strap
+takes one column of vias. The chip's own TopMetal2 straps must keep the kit's
+layout rules of section 5.25, at least 2.0 um wide (TM2.a) and 2.0 um apart
+(TM2.b), and 5.0 um apart where one of two lines is wider than 5.0 um over a
+parallel run of more than 50 um (TM2.bR). The block uses no TopMetal2, so the
+chip's straps and fill provide the TopMetal2 density over it (TM2.c, TM2.d).
 
 The specification allows a static IR drop of 3% of the supply on the rail,
 of which 1.5% is given to each level of the block. The sign-off analysis
@@ -256,24 +265,24 @@ holds every TopMetal1 pin shape at the supply, at the typical corner
      - Share of the limit
      - Source
    * - Static drop inside a tile
-     - 0.034% (0.41 mV)
-     - 2.3% of the tile's 1.5%
-     - run ``tile-02-signoff``
+     - 0.057% (0.69 mV)
+     - 3.8% of the tile's 1.5%
+     - run ``tile-03-tall``
    * - Static drop of the top, with each tile as a load at its pins
-     - 0.116% (1.40 mV)
-     - 7.8% of the top's 1.5%
-     - run ``top-05-signoff`` *(floorplan)*
+     - 0.145% (1.74 mV)
+     - 9.7% of the top's 1.5%
+     - run ``top-10-goal``
    * - Static drop of the block, both added
-     - 0.150% (1.80 mV)
-     - 5.0% of the 3% for the rail
-     - both runs *(floorplan)*
+     - 0.203% (2.43 mV)
+     - 6.8% of the 3% for the rail
+     - both runs
    * - Power at the typical corner
-     - 48.4 mW, of which 7.57 mW in each tile
+     - 48.3 mW, of which 7.64 mW in each tile
      - not limited
-     - run ``top-05-signoff``
+     - run ``top-10-goal``
 
 The chip's grid must keep its own drop to the block's pin shapes within the
-rest of the budget, 2.85% of the supply, and must connect every pin shape for
+rest of the budget, 2.80% of the supply, and must connect every pin shape for
 the block's figure to hold.
 
 Clocks
@@ -298,52 +307,55 @@ the block's clock pin by that mean arrival.
      - Source
    * - ``clk_core`` latency in the views, least to most, at a 0.1 ns
        transition
-     - 1.346 to 1.541
-     - 0.863 to 1.007
-     - 0.577 to 0.701
-     - ``make handoff`` *(floorplan)*
+     - 1.332 to 1.901
+     - 0.895 to 1.195
+     - 0.619 to 0.792
+     - run ``top-10-goal``
    * - ``clk_core`` mean arrival at the registers
-     - 1.548
-     - 0.998
-     - 0.681
-     - run ``top-05-signoff`` *(floorplan)*
+     - 1.543
+     - 0.988
+     - 0.676
+     - run ``top-10-goal``
    * - ``clk_core`` port registers, largest distance from the mean
-     - 0.088
-     - 0.083
-     - 0.081
-     - run ``top-05-signoff`` *(floorplan)*
+     - 0.405
+     - 0.213
+     - 0.110
+     - run ``top-10-goal``
    * - ``clk_core`` insertion delay, latest register
-     - 1.647
+     - 2.065
      -
-     - 0.721
-     - ``make check-clock-tree`` *(floorplan)*
+     - 0.831
+     - ``make check-clock-tree``
    * - ``clk_core`` skew across the registers of all four tiles
-     - 0.115
+     - 0.097
      -
-     - 0.051
-     - ``make check-clock-tree`` *(floorplan)*
+     - 0.063
+     - ``make check-clock-tree``
    * - ``clk_ring`` latency in the views, at a 0.1 ns transition
-     - 0.302 to 0.322
-     - 0.205 to 0.219
-     - 0.145 to 0.157
-     - ``make handoff`` *(floorplan)*
+     - 0.189 to 0.204
+     - 0.135 to 0.147
+     - 0.101 to 0.111
+     - run ``top-10-goal``
    * - ``clk_ring`` mean arrival at the registers
-     - 0.361
-     - 0.225
-     - 0.150
-     - run ``top-05-signoff`` *(floorplan)*
+     - 0.241
+     - 0.153
+     - 0.102
+     - run ``top-10-goal``
    * - ``clk_ring`` port registers, largest distance from the mean
-     - 0.013
-     - 0.010
-     - 0.008
-     - run ``top-05-signoff`` *(floorplan)*
+     - 0.007
+     - 0.006
+     - 0.006
+     - run ``top-10-goal``
 
 The specification limits the ``clk_core`` insertion delay to 4.6 ns and the
 skew across the tile registers to 0.7 ns. The sign-off holds the clock
 transition at the registers to 150 ps at the typical corner, and the block
-reaches 72 ps. The flat figures come from both routed netlists with their
-parasitics, so they include the tiles, which the views represent by their
-own latency. The constraints that go with these figures:
+reaches 104 ps. The ``bist_rdata`` registers are the latest ``clk_core``
+registers of the block, and they set the insertion delay, the largest
+distance of a port register from the mean and the slowest transition. The
+flat figures come from both routed netlists with their parasitics, so they
+include the tiles, which the views represent by their own latency. The
+constraints that go with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -491,12 +503,12 @@ through every chain of the final netlists.
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - ``clk_core``
      - 349, 349, 349, 348
-     - ``make top`` *(floorplan)*
+     - ``make top``
    * - 20, top
      - ``scan_in[20]``, ``scan_out[20]``
      - ``clk_ring``
      - 132
-     - ``make top`` *(floorplan)*
+     - ``make top``
 
 The SRAMs are on no chain and are tested through the BIST port, which reaches
 each SRAM's own BIST pins through registers in the ``clk_core`` domain.
@@ -513,8 +525,6 @@ refused (specification, section BIST).
 What the views leave out
 ------------------------
 
-* The tiles' TopMetal1 straps are obstruction in the abstract, so the chip's
-  grid sees the straps over the tile block as pins only in the three bands.
 * Each signal pin's antenna figures in the abstract are the router's own,
   checked against the cells on the pin's net when the views are written. The
   partial metal areas and cumulative ratios are not recomputed by that check.
@@ -525,18 +535,22 @@ What the views leave out
 * The parasitics of every corner come from one nominal extraction, with the
   capacitance scaled and the resistance unchanged.
 * The block's DRC left out the density rules, and the tiles and SRAMs were
-  checked in their own runs, not inside the top's (runs ``tile-02-signoff``
-  and ``top-05-signoff``).
+  checked in their own runs, not inside the top's (runs ``tile-03-tall``
+  and ``top-10-goal``).
 
 Some figures rest on an abstract or on a typical-only model:
 
-* The top's sign-off times the tiles through the tile's timing views. Run
-  ``handoff-01-views`` compares them with the tile alone and with flat timing
-  of both routed netlists (``make compare-views``). The functional tile pins
-  agree with flat timing within 14 ps at the slow and fast corners. The scan
-  ports differ by up to 62 ps, on the pessimistic side for setup, and the
-  view is up to 55 ps optimistic there. At the corner where each check binds
-  the optimism stays within that check's clock uncertainty. The reset's recovery check is 50 to 215 ps pessimistic in the view.
+* The top's sign-off times the tiles through the tile's timing views.
+  ``make compare-views`` compares them with the tile alone and with flat
+  timing of both routed netlists of runs ``tile-03-tall`` and
+  ``top-10-goal``. The functional tile pins agree with flat timing within
+  25 ps at the slow and fast corners. The scan ports differ by up to 156 ps.
+  At the slow corner the view is up to 90 ps pessimistic for the setup of
+  ``scan_in`` and up to 156 ps for the early arrival of ``scan_out``, and it
+  is up to 77 ps optimistic for the late arrival of ``scan_out``. At the
+  corner where each check binds the optimism stays within that check's clock
+  uncertainty. The reset's recovery check is 164 to 171 ps pessimistic in
+  the view at the slow corner.
 * The top's IR drop takes each tile as one load at its pins with the power
   of the tile's own sign-off, and the tile's drop is added from its own run.
 * The IR drop, the power and the clock transition are figures of the typical
