@@ -24,18 +24,25 @@ bench-build:
 		-Mdir $(SIM_OUT)/verilator > $(SIM_OUT)/verilator/build.log 2>&1 \
 		|| { tail -n 30 $(SIM_OUT)/verilator/build.log; echo "bench build failed, see $(SIM_OUT)/verilator/build.log"; exit 1; }
 
-# one line per run; a run passes on exit 0 with BENCH PASS, no BENCH FAIL and no error
+# one line per run; a run passes on exit 0 with BENCH PASS, no BENCH FAIL and no error. A run that
+# gives Verilator's random start plusargs starts the design from the same kind of state here.
 test:
 	@mkdir -p $(SIM_OUT)/runs
 	@period=$$($(design_field) 'd["clocks"][0]["period_ns"]'); \
+	top=$$($(design_field) 'd["top"]'); \
 	runs=$$($(design_field) '"\n".join(d["bench"]["plusargs"])'); \
 	failed=0; total=0; started=$$(date +%s.%N); \
 	while IFS= read -r args; do \
 		[ -n "$$args" ] || continue; \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log=$(SIM_OUT)/runs/$$(echo "$$name" | tr '=,' '-_').log; \
+		start=; \
+		if echo "$$args" | grep -q '+verilator+rand+reset+2'; then \
+			start=$$(echo "$$args" | sed -n 's/.*+verilator+seed+\([0-9]*\).*/\1/p'); \
+			start="--two-state=random:$${start:-0} --two-state-module $$top"; \
+		fi; \
 		begin=$$(date +%s.%N); \
-		$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) $$args +period_ns=$$period > $$log 2>&1; code=$$?; \
+		$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) $$start $$args +period_ns=$$period > $$log 2>&1; code=$$?; \
 		took=$$(awk "BEGIN { print $$(date +%s.%N) - $$begin }"); \
 		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $$log; then \
 			verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
