@@ -43,7 +43,9 @@
       "+test=overrun +seed=7",
       "+test=status +seed=8 +ring_period_ns=40.7",
       "+test=bist +seed=9",
-      "+test=arith +seed=10"
+      "+test=arith +seed=10",
+      "+test=races +seed=11",
+      "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+33"
     ]
   },
   "spec": "doc/plan.rst",
