@@ -91,3 +91,13 @@ timing of each mode with that mode's constraints.
      - 0
      - 10,281
      - 175,431
+   * - ``mutants-01``
+     - tile and top
+     - bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
