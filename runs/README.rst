@@ -171,3 +171,13 @@ timing of each mode with that mode's constraints.
      - 0
      - 22,112 and 10,281
      - 299,599 and 175,431
+   * - ``mutants-01``
+     - tile and top
+     - bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
