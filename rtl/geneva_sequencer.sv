@@ -347,9 +347,10 @@ module geneva_sequencer
     ramp_index
   };
 
-  // written to pass before the first reset edge in four-state runs
-  assert property (@(posedge clk) (boundary === 1'b1) |-> advance);
-  assert property (@(posedge clk) (swap === 1'b1) |-> pending);
-  assert property (@(posedge clk) (play_accepted === 1'b1) |-> !swap);
+  // written to pass before the first reset edge in four-state runs, and
+  // held off while in reset, where a random start state may break them
+  assert property (@(posedge clk) disable iff (!rst_n) (boundary === 1'b1) |-> advance);
+  assert property (@(posedge clk) disable iff (!rst_n) (swap === 1'b1) |-> pending);
+  assert property (@(posedge clk) disable iff (!rst_n) (play_accepted === 1'b1) |-> !swap);
 
 endmodule

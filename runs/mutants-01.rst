@@ -35,7 +35,10 @@ chosen by its start state. A start in which the core reset synchronizer is
 already low gives no reset edge, and the sequencer's RTL assertions can then
 fail at the first clock edge, before the reset has acted (seeds 2, 8 and 9
 in the simulator). They sample register values that the reset clears on that
-same edge.
+same edge. The three assertions are now held off while the sequencer's reset
+is asserted, which changes no synthesized logic, and the ``power_up`` start
+with seeds 2, 8, 9 and 33 then passes in the simulator (run by hand once, not
+part of ``make test``).
 
 .. list-table::
    :header-rows: 1
