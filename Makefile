@@ -136,7 +136,7 @@ ci:
 	signoff run signoff/geneva_tile.toml --early $(TILE)/5_place.def -j 4 --out $(CI)/early-tile
 	signoff run signoff/geneva_top.toml --early $(TOP)/5_place.def -j 4 --out $(CI)/early-top
 	$(MAKE) equiv-tile equiv-top
-	$(MAKE) check-floorplan check-ci-gate test-checks
+	$(MAKE) check-floorplan check-ci-gate test-checks check-tables
 
 # the README's layout picture, scaled down from the top's own
 doc/layout.png: $(TOP)/final.png
