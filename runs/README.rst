@@ -151,6 +151,16 @@ timing of each mode with that mode's constraints.
      - 0
      - 9,941
      - 176,540
+   * - ``release-1.0``
+     - tile and top, commit ``1ec5eb1``, clean checkout
+     - sign-off and release
+     - +0.299, +0.095
+     - 0
+     - +0.077, +0.072
+     - 0, 106
+     - 0
+     - 22,100 and 9,941
+     - 299,683 and 176,545
    * - ``antenna-01-tile-edge``
      - top
      - antenna check

@@ -1,0 +1,79 @@
+Release 1.0
+===========
+
+Release 1.0 hands Geneva-RTS to chip integration as one hard block,
+``geneva_top``, with its tile ``geneva_tile`` as a second level. Both levels
+were built from commit ``1ec5eb1`` in a clean checkout with an empty build
+folder, by ``make signoff`` and ``make handoff`` at eight threads, and signed
+off by the sign-off command (run record ``release-1.0``).
+
+Contents
+--------
+
+``make handoff`` writes the views of both levels to ``build/handoff/``, with
+a ``MANIFEST`` that names the commit and the SHA-256 checksum of each file.
+The integration notes describe each view and how to use it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files of each level
+   * - Layout
+     - ``LEVEL.gds``, the top's merged with the tiles and the kit's SRAM
+       layout
+   * - Abstract
+     - ``LEVEL.lef``, with each signal pin's antenna figures and the supply
+       pins on TopMetal1
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, each
+       written in a session with only its corner loaded
+   * - Netlist
+     - ``LEVEL.v``
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``, one
+       nominal extraction with the capacitance spread of each corner
+   * - Constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+   * - Pin order, straps and figures
+     - ``LEVEL.pins``, ``LEVEL.straps``, ``LEVEL.figures``
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``geneva_tile``
+     - ``geneva_top``
+   * - ``make signoff``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``signoff run --release``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The top meets the outline goal at 2517.12 x 1258.74 um (3,168,400 um2),
+with +0.095 ns of setup and +0.072 ns of hold, and the tile at 705.60 x
+608.58 um with +0.299 ns and +0.077 ns. The project's own checks pass, the
+top's utilization excepted.
+
+Open items
+----------
+
+* The top's logic fills 28.6% of the area that the tiles, the SRAMs and
+  their halos leave free, against the specification's 62%. The die is set by
+  the tile block and by the vertical routing beside the SRAM column, and the
+  top holds about a third of its planned logic (``signoff/pending``).
+* Three mutants of the tile and one of the top survive. None can be seen at
+  the ports by the reasoning of run ``mutants-01``, but no proof settled them
+  (``signoff/pending``).
+* The ``bist_rdata`` registers arrive 0.405 ns after the mean of the top's
+  port registers at the slow corner, against the sign-off's limit of 0.5 ns.
+* The block holds no fill. The DRC runs did not check density, and the
+  tile's release run left out the kit's extra rules.
+* The stricter antenna deck that counts no diode was not run on this
+  layout, and no layout at another size than S = 5 has been built.
+* The parasitics of every corner come from one nominal extraction with the
+  capacitance spread of the corner.
