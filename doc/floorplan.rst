@@ -433,11 +433,11 @@ Metal5 over the tiles
 About 380 nets cross the tile block east-west (design review, DR-10): the
 capture bus, the sample and strobe copies for the far tiles, two load buses
 and two tile outputs. The top routes them on Metal5 over the tiles. Across a
-tile's height of 570.78 um there are 1359 Metal5 tracks at 0.42 um, and 999
+tile's height of 608.58 um there are 1449 Metal5 tracks at 0.42 um, and 1064
 of them cross the whole tile clear of the tile's own Metal5 shapes (its
 straps at a 90.72 um pitch and the landing pads of its TopMetal1 stacks), as
 counted from the abstract by the floorplan script (an estimate, since the
-abstract is all that the count sees). The two tile rows give 1998 such
+abstract is all that the count sees). The two tile rows give 2128 such
 tracks, against about 380 nets.
 
 Power grid
@@ -474,14 +474,15 @@ straps. TopMetal2 is not used.
 The TopMetal1 straps are continuous across the die. Over each tile the top
 strap lies on the tile's own strap of the same net. The power-grid tool stops
 its straps short of a block's own TopMetal1, so each tile strap is joined to
-the top segments beside it by a wire of its net. Rows narrower than the strap
-pitch (the west strip and the vertical channel) get one extra strap of the
-net that the regular pitch misses. Metal5 straps stay narrower than 1.4 um,
-the width from which Metal5's wide-metal rules apply: wider straps left rails
-without their stack to TopMetal1. Over each SRAM, Metal5 straps cross the
-upright Metal4 pins. The VDD straps avoid the gap between ``VDD!`` and
-``VDDARRAY!`` in both R0 and MX, so that every VDD strap lands on one of the
-two pins.
+the top segments beside it by a wire of its net. The pattern begins with the
+strap of either net that falls first in the core, since it starts only at
+its offset. Rows narrower than the strap pitch (the west strip and the
+vertical channel) get one extra strap of the net that the regular pitch
+misses. Metal5 straps stay narrower than 1.4 um, the width from which
+Metal5's wide-metal rules apply: wider straps left rails without their stack
+to TopMetal1. Over each SRAM, Metal5 straps cross the upright Metal4 pins.
+The VDD straps avoid the gap between ``VDD!`` and ``VDDARRAY!`` in both R0
+and MX, so that every VDD strap lands on one of the two pins.
 
 .. list-table::
    :header-rows: 1
@@ -490,36 +491,39 @@ two pins.
      - Result
      - Source
    * - TopMetal1 alignment (design review, DR-12)
-     - VDD at 41.76 um and VSS at 5.28 um modulo 72.96 um from the die's
-       west edge, worst miss 0.000 um over the 80 straps of the four tiles
-     - measured (top-04, floorplan)
+     - VDD at 60.96 um and VSS at 24.48 um modulo 72.96 um from the die's
+       west edge, worst miss 0.000 um over the 76 straps of the four tiles
+     - measured (top-10, floorplan)
    * - Tile straps joined to the top grid
-     - 80 of 80
-     - measured (top-04, power grid)
+     - 76 of 76
+     - measured (top-10, power grid)
    * - Connectivity of VDD and VSS
      - every shape connected
-     - measured (top-04, power grid), grid check passed at sign-off
+     - grid check passed at sign-off (release-1.0)
    * - Static IR drop
-     - 0.12% (1.5 mV), against a limit of 1.5% for this level, the
-       specification's 3% split equally between the tile and the top
-     - estimate (top-04, sign-off), since the tiles' power is what their
-       Liberty views state
+     - 0.145% (1.74 mV) on VDD, 0.134% on VSS, against a limit of 1.5% for
+       this level, the specification's 3% split equally between the tile and
+       the top
+     - estimate (release-1.0, sign-off), since the tiles' power is what
+       their Liberty views state
 
 Clock tree
 ----------
 
-The ``clk_core`` port feeds one root inverter in the horizontal channel, and
-each tile clock pin hangs on a leaf of its own beside the block centre, so
-the four pins see the same path. The top's registers, SRAM clock pins and
-clock gates take the rest of the tree, whose leaves drive at most eight pins,
-the kit's fanout limit. The tree builder counts each tile pin with the clock
-latency of the tile's slow view, so that the pins come that much before the
-top's registers. A step after the tree (``flow/top/clock.tcl``) checks this
-balance and can put a buffer of one size behind all four pins. In the final
-layout it kept the pins on their leaves, at +0.009 ns against the top's
-registers by the views (run top-04, clock tree). Both trees are built under
-the fanout limit at every level, which gives the ``clk_ring`` tree a root
-level of its own.
+The ``clk_core`` port on the south edge feeds the tree up the vertical
+channel, and each tile clock pin hangs on a leaf of its own beside the block
+centre, so the four pins see the same path. The top's registers, SRAM clock
+pins and clock gates take the rest of the tree, whose leaves drive at most
+eight pins, the kit's fanout limit. The tree builder counts each tile pin
+with the clock latency of the tile's slow view, so that the pins come that
+much before the top's registers. A step after the tree
+(``flow/top/clock.tcl``) checks this balance and can put a buffer of one
+size behind all four pins. In the final layout it put the pins behind
+``sg13g2_buf_8``, at +0.017 ns against the top's registers by the views (run
+top-10, clock tree). The root branch to the east half of the tree runs over
+``u_tile3`` on Metal5, and three of its buffers stand in pair mouths
+(design review, F-6). Both trees are built under the fanout limit at every
+level, which gives the ``clk_ring`` tree a root level of its own.
 
 .. list-table::
    :header-rows: 1
@@ -530,39 +534,38 @@ level of its own.
      - Limit
      - Source
    * - Insertion delay, all ``clk_core`` registers
-     - 1.639 ns
-     - 0.731 ns
+     - 2.065 ns
+     - 0.831 ns
      - 4.6 ns
-     - measured (top-04, flat timing of the routed levels)
+     - measured (release-1.0, flat timing of the routed levels)
    * - Skew across the registers of the four tiles
-     - 0.082 ns
-     - 0.045 ns
+     - 0.097 ns
+     - 0.063 ns
      - 0.7 ns
-     - measured (top-04, flat timing of the routed levels)
+     - measured (release-1.0, flat timing of the routed levels)
    * - Mean arrival at the top's registers
-     - 1.515 ns
-     - 0.688 ns
+     - 1.543 ns
+     - 0.676 ns
      -
-     - measured (top-04, sign-off)
-   * - Skew among the top's registers
-     - 0.232 ns
-     -
-     -
-     - measured (top-04, sign-off)
+     - measured (release-1.0, sign-off)
+   * - Port registers from that mean
+     - 0.405 ns
+     - 0.110 ns
+     - 0.5 ns
+     - measured (release-1.0, sign-off)
 
-By flat timing the tile registers arrive 1.404 to 1.486 ns at the slow
-corner and 0.601 to 0.647 ns at the fast corner, about 0.07 ns before the
-mean of the top's registers at both corners. The tile views state that much
-more latency than the tile's netlist shows under its instance, and the tree
-follows the views.
+The latest ``clk_core`` registers of the top are the ``bist_rdata``
+registers in the BIST return fence, 0.405 ns after the mean at the slow
+corner, and they set the insertion delay above.
 
 Routing
 -------
 
-The top routes signals on Metal2 to Metal5. The global router holds back 30%
-of the tracks on Metal2 and Metal3, 20% on Metal4 and 15% on Metal5. Metal4
-carries the trunks along the logic column to the pair strips and Metal5 the
-buses over the tiles and into the strips, both with few pins to reach.
+The top routes signals on Metal2 to Metal5. The global router holds back
+20% of the tracks on Metal2, 5% on Metal3, 10% on Metal4 and 5% on Metal5.
+Metal3 and Metal5 carry every net of a pair strip through its mouths, and
+Metal2 and Metal4 the buses past the pairs in the logic column and the east
+strip, and the top's cells are sparse.
 
 .. list-table::
    :header-rows: 1
@@ -570,18 +573,18 @@ buses over the tiles and into the strips, both with few pins to reach.
    * - Figure
      - Value
      - Source
-   * - Global-routing overflow
-     - 0
-     - measured (top-04, global route)
+   * - Global-routing overflow against the adjusted capacity
+     - 147 tracks, 106 after the repairs, every edge with free tracks
+     - measured (top-10, global route)
    * - Tightest area
-     - 105% of what the router can fill, logic column beside pair 2
-     - measured (top-04, global route)
+     - 135% of what detailed routing can fill, beside pair 2's west mouth
+     - measured (top-10, global route)
    * - Router violations
      - 0
-     - measured (top-04, detailed route and repair stage)
+     - measured (release-1.0, sign-off)
    * - Wire length
-     - 2.482 m, Metal5 1.253 m
-     - measured (top-04, sign-off)
+     - 2.342 m, Metal5 1.184 m
+     - measured (release-1.0, sign-off)
 
 Layout results
 --------------
@@ -596,41 +599,46 @@ positive.
 .. list-table::
    :header-rows: 1
 
-   * - Stage (run top-04)
+   * - Stage (run top-10)
      - Functional setup, slow
      - Functional hold, fast
      - Shift setup, slow
      - Shift hold, fast
    * - Placement
-     - -0.901 (TNS -10.38)
-     - -0.256 (TNS -17.10)
-     - +4.650
-     - +0.090
+     - -4.139 (TNS -228.3)
+     - -0.235 (TNS -21.68)
+     - +4.503
+     - +0.089
    * - Clock tree
-     - +0.112
-     - +0.078
-     - +5.026
-     - +0.078
+     - +0.175
+     - +0.092
+     - +5.034
+     - +0.099
    * - Global route
-     - +0.246
-     - +0.101
-     - +5.146
-     - +0.101
+     - +0.131
+     - +0.096
+     - +5.068
+     - +0.096
    * - Routed, after the repair stage
-     - +0.238
-     - +0.125
-     - +5.064
-     - +0.125
-   * - Sign-off
-     - +0.237
-     - +0.105
+     - +0.139
+     - +0.073
      - +5.052
-     - +0.134
+     - +0.092
+   * - Final
+     - +0.101
+     - +0.074
+     - +4.732
+     - +0.102
+   * - Sign-off (release-1.0)
+     - +0.095
+     - +0.072
+     - +4.798
+     - +0.087
 
-Functional setup at the fast corner is +2.038 ns and hold at the slow corner
-+0.409 ns at sign-off. The worst functional setup path is the SRAM read of
-pair 1 into its pair read register. The three paths that missed in the
-previous layout now close on the routed design at the slow corner: the west
-tiles' outputs into stage 10 at +0.33 ns, the strobe copies into the tile
-pins at +1.10 ns, and the synchronized reset into the tiles at +2.57 ns. The
-stage 11 path into the DAC register has +0.28 ns.
+Functional setup at the fast corner is +2.046 ns and hold at the slow corner
++0.267 ns at sign-off. The worst functional setup path is the SRAM read of
+pair 2 into its pair read register (design review, DR-9). At placement the
+clocks are ideal, the wire estimates lead round the SRAMs and the repairs
+have not yet run. The worst path there runs into the enable of pair 3's
+bank B and misses by 4.1 ns, and it closes once the tree and its repairs are
+in.
