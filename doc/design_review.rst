@@ -163,8 +163,8 @@ Floorplan review
 The compact outline of run top-09 was given, with the requirements and the
 floorplan document, to a reviewer who had no part in it, to break it by
 concrete cases. The items below are its findings on the first routed layout
-of that outline, and the fixes went into the layout that the release signs
-off.
+of that outline. The fixes went into runs top-09 and top-10, and the layout
+of top-10 is the one that the release signs off.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ off.
      - The fence starts 2.5% of the core height (31 um) above the core's
        south edge, which leaves those rows to the port buffers. 8 cells on
        port nets remain within the SRAM column's width.
-     - global route and detailed route of top-09
+     - global route and detailed route of top-09 and top-10
    * - F-2
      - At S = 2 or 3 the tile block is lower than the SRAM column, the column
        sets the height, and the strips fall back to their minimum of 10 rows
@@ -203,13 +203,14 @@ off.
        the column from west to east on a layer below Metal5 to be a capture
        bit (13 such nets are scan links, BIST and DAC nets).
      - a one-off script on top-09's routed layout, not part of ``make checks``
+       and not repeated on top-10
    * - F-4
      - The sign-off found ``rebuffer2218/X`` at 302.3 fF against 300 fF at
        the slow corner, on a load-word net of pair 2 to ``u_tile2`` of
        1145 um. The routed repair had priced that net only roughly.
      - medium
      - The routed repair extracts every net exactly.
-     - sign-off electrical check of the top
+     - sign-off electrical check of the top (release-1.0)
    * - F-5
      - Paths across the SRAM column are thin: ``u_combiner.dac_q[8]`` had
        +0.035 ns in flat timing, and the BIST enable of pair 3 bank B +0.090 ns
@@ -233,7 +234,7 @@ off.
      - low
      - The return-select registers join the return fence. Scan stitching is
        unchanged.
-     - global route of top-09
+     - global route of top-09 and top-10
    * - F-8
      - The SRAM halos of 10 um at the pins, 2.4 um between pairs and 5 um at
        the sides replace the 20 um of DR-11, while the outline goal's
