@@ -73,7 +73,8 @@ Open items
   port registers at the slow corner, against the sign-off's limit of 0.5 ns.
 * The block holds no fill. The DRC runs did not check density, and the
   tile's release run left out the kit's extra rules.
-* The stricter antenna deck that counts no diode was not run on this
-  layout, and no layout at another size than S = 5 has been built.
+* The stricter antenna deck that counts no diode was run by hand over the
+  top GDS and found no violation, but it is not part of ``make signoff``. No
+  layout at another size than S = 5 has been built.
 * The parasitics of every corner come from one nominal extraction with the
   capacitance spread of the corner.

@@ -193,6 +193,8 @@ slack that the netlist lacks:
      - none
      - none
 
-Not run in this record: the stricter copy of the kit's antenna deck, which
-was run once on the layout of run ``top-05-signoff``, and a layout at any
-size other than S = 5.
+The stricter copy of the kit's antenna deck, which counts no protection
+diode, was run by hand over this run's top GDS (KLayout, six minutes, the
+same copy as in run ``top-05-signoff``). Its report holds 31 rule categories
+and no violation. It is not part of ``make signoff``. No layout at any size
+other than S = 5 was built.
