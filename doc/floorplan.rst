@@ -192,9 +192,11 @@ edges.
 
 The halos are hard placement blockages, and the floorplan removes the rows
 inside them, since their rails would tie a stack of vias to every TopMetal1
-strap there. The specification's 20 um halo is thereby kept only in the
-planned outline figure of the limits. It was sized down per side because
-the mouths, not the halos, carry the pair's nets (see below).
+strap there. The first floorplan used a halo of 20 um on every side (design
+review, DR-11), and the outline goal of the limits is still derived with it.
+The halos were sized down per side because the mouths, not the halos, carry
+the pair's nets (see below), and the floorplan check holds the layout to the
+widths above.
 
 Each pair exchanges about 350 nets with the rest of the top: its read and
 write requests from the sequencer (about 60), its load word to its tile
