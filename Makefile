@@ -141,3 +141,16 @@ ci:
 # the README's layout picture, scaled down from the top's own
 doc/layout.png: $(TOP)/final.png
 	convert $< -resize 600x -colors 64 $@
+
+# power by unit and class, and clock gating by unit, from the sign-off's power
+# tables of both levels; a report, not a check
+POWER_RUNS ?= build/signoff-run
+POWER_REPORT ?= build/power-report.rst
+.PHONY: power-report
+
+power-report:
+	$(PYTHON) flow/common/power_report.py --tile $(POWER_RUNS)/geneva_tile --top $(POWER_RUNS)/geneva_top \
+		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		$(wildcard $(POWER_RUNS)/geneva_top/power/macro*.lib) > $(POWER_REPORT).new
+	@mv $(POWER_REPORT).new $(POWER_REPORT)
+	@cat $(POWER_REPORT)
