@@ -3,6 +3,7 @@ module geneva_bist
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 bist_en,
   input  logic [2:0]           bist_select,
@@ -66,7 +67,33 @@ module geneva_bist
 
   always_ff @(posedge clk) begin
     address <= bist_address;
+  end
+
+  // the sram samples these on the edge after the one that loads them, and uses
+  // them only while a_bist_en is high there, which enable_first gives a cycle
+  // ahead, so they hold while the port is off
+  logic data_clk;
+  logic mask_clk;
+
+  geneva_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (enable_first),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  geneva_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (enable_first),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     write_data <= bist_wdata;
+  end
+
+  always_ff @(posedge mask_clk) begin
     bit_mask <= bist_mask;
   end
 
@@ -93,10 +120,19 @@ module geneva_bist
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic return_clk;
+
+  geneva_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_rdata <= '0;
-    end else if (return_valid) begin
+    end else begin
       bist_rdata <= pair_data[return_pair];
     end
   end

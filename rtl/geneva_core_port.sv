@@ -3,6 +3,7 @@ module geneva_core_port
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  rst_ring_n,
   input  logic                  scan_mode,
 
@@ -95,10 +96,17 @@ module geneva_core_port
   end
 
   // the ring keeps its held word stable for at least one clk_ring period after the toggle
-  always_ff @(posedge clk) begin
-    if (command_arrives) begin
-      command_word <= held_command;
-    end
+  logic command_clk;
+
+  geneva_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_arrives),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_word <= held_command;
   end
 
   // status snapshot
@@ -110,10 +118,17 @@ module geneva_core_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_take) begin
-      status_held <= status_snapshot;
-    end
+  logic status_clk;
+
+  geneva_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_take),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_held <= status_snapshot;
   end
 
 endmodule

@@ -46,7 +46,17 @@ module geneva_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the sample is taken only with valid, since no later stage reads it otherwise
+  logic capture_clk;
+
+  geneva_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (adc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_i <= adc_i;
     capture_q <= adc_q;
   end
@@ -96,11 +106,18 @@ module geneva_feeder
   logic [SAMPLE_WIDTH-1:0] head_i;
   logic [SAMPLE_WIDTH-1:0] head_q;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      head_i <= capture_i;
-      head_q <= capture_q;
-    end
+  logic head_clk;
+
+  geneva_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_i <= capture_i;
+    head_q <= capture_q;
   end
 
   // stages 3 and 4

@@ -3,6 +3,7 @@ module geneva_ring_node
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  rst_core_n,
   input  logic                  scan_mode,
 
@@ -122,7 +123,16 @@ module geneva_ring_node
 
   assign status_word_next = {15'd0, status_level_next[20], core_in_reset, sticky_next, status_level_next[19:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic status_clk;
+
+  geneva_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_arrives | status_clear | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_level <= '0;
       sticky <= '0;
@@ -141,10 +151,17 @@ module geneva_ring_node
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_taken) begin
-      held_command <= ring_in_data[RING_WIDTH-4:0];
-    end
+  logic held_clk;
+
+  geneva_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (command_taken),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_command <= ring_in_data[RING_WIDTH-4:0];
   end
 
   // outgoing word

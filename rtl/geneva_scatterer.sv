@@ -59,12 +59,15 @@ module geneva_scatterer
   end
 
   // prepared boundary increment
+  // the shadows change only on a load, so the sum is taken once, on the
+  // advancing edge after each load, and holds until the next
   logic                   clk_prepared;
   logic [PHASE_WIDTH-1:0] increment_prepared;
+  logic                   shadow_loaded;
 
   geneva_clock_gate u_gate_prepared (
     .clk(clk_core),
-    .enable(advance | in_reset),
+    .enable((advance & shadow_loaded) | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_prepared)
   );
@@ -100,6 +103,7 @@ module geneva_scatterer
   logic [PHASE_WIDTH-1:0] phase_increment;
   logic [PHASE_WIDTH-1:0] phase;
   logic                   strobe_s3;
+  logic                   strobe_s4;
 
   assign phase_increment = strobe ? increment_prepared : frequency_active;
 
@@ -114,11 +118,20 @@ module geneva_scatterer
     if (!rst_core_n) begin
       phase <= '0;
       strobe_s3 <= 1'b0;
+      strobe_s4 <= 1'b0;
+      shadow_loaded <= 1'b0;
     end else begin
       phase <= phase + phase_increment;
       strobe_s3 <= strobe;
+      strobe_s4 <= strobe_s3;
+      shadow_loaded <= load_select;
     end
   end
+
+  // gain and enable of the ramp that stage 6 works on
+  logic                  clk_gain;
+  logic [GAIN_WIDTH-1:0] gain_active;
+  logic                  enable_active;
 
   // stage 4 quarter-wave lookup
   logic [1:0]                quadrant;
@@ -152,7 +165,6 @@ module geneva_scatterer
   logic [VALUE_WIDTH-1:0]    value_n_s4;
   logic [SLOPE_WIDTH-1:0]    slope_n_s4;
   logic [1:0]                quadrant_s4;
-  logic                      strobe_s4;
 
   geneva_clock_gate u_gate_s4 (
     .clk(clk_core),
@@ -168,14 +180,6 @@ module geneva_scatterer
     value_n_s4 <= value_n;
     slope_n_s4 <= slope_n;
     quadrant_s4 <= quadrant;
-  end
-
-  always_ff @(posedge clk_s4 or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      strobe_s4 <= 1'b0;
-    end else begin
-      strobe_s4 <= strobe_s3;
-    end
   end
 
   // stage 5 linear correction and folding
@@ -210,8 +214,6 @@ module geneva_scatterer
   logic                        clk_s5;
   logic [AMPLITUDE_WIDTH-1:0]  sine_s5;
   logic [AMPLITUDE_WIDTH-1:0]  cosine_s5;
-  logic [GAIN_WIDTH-1:0]       gain_active;
-  logic                        enable_active;
 
   geneva_clock_gate u_gate_s5 (
     .clk(clk_core),
@@ -227,11 +229,18 @@ module geneva_scatterer
 
   // the boundary sample enters stage 5 on this edge, so its stage 6 product
   // is the first to use the new gain and enable
-  always_ff @(posedge clk_s5 or negedge rst_core_n) begin
+  geneva_clock_gate u_gate_gain (
+    .clk(clk_core),
+    .enable((advance & strobe_s4) | in_reset),
+    .test_enable(scan_en),
+    .gated_clk(clk_gain)
+  );
+
+  always_ff @(posedge clk_gain or negedge rst_core_n) begin
     if (!rst_core_n) begin
       gain_active <= '0;
       enable_active <= 1'b0;
-    end else if (strobe_s4) begin
+    end else begin
       gain_active <= shadow_gain;
       enable_active <= shadow_enable;
     end

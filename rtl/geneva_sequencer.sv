@@ -3,6 +3,7 @@ module geneva_sequencer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  logic                   boundary,
   input  logic                   bist_enabled,
@@ -126,7 +127,17 @@ module geneva_sequencer
   assign play_accepted = play_command & ~pending & (play_length != 8'd0) & (play_length <= 8'(RAMPS_PER_BANK));
   assign write_blocked = (playing & (command_bank == playing_bank)) | (pending & (command_bank == pending_bank));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // play state changes only at a boundary, a swap or an accepted request
+  logic play_clk;
+
+  geneva_clock_gate u_play_gate (
+    .clk         (clk),
+    .enable      (boundary | swap | play_accepted | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (play_clk)
+  );
+
+  always_ff @(posedge play_clk or negedge rst_n) begin
     if (!rst_n) begin
       playing <= 1'b0;
       playing_bank <= 1'b0;
@@ -151,7 +162,7 @@ module geneva_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge play_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       pending_bank <= 1'b0;
@@ -273,18 +284,34 @@ module geneva_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_command) begin
-      write_address <= command_word[39:32];
-      write_data <= command_word[31:0];
-    end
+  logic write_clk;
+
+  geneva_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_command),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= command_word[39:32];
+    write_data <= command_word[31:0];
   end
 
   // mute
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mute_clk;
+
+  geneva_clock_gate u_mute_gate (
+    .clk         (clk),
+    .enable      (mute_command | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mute_clk)
+  );
+
+  always_ff @(posedge mute_clk or negedge rst_n) begin
     if (!rst_n) begin
       mute <= '0;
-    end else if (mute_command) begin
+    end else begin
       mute <= command_word[SCATTERERS-1:0];
     end
   end

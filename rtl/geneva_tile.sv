@@ -37,27 +37,28 @@ module geneva_tile
   logic [ENTRY_WIDTH-WORD_LOW_WIDTH-1:0] load_word_high_r;
   logic [ENTRY_WIDTH-1:0]              load_word_r;
 
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      load_valid_r <= 1'b0;
+    end else if (advance) begin
+      load_valid_r <= load_valid;
+    end
+  end
+
+  // index and word are read only behind load_valid_r, so they load only with it
   geneva_clock_gate u_gate_load_a (
     .clk(clk_core),
-    .enable(advance | ~rst_core_n),
+    .enable(advance & load_valid),
     .test_enable(scan_en),
     .gated_clk(clk_load_a)
   );
 
   geneva_clock_gate u_gate_load_b (
     .clk(clk_core),
-    .enable(advance),
+    .enable(advance & load_valid),
     .test_enable(scan_en),
     .gated_clk(clk_load_b)
   );
-
-  always_ff @(posedge clk_load_a or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      load_valid_r <= 1'b0;
-    end else begin
-      load_valid_r <= load_valid;
-    end
-  end
 
   always_ff @(posedge clk_load_a) begin
     load_index_r <= load_index;

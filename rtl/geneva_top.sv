@@ -121,6 +121,7 @@ module geneva_top
   geneva_bist u_bist (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .bist_en         (bist_en),
     .bist_select     (bist_select),
     .bist_address    (bist_address),
@@ -157,6 +158,7 @@ module geneva_top
   geneva_ring_node u_ring_node (
     .clk            (clk_ring),
     .rst_n          (ring_rst_n),
+    .scan_en        (scan_en),
     .rst_core_n     (rst_core_n),
     .scan_mode      (scan_mode),
     .ring_in_valid  (ring_in_valid),
@@ -172,6 +174,7 @@ module geneva_top
   geneva_core_port u_core_port (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rst_ring_n      (rst_ring_n),
     .scan_mode       (scan_mode),
     .request_toggle  (request_toggle),
@@ -201,6 +204,7 @@ module geneva_top
   geneva_sequencer u_sequencer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .advance         (sequencer_advance),
     .boundary        (sequencer_boundary),
     .bist_enabled    (bist_enable_first),
