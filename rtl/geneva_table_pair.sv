@@ -54,21 +54,27 @@ module geneva_table_pair
   assign bank_write[0] = write_now & ~write_bank;
   assign bank_write[1] = write_now & write_bank;
 
-  logic [63:0] functional_data;
-  logic [63:0] functional_mask;
+  logic [31:0] high_data;
+  logic [31:0] low_data;
 
-  assign functional_data = {write_data, write_data};
-  assign functional_mask = write_high ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
+  assign high_data = write_high ? write_data : '0;
+  assign low_data = write_high ? '0 : write_data;
 
   // bank a and bank b
+  // the data and mask pins of each sram stay low unless it is written, so
+  // that a ring write toggles only the half of the one sram that it writes
   logic [63:0] bank_data [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic       memory_enable;
-    logic [7:0] address;
+    logic        memory_enable;
+    logic [7:0]  address;
+    logic [63:0] bank_write_data;
+    logic [63:0] bank_write_mask;
 
     assign memory_enable = (bank_read[b] | bank_write[b]) & ~scan_mode;
     assign address = bank_write[b] ? write_address : read_address;
+    assign bank_write_data = bank_write[b] ? {high_data, low_data} : '0;
+    assign bank_write_mask = bank_write[b] ? {{32{write_high}}, {32{~write_high}}} : '0;
 
     geneva_sram u_sram (
       .clk                (clk),
@@ -76,8 +82,8 @@ module geneva_table_pair
       .write_enable       (bank_write[b]),
       .read_enable        (bank_read[b] & ~bank_write[b]),
       .address            (address),
-      .write_data         (functional_data),
-      .bit_mask           (functional_mask),
+      .write_data         (bank_write_data),
+      .bit_mask           (bank_write_mask),
       .read_data          (bank_data[b]),
       .bist_enable        (bist_enable),
       .bist_memory_enable (bist_memory_enable[b] & ~scan_mode),
