@@ -166,9 +166,16 @@ module geneva_scatterer
   logic [SLOPE_WIDTH-1:0]    slope_n_s4;
   logic [1:0]                quadrant_s4;
 
+  // stages 4 and 5 matter only to a product whose gain is enabled, so they
+  // load while the active entry, the shadow entry or one being loaded is
+  // enabled, which covers every edge whose result reaches an enabled product
+  logic active;
+
+  assign active = enable_active | shadow_enable | load_select;
+
   geneva_clock_gate u_gate_s4 (
     .clk(clk_core),
-    .enable(advance | in_reset),
+    .enable((advance & active) | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_s4)
   );
@@ -217,7 +224,7 @@ module geneva_scatterer
 
   geneva_clock_gate u_gate_s5 (
     .clk(clk_core),
-    .enable(advance | in_reset),
+    .enable((advance & active) | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_s5)
   );
