@@ -1,9 +1,7 @@
 module geneva_mixer
   import geneva_pkg::*;
 (
-  input  logic                                         clk_core,
-  input  logic                                         scan_en,
-  input  logic                                         advance,
+  input  logic                                         clk_advance,
 
   input  logic [SCATTERERS_PER_TILE-1:0][SAMPLE_WIDTH-1:0] tone_i,
   input  logic [SCATTERERS_PER_TILE-1:0][SAMPLE_WIDTH-1:0] tone_q,
@@ -33,34 +31,18 @@ module geneva_mixer
     end
   end
 
-  logic                             clk_sum;
   logic signed [TONE_SUM_WIDTH-1:0] tone_sum_i;
   logic signed [TONE_SUM_WIDTH-1:0] tone_sum_q;
 
-  geneva_clock_gate u_gate_sum (
-    .clk(clk_core),
-    .enable(advance),
-    .test_enable(scan_en),
-    .gated_clk(clk_sum)
-  );
-
-  always_ff @(posedge clk_sum) begin
+  always_ff @(posedge clk_advance) begin
     tone_sum_i <= tone_sum_i_next;
     tone_sum_q <= tone_sum_q_next;
   end
 
-  logic                           clk_sample;
   logic signed [SAMPLE_WIDTH-1:0] sample_i_s7;
   logic signed [SAMPLE_WIDTH-1:0] sample_q_s7;
 
-  geneva_clock_gate u_gate_sample (
-    .clk(clk_core),
-    .enable(advance),
-    .test_enable(scan_en),
-    .gated_clk(clk_sample)
-  );
-
-  always_ff @(posedge clk_sample) begin
+  always_ff @(posedge clk_advance) begin
     sample_i_s7 <= sample_i;
     sample_q_s7 <= sample_q;
   end
@@ -76,33 +58,14 @@ module geneva_mixer
   assign product_iq_next = tone_sum_i * sample_q_s7;
   assign product_qi_next = tone_sum_q * sample_i_s7;
 
-  logic                            clk_product_a;
-  logic                            clk_product_b;
   logic signed [PRODUCT_WIDTH-1:0] product_ii;
   logic signed [PRODUCT_WIDTH-1:0] product_qq;
   logic signed [PRODUCT_WIDTH-1:0] product_iq;
   logic signed [PRODUCT_WIDTH-1:0] product_qi;
 
-  geneva_clock_gate u_gate_product_a (
-    .clk(clk_core),
-    .enable(advance),
-    .test_enable(scan_en),
-    .gated_clk(clk_product_a)
-  );
-
-  geneva_clock_gate u_gate_product_b (
-    .clk(clk_core),
-    .enable(advance),
-    .test_enable(scan_en),
-    .gated_clk(clk_product_b)
-  );
-
-  always_ff @(posedge clk_product_a) begin
+  always_ff @(posedge clk_advance) begin
     product_ii <= product_ii_next;
     product_qq <= product_qq_next;
-  end
-
-  always_ff @(posedge clk_product_b) begin
     product_iq <= product_iq_next;
     product_qi <= product_qi_next;
   end
@@ -114,16 +77,7 @@ module geneva_mixer
   assign mix_i = MIX_WIDTH'(product_ii) - MIX_WIDTH'(product_qq);
   assign mix_q = MIX_WIDTH'(product_iq) + MIX_WIDTH'(product_qi);
 
-  logic clk_out;
-
-  geneva_clock_gate u_gate_out (
-    .clk(clk_core),
-    .enable(advance),
-    .test_enable(scan_en),
-    .gated_clk(clk_out)
-  );
-
-  always_ff @(posedge clk_out) begin
+  always_ff @(posedge clk_advance) begin
     out_i <= TILE_OUT_WIDTH'(mix_i >>> OUT_SHIFT);
     out_q <= TILE_OUT_WIDTH'(mix_q >>> OUT_SHIFT);
   end

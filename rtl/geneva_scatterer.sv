@@ -1,11 +1,10 @@
 module geneva_scatterer
   import geneva_pkg::*;
 (
-  input  logic                    clk_core,
+  input  logic                    clk_advance,
   input  logic                    rst_core_n,
   input  logic                    scan_en,
 
-  input  logic                    advance,
   input  logic                    strobe,
 
   input  logic                    load_select,
@@ -38,8 +37,8 @@ module geneva_scatterer
   logic                   shadow_enable;
 
   geneva_clock_gate u_gate_shadow (
-    .clk(clk_core),
-    .enable((advance & load_select) | in_reset),
+    .clk(clk_advance),
+    .enable(load_select | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_shadow)
   );
@@ -66,8 +65,8 @@ module geneva_scatterer
   logic                   shadow_loaded;
 
   geneva_clock_gate u_gate_prepared (
-    .clk(clk_core),
-    .enable((advance & shadow_loaded) | in_reset),
+    .clk(clk_advance),
+    .enable(shadow_loaded | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_prepared)
   );
@@ -85,8 +84,8 @@ module geneva_scatterer
   logic [PHASE_WIDTH-1:0] frequency_active;
 
   geneva_clock_gate u_gate_frequency (
-    .clk(clk_core),
-    .enable((advance & strobe) | in_reset),
+    .clk(clk_advance),
+    .enable(strobe | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_frequency)
   );
@@ -99,7 +98,6 @@ module geneva_scatterer
     end
   end
 
-  logic                   clk_phase;
   logic [PHASE_WIDTH-1:0] phase_increment;
   logic [PHASE_WIDTH-1:0] phase;
   logic                   strobe_s3;
@@ -107,14 +105,7 @@ module geneva_scatterer
 
   assign phase_increment = strobe ? increment_prepared : frequency_active;
 
-  geneva_clock_gate u_gate_phase (
-    .clk(clk_core),
-    .enable(advance | in_reset),
-    .test_enable(scan_en),
-    .gated_clk(clk_phase)
-  );
-
-  always_ff @(posedge clk_phase or negedge rst_core_n) begin
+  always_ff @(posedge clk_advance or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase <= '0;
       strobe_s3 <= 1'b0;
@@ -174,8 +165,8 @@ module geneva_scatterer
   assign active = enable_active | shadow_enable | load_select;
 
   geneva_clock_gate u_gate_s4 (
-    .clk(clk_core),
-    .enable((advance & active) | in_reset),
+    .clk(clk_advance),
+    .enable(active | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_s4)
   );
@@ -223,8 +214,8 @@ module geneva_scatterer
   logic [AMPLITUDE_WIDTH-1:0]  cosine_s5;
 
   geneva_clock_gate u_gate_s5 (
-    .clk(clk_core),
-    .enable((advance & active) | in_reset),
+    .clk(clk_advance),
+    .enable(active | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_s5)
   );
@@ -237,8 +228,8 @@ module geneva_scatterer
   // the boundary sample enters stage 5 on this edge, so its stage 6 product
   // is the first to use the new gain and enable
   geneva_clock_gate u_gate_gain (
-    .clk(clk_core),
-    .enable((advance & strobe_s4) | in_reset),
+    .clk(clk_advance),
+    .enable(strobe_s4 | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_gain)
   );
@@ -268,16 +259,7 @@ module geneva_scatterer
   assign tone_i_next = TONE_WIDTH'(product_i >>> GAIN_WIDTH);
   assign tone_q_next = TONE_WIDTH'(product_q >>> GAIN_WIDTH);
 
-  logic clk_s6;
-
-  geneva_clock_gate u_gate_s6 (
-    .clk(clk_core),
-    .enable(advance),
-    .test_enable(scan_en),
-    .gated_clk(clk_s6)
-  );
-
-  always_ff @(posedge clk_s6) begin
+  always_ff @(posedge clk_advance) begin
     tone_i <= tone_i_next;
     tone_q <= tone_q_next;
   end

@@ -26,6 +26,18 @@ module geneva_tile
   assign unused_scan_in = ^scan_in;
   assign scan_out = '0;
 
+  // root clock gate
+  // every register of the tile loads only in an advancing cycle, or in reset,
+  // so one gate at the clock pin stops the whole tree in the other cycles
+  logic clk_advance;
+
+  geneva_clock_gate u_gate_root (
+    .clk(clk_core),
+    .enable(advance | ~rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(clk_advance)
+  );
+
   // load register
   localparam int WORD_LOW_WIDTH = 32;
 
@@ -37,25 +49,25 @@ module geneva_tile
   logic [ENTRY_WIDTH-WORD_LOW_WIDTH-1:0] load_word_high_r;
   logic [ENTRY_WIDTH-1:0]              load_word_r;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_advance or negedge rst_core_n) begin
     if (!rst_core_n) begin
       load_valid_r <= 1'b0;
-    end else if (advance) begin
+    end else begin
       load_valid_r <= load_valid;
     end
   end
 
   // index and word are read only behind load_valid_r, so they load only with it
   geneva_clock_gate u_gate_load_a (
-    .clk(clk_core),
-    .enable(advance & load_valid),
+    .clk(clk_advance),
+    .enable(load_valid),
     .test_enable(scan_en),
     .gated_clk(clk_load_a)
   );
 
   geneva_clock_gate u_gate_load_b (
-    .clk(clk_core),
-    .enable(advance & load_valid),
+    .clk(clk_advance),
+    .enable(load_valid),
     .test_enable(scan_en),
     .gated_clk(clk_load_b)
   );
@@ -81,10 +93,9 @@ module geneva_tile
     assign load_select[s] = load_valid_r & (load_index_r == INDEX_WIDTH'(s));
 
     geneva_scatterer u_scatterer (
-      .clk_core(clk_core),
+      .clk_advance(clk_advance),
       .rst_core_n(rst_core_n),
       .scan_en(scan_en),
-      .advance(advance),
       .strobe(strobe),
       .load_select(load_select[s]),
       .load_word(load_word_r),
@@ -96,9 +107,7 @@ module geneva_tile
 
   // tone sums and mixer
   geneva_mixer u_mixer (
-    .clk_core(clk_core),
-    .scan_en(scan_en),
-    .advance(advance),
+    .clk_advance(clk_advance),
     .tone_i(tone_i),
     .tone_q(tone_q),
     .sample_i(sample_i),
