@@ -148,13 +148,16 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^u_bist\.return_} [$inst getName]]} {
+  if {[regexp {^u_bist\.(return_|u_return_gate\.)} [$inst getName]]} {
     lappend bist_return [$inst getName]
   }
 }
 foreach inst [$block getInsts] {
   if {[regexp {^u_bist\.(address|write_data|bit_mask|memory_enable|write_enable|read_enable|select)\W} \
          [$inst getName]]} {
+    lappend bist_write [$inst getName]
+  }
+  if {[regexp {^u_bist\.u_(data|mask)_gate\.} [$inst getName]]} {
     lappend bist_write [$inst getName]
   }
 }
