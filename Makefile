@@ -42,6 +42,19 @@ HANDOFF_SPREAD_typical = 1.0
 HANDOFF_SPREAD_fast = 0.88
 .PHONY: handoff
 
+# The manifest must name a commit that holds every input, so a work tree that
+# differs from HEAD (untracked files too) is refused before anything is built;
+# HANDOFF_DIRTY=1 builds from it on purpose, "with uncommitted changes".
+HANDOFF_DIRTY ?=
+handoff_changes = $(shell git status --porcelain --untracked-files=all 2>&1 || echo "git status failed")
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(HANDOFF_DIRTY),1)
+ifneq ($(handoff_changes),)
+$(error handoff: the work tree differs from HEAD (see git status); commit everything first, or set HANDOFF_DIRTY=1 to build the views from it on purpose)
+endif
+endif
+endif
+
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pins .straps .figures .func.sdc .shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
@@ -98,13 +111,16 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Files left over from an earlier hand-off are removed, so that the folder
-# holds what the manifest names. The manifest says so when the work tree
-# differs from the commit that it names.
+# holds what the manifest names. The tree is looked at again when the manifest
+# is written, since the build could have changed it.
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort \
 		| comm -23 - <(printf '%s\n' $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | sort) | xargs -r rm -v
-	@commit=$$(git rev-parse HEAD) && { test -z "$$(git status --porcelain)" || commit="$$commit with uncommitted changes"; } \
-		&& { echo "# Geneva-RTS hand-off, commit $$commit"; \
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain --untracked-files=all) \
+		&& if [ -z "$$changes" ]; then state="work tree clean at commit $$commit"; \
+		elif [ "$(HANDOFF_DIRTY)" = 1 ]; then state="commit $$commit with uncommitted changes"; \
+		else rm -f $(HANDOFF)/MANIFEST; echo "handoff: the work tree differs from HEAD; no manifest written"; exit 1; fi \
+		&& { echo "# Geneva-RTS hand-off, $$state"; \
 		cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/geneva_top/geneva_top.figures
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed with their checksums in $(HANDOFF)/MANIFEST"
@@ -154,3 +170,11 @@ power-report:
 		$(wildcard $(POWER_RUNS)/geneva_top/power/macro*.lib) > $(POWER_REPORT).new
 	@mv $(POWER_REPORT).new $(POWER_REPORT)
 	@cat $(POWER_REPORT)
+
+# the worst setup and hold paths of each level, quoted from the sign-off's
+# timing reports as reStructuredText for a run record; a report, not a check
+PATH_RUNS ?= build/signoff-run
+.PHONY: path-excerpts
+
+path-excerpts:
+	@$(PYTHON) flow/common/path_excerpts.py --tile $(PATH_RUNS)/geneva_tile --top $(PATH_RUNS)/geneva_top
