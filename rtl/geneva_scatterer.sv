@@ -149,7 +149,6 @@ module geneva_scatterer
     .slope(slope_n)
   );
 
-  logic                      clk_s4;
   logic [VALUE_WIDTH-1:0]    value_a_s4;
   logic [SLOPE_WIDTH-1:0]    slope_a_s4;
   logic [FRACTION_WIDTH-1:0] fraction_a_s4;
@@ -157,21 +156,7 @@ module geneva_scatterer
   logic [SLOPE_WIDTH-1:0]    slope_n_s4;
   logic [1:0]                quadrant_s4;
 
-  // stages 4 and 5 matter only to a product whose gain is enabled, so they
-  // load while the active entry, the shadow entry or one being loaded is
-  // enabled, which covers every edge whose result reaches an enabled product
-  logic active;
-
-  assign active = enable_active | shadow_enable | load_select;
-
-  geneva_clock_gate u_gate_s4 (
-    .clk(clk_advance),
-    .enable(active | in_reset),
-    .test_enable(scan_en),
-    .gated_clk(clk_s4)
-  );
-
-  always_ff @(posedge clk_s4) begin
+  always_ff @(posedge clk_advance) begin
     value_a_s4 <= value_a;
     slope_a_s4 <= slope_a;
     fraction_a_s4 <= fine[3:0];
@@ -209,18 +194,10 @@ module geneva_scatterer
   assign sine_next = sine_negative ? -sine_magnitude : sine_magnitude;
   assign cosine_next = cosine_negative ? -cosine_magnitude : cosine_magnitude;
 
-  logic                        clk_s5;
   logic [AMPLITUDE_WIDTH-1:0]  sine_s5;
   logic [AMPLITUDE_WIDTH-1:0]  cosine_s5;
 
-  geneva_clock_gate u_gate_s5 (
-    .clk(clk_advance),
-    .enable(active | in_reset),
-    .test_enable(scan_en),
-    .gated_clk(clk_s5)
-  );
-
-  always_ff @(posedge clk_s5) begin
+  always_ff @(posedge clk_advance) begin
     sine_s5 <= sine_next;
     cosine_s5 <= cosine_next;
   end
