@@ -203,8 +203,9 @@ A single scatterer at gain 16383 and phase 0 applied to a sample of 8191 gives
 Pipeline
 --------
 
-The design stalls globally. Stage 1 captures the input ports on every clock.
-Stage 2 holds the advance and strobe source registers, one copy for each tile
+The design stalls globally. Stage 1 captures ``adc_valid`` and
+``adc_ramp_start`` on every clock, and the sample only with a valid, since no
+later stage reads an invalid one. Stage 2 holds the advance and strobe source registers, one copy for each tile
 and one for the table sequencer, which load on every clock, and the head of
 the sample delay line, which loads when stage 1 holds a valid sample.
 
@@ -298,7 +299,9 @@ stage 5, so that its stage 6 product is the first to use them. A sample before
 the boundary never sees a parameter of the next ramp.
 
 The prepared increment ``F + (P << 16)`` is a register of each scatterer,
-loaded in every advancing cycle from its shadow registers.
+loaded from its shadow registers on the first advancing edge after a shadow
+load. The shadows do not change between loads, so the register then equals
+the sum of the current shadows on every advancing edge.
 
 Table sequencer
 ---------------
@@ -400,7 +403,9 @@ five ``clk_core`` edges (33.3 ns) after the toggle flips, which is within one
 ``clk_ring`` cycle. The core executes the command on the next edge, and a
 table write reaches its SRAM on the edge after that, at most seven
 ``clk_core`` edges (46.7 ns) after the toggle flips. This relies on ``clk_ring`` being at most 25 MHz in
-functional mode.
+functional mode. A write drives data and mask only to the SRAM that it writes,
+and only in the half that it fills. The data and mask pins of every other
+SRAM, and the other half, stay low.
 
 Status to the ring
 ~~~~~~~~~~~~~~~~~~
@@ -488,7 +493,10 @@ at least two cycles after ``bist_en`` rises, and ``bist_en`` must stay high for
 two cycles after the last access.
 
 ``bist_select`` chooses SRAM ``tile * 2 + bank``. The port registers drive
-the selected SRAM's BIST pins, its read data passes the pair read register
+the selected SRAM's BIST pins. The write data and mask registers load only
+while the first ``bist_en`` register is high, which covers every edge at
+which ``A_BIST_EN`` is high, and ``bist_rdata`` loads only with a returning
+word. The selected SRAM's read data passes the pair read register
 and a second register selects the pair. With ``c`` the edge at which the port
 registers sample ``bist_read``, the SRAM reads at ``c + 1`` and
 ``bist_rdata`` holds the word from edge ``c + 3`` until the next read
@@ -528,11 +536,40 @@ give.
 Clock gating
 ~~~~~~~~~~~~
 
-Every register group of stages 3 to 11 and of the table load path, 16 to 64
-flops each, is clocked through a latch-based clock gate with a test enable
-(``sg13g2_slgcp_1`` behind the wrapper ``geneva_clock_gate``). Its enable is
-``advance`` or an enable derived from it, and its test enable is ``scan_en``.
-A gate whose group has a reset also opens while its reset is asserted, and the
+Clock gates are latch-based cells with a test enable (``sg13g2_slgcp_1``
+behind the wrapper ``geneva_clock_gate``), and their test enable is
+``scan_en``. A register that can only hold in a cycle takes no clock edge in
+it: every group whose load condition is not true in most cycles sits behind a
+gate whose enable is that condition.
+
+Each tile has one gate at its clock pin, enabled by ``advance`` or the tile's
+reset, because every register of the tile loads only then. The phase
+accumulators, stages 4 to 6 and the mixer are clocked by it directly. Groups with a
+narrower condition have a second gate behind it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile group
+     - Enable behind the root gate
+   * - shadow registers
+     - its scatterer's load select
+   * - prepared increment
+     - a shadow load on the previous advancing edge
+   * - stage 3 frequency word
+     - strobe
+   * - gain and enable
+     - strobe at stage 4
+   * - load register index and word
+     - ``load_valid``
+
+In the top, the feeder's delay line, the combiner's stages, each pair read
+register, the BIST port's write data, mask and read return registers, the
+sequencer's play state, mute and write registers, the core port's command
+and status words and the ring node's held command and status each sit behind
+a gate with their own load condition. The capture-monitor stages, stages 1
+and 2 and the control registers that change in most cycles are not gated. A
+gate whose group has a reset also opens while its reset is asserted, and the
 DAC register's gate stays open until the fill is complete. Such a group then
 takes its reset on a clock edge too, which a simulation that starts from
 random register values needs when the reset net starts low.
