@@ -37,6 +37,11 @@ set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set hold_margin 0.05
 
+# The timing view carries the tile's shortest clock period, which the top
+# checks against its own. Repair keeps the same margin as the top's, so that a
+# path within a few picoseconds of the period cannot fail there.
+set setup_margin 0.15
+
 # routing
 set signal_layers Metal2-Metal4
 set layer_adjustment 0.3
