@@ -17,6 +17,7 @@ TOP_UNITS = [
     ("u_core_reset_sync.", "reset synchronizers"),
     ("u_ring_reset_sync.", "reset synchronizers"),
     ("g_tile_reset[", "reset synchronizers"),
+    ("tile_rst_q[", "reset synchronizers"),
 ]
 
 TILE_UNITS = [

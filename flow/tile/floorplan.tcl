@@ -11,19 +11,23 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
 }
 
-# core at the tile's utilization, on whole sites and rows
+# core at the tile's utilization, on whole sites and rows, or a held outline
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {$cell_area / $utilization}]
-set sites [expr {int(ceil(sqrt($core_area / $core_aspect) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-set core_height [expr {$rows * $row_height}]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {$cell_area / $utilization}]
+  set sites [expr {int(ceil(sqrt($core_area / $core_aspect) / $site_width))}]
+  set core_width [expr {$sites * $site_width}]
+  set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+}
 lassign $core_margin bottom top left right
 set die_width [expr {$left + $core_width + $right}]
 set die_height [expr {$bottom + $core_height + $top}]
-puts [format "floorplan: %.0f um2 of cells, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %.0f um2 of cells, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -5,6 +5,11 @@ set sdc constraints/geneva_tile.func.sdc
 # floorplan
 set utilization 0.68
 set core_aspect 0.86
+
+# The outline of release 1.0 is held, so that the top's floorplan and the
+# signed-off die sizes do not move with a few sites of cell area. The
+# floorplan log gives the utilization that it leaves.
+set core_size {696.00 601.02}
 set core_margin {3.78 3.78 4.8 4.8}
 set channel 29.76
 set pin_layer Metal3
