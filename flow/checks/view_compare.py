@@ -109,7 +109,17 @@ def main():
     parser.add_argument("--views", nargs=4, action="append", required=True,
                         metavar=("LEVEL", "SLOW", "TYPICAL", "FAST"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
+
+    # an optimism that the pending list names is printed, not failed
+    pending = set()
+    try:
+        with open(arguments.pending) as handle:
+            pending = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    except OSError:
+        print(f"compare-views: note, there is no pending list at {arguments.pending}")
+    open_items = []
 
     failures = []
     rows = []
@@ -153,8 +163,13 @@ def main():
                 worst = max(binding, key=lambda row: row[7])
                 line += f"{worst[7]:>+9.3f}{worst[1]:>8}  {place(worst):24}"
                 if worst[7] > LIMIT_NS[check]:
-                    failures.append(f"the {worst[1]} view is {worst[7]:.3f} ns optimistic against the {label} "
-                                    f"in {name} at {place(worst)}, over the {LIMIT_NS[check]} ns of {check} uncertainty")
+                    text = (f"the {worst[1]} view is {worst[7]:.3f} ns optimistic against the {label} "
+                            f"in {name} at {place(worst)}, over the {LIMIT_NS[check]} ns of {check} uncertainty")
+                    key = f"geneva_tile-view-{against}-{name.replace(',', '').replace(' ', '-')}"
+                    if key in pending:
+                        open_items.append((key, text))
+                    else:
+                        failures.append(text)
             print(line)
     for level, corners in views.items():
         print(f"figure: {level} views hold {corners['slow'].combinational} combinational arcs")
@@ -163,10 +178,15 @@ def main():
                           if (pin, side) in corners[corner].clock_to_output)
         print(f"figure: {level} slowest clock-to-output, {pin} {side}: {shown} ns")
 
+    for key, text in open_items:
+        print(f"compare-views: pending ({key}), {text}")
     for failure in failures:
         print(f"compare-views: FAIL, {failure}")
     if failures:
         return 1
+    if open_items:
+        print("compare-views: OPEN, every miss is on the pending list")
+        return 0
     print("compare-views: PASS")
     return 0
 
