@@ -58,3 +58,8 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "each reset port asserts at once and reaches only two-flop release chains, its own domain's synchronizer and the other domain's in-reset flag"
+
+# release 1.1: at least 10% under release 1.0's 48.3 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 43.4
