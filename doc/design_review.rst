@@ -297,3 +297,60 @@ Found later
        captured once per side, and each tile has its own reset release
        register at its pins.
      - sign-off slack of the top
+
+Release 1.1 review
+------------------
+
+The figures and records of release 1.0 were read against the layouts and
+reports of its release run. Four findings followed, each answered in
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The hand-off manifest of release 1.0 named commit ``1ec5eb1`` "with
+       uncommitted changes", because ``--record`` had rewritten
+       ``runs/signoff.csv`` before the views were built, so the manifest
+       named no commit that held every input.
+     - medium
+     - The recorded figures are committed first, and the views are built
+       from that commit. ``make handoff`` refuses a work tree that differs
+       from HEAD before it builds anything, and the manifest states that
+       the tree was clean at the commit that it names.
+     - run ``release-1.1``
+   * - R-2
+     - The release record gave the verdict lines but no path, so a reader
+       could not see which paths set the slacks.
+     - low
+     - ``make path-excerpts`` quotes the worst setup and hold paths of each
+       level in func mode at the slow and fast corners and the worst shift
+       path, and stops on a missing or unreadable report.
+     - run ``release-1.1``
+   * - R-3
+     - The top's worst setup path (+0.095 ns at the slow corner) runs from an
+       SRAM of pair 2, bank B, through a buffer, an AND and the bank select
+       into the pair read register, and meets only because the capture
+       clock arrives about 0.5 ns late through the pair's clock gate.
+     - medium
+     - The power work changed only the write side of the table pair, and
+       the read path was kept no worse. Registering the SRAM output before
+       the bank select was not needed, so the latency of the load and BIST
+       read paths is unchanged.
+     - runs ``power-03-sram-pins`` and ``release-1.1``
+   * - R-4
+     - The top's reset release reached the combiner's DAC registers through
+       a string of about 17 buffers (5.1 ns, recovery slack +1.11 ns at the
+       slow corner).
+     - low
+     - Explained in the floorplan document (Core reset). A tree built by the
+       placement script was tried and not adopted, because it cost setup,
+       hold and routing elsewhere while recovery already holds.
+     - floorplan document, Core reset; sign-off recovery slack of run
+       ``release-1.1``

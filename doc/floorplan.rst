@@ -527,6 +527,16 @@ top-10, clock tree). The root branch to the east half of the tree runs over
 (design review, F-6). Both trees are built under the fanout limit at every
 level, which gives the ``clk_ring`` tree a root level of its own.
 
+Since release 1.1 most of the top's register groups sit behind clock gates
+with their own load condition, so the top's free tree reaches 529 registers
+(320 of them in the capture-monitor pipeline), 20 gates, the SRAM clock pins
+and the four tile pins, and its free cells fell from 264 to 202. Each tile has
+one gate at its clock pin, so the tile's whole tree stops outside advancing
+cycles. That gate and the deeper tree behind it raised the tile's latency
+from 0.86 to 0.93 ns to 1.11 to 1.19 ns, as the tree builder estimates it,
+and the top's tree allows for that through the tile's views. The insertion
+delay of the block still fell, because the top's trunk drives fewer sinks.
+
 .. list-table::
    :header-rows: 1
 
@@ -536,29 +546,59 @@ level, which gives the ``clk_ring`` tree a root level of its own.
      - Limit
      - Source
    * - Insertion delay, all ``clk_core`` registers
-     - 2.065 ns
-     - 0.831 ns
+     - 1.883 ns
+     - 0.845 ns
      - 4.6 ns
-     - measured (release-1.0, flat timing of the routed levels)
+     - measured (release-1.1, flat timing of the routed levels)
    * - Skew across the registers of the four tiles
-     - 0.097 ns
-     - 0.063 ns
+     - 0.103 ns
+     - 0.070 ns
      - 0.7 ns
-     - measured (release-1.0, flat timing of the routed levels)
+     - measured (release-1.1, flat timing of the routed levels)
    * - Mean arrival at the top's registers
-     - 1.543 ns
-     - 0.676 ns
+     - 1.613 ns
+     - 0.712 ns
      -
-     - measured (release-1.0, sign-off)
+     - measured (release-1.1, sign-off)
    * - Port registers from that mean
-     - 0.405 ns
-     - 0.110 ns
+     - 0.165 ns
+     - 0.078 ns
      - 0.5 ns
-     - measured (release-1.0, sign-off)
+     - measured (release-1.1, sign-off)
 
-The latest ``clk_core`` registers of the top are the ``bist_rdata``
-registers in the BIST return fence, 0.405 ns after the mean at the slow
-corner, and they set the insertion delay above.
+The latest ``clk_core`` port registers of the top are still the
+``bist_rdata`` registers in the BIST return fence, now behind their own gate,
+0.165 ns after the mean at the slow corner. In release 1.0 they stood
+0.405 ns after it.
+
+Core reset
+----------
+
+The core reset synchronizer (``u_core_reset_sync``) releases about 300
+registers of the top on their ``RESET_B`` pins through its scan-mode
+multiplexer. They stand in every region: the logic column, the pair strips,
+the east strip and the west strip. No flow step builds this net as a tree.
+Timing-driven global placement buffers it along its route, each buffer
+driving the next one and up to seven registers, and the repairs after the
+clock tree and on the global routes lengthen the string where a recovery
+check is short. In release 1.0 the combiner's DAC registers were reached
+through 16 buffers behind the multiplexer, 5.10 ns after the synchronizer's
+clock edge, with 1.11 ns of recovery slack at the slow corner. In release 1.1
+the synchronizer stands elsewhere, and the longest string ends at the west
+strobe copy ``u_feeder.tile_strobe[0]``: about 37 buffers, 5.17 ns from the
+multiplexer, with 0.58 ns of recovery slack at the slow corner. The length
+of the string changes from run to run with the synchronizer's place.
+
+The chain is left as it is. A trial on the layout flow of commit
+``e027926`` built the net as a tree in the placement script, with groups of
+at most eight pins under ``sg13g2_buf_16`` cells that the repairs had to leave
+alone. Every register was then three buffers deep, and the recovery slack of
+the DAC registers rose from 3.66 to 4.26 ns in that layout, but the same
+build lost 0.11 ns of setup slack and 0.035 ns of hold slack elsewhere, ended
+under the hold margin of the routed repair, and nearly doubled the
+global-route overflow. The release distributes the reset with recovery met at
+every corner, so the tree was not adopted. The trial was one build on one
+seed and is not part of the flow.
 
 Routing
 -------

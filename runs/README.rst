@@ -191,3 +191,43 @@ timing of each mode with that mode's constraints.
      - not run
      - not run
      - not run
+   * - ``power-01-baseline``
+     - tile and top, layouts of ``release-1.0``
+     - power report
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``power-02-hold-registers``
+     - tile and top, commit ``6828cda``, four threads
+     - sign-off
+     - +0.122, +0.135
+     - 0
+     - +0.058, +0.068
+     - 3, 58
+     - 0
+     - 22,115 and 9,287
+     - 298,610 and 170,610
+   * - ``power-05-tile-root-gate``
+     - tile and top, commit ``6323f8e``
+     - sign-off
+     - +0.078, +0.008
+     - 0
+     - +0.053, +0.067
+     - 1, 15
+     - 0
+     - 22,352 and 10,108
+     - 301,950 and 174,920
+   * - ``power-06-candidate``
+     - tile and top, commit ``f0c8944``
+     - sign-off and own checks
+     - +0.422, +0.091
+     - 0
+     - +0.037, +0.095
+     - 1, 30
+     - 0
+     - 22,743 and 10,443
+     - 302,730 and 178,650
