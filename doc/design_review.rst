@@ -342,7 +342,8 @@ release 1.1.
      - The power work changed only the write side of the table pair, and
        the read path was kept no worse. Registering the SRAM output before
        the bank select was not needed, so the latency of the load and BIST
-       read paths is unchanged.
+       read paths is unchanged. The path meets with +0.118 ns in release
+       1.1.
      - runs ``power-03-sram-pins`` and ``release-1.1``
    * - R-4
      - The top's reset release reached the combiner's DAC registers through
@@ -354,3 +355,59 @@ release 1.1.
        hold and routing elsewhere while recovery already holds.
      - floorplan document, Core reset; sign-off recovery slack of run
        ``release-1.1``
+
+Review of the power changes
+---------------------------
+
+The RTL changes of release 1.1 were worked through by a reviewer who had no
+part in them, against the specification, cycle by cycle: each gated group
+against its old load condition, the prepared increment under every order of
+loads and strobes that the sequencer allows, the tile's gates in series,
+reset entry and release, BIST entry and exit, and the SRAM pins when a write
+meets a read. No case failed. Bounded model checks of the old against the
+new RTL of the tile, the BIST port, the core port, the ring node, the
+sequencer and the feeder, to depths of 22 to 30 clock cycles, found no
+difference at the outputs. They ran outside the repository, with the
+multipliers replaced in both versions, and are bounded, so they are evidence
+and not a proof. The items below remained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The specification's clock gating section said that stages 1 and 2
+       are not gated, while the stage 1 sample and the delay line head now
+       are.
+     - low
+     - The section names the registers of stages 1 and 2 that stay free.
+     - this review
+   * - P-2
+     - No testbench run raises ``scan_en``, so the test enables of the new
+       gates are not simulated on the RTL.
+     - low
+     - None in the RTL. The scan shift simulation shifts every chain of both
+       routed netlists with ``scan_en`` high, through every gate. Scan
+       capture is not simulated.
+     - ``make check-scan-shift``
+   * - P-3
+     - Nothing checks that an SRAM's data and mask pins stay low unless that
+       SRAM is written. A fault there would change only the SRAM's idle
+       pins, which the mutant check sets aside.
+     - low
+     - None in release 1.1, whose testbench is locked. An assertion in the
+       table pair would cover it.
+     - not covered
+   * - P-4
+     - The feeder's capture gate takes ``adc_valid`` straight from its port,
+       and its clock pin sees the clock before the registers that the port
+       budget counts from.
+     - low
+     - None needed. The gate's setup and hold checks are timed by the
+       sign-off against the port budget at every corner.
+     - sign-off slack of run ``release-1.1``

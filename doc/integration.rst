@@ -8,16 +8,19 @@ single supply from TopMetal2, drives its two clocks and two resets, and
 connects its port interfaces on all four edges.
 
 Every figure below names its source, either a make target or a run record
-under ``runs/``. The layouts are those of runs ``tile-03-tall`` and
-``top-10-goal``.
+under ``runs/``. The layouts are those of release 1.1 (run
+``release-1.1``, the same as run ``power-06-candidate``). The outline, the pins and the supply straps are
+those of release 1.0, and the hand-off figures of both releases agree on
+them, so those figures keep the source of release 1.0.
 
 Views
 -----
 
 ``make handoff`` builds the views from the final routed database of each
-level into ``build/handoff/`` and writes ``MANIFEST`` there. The manifest
-names the git commit of the build, notes uncommitted changes, and gives the
-SHA-256 checksum of every file, so that ``sha256sum -c MANIFEST`` checks a
+level into ``build/handoff/`` and writes ``MANIFEST`` there. It refuses a
+work tree that differs from its commit, so the manifest names a clean git
+commit that holds every input, and it gives the SHA-256 checksum of every
+file, so that ``sha256sum -c MANIFEST`` checks a
 copy.
 
 .. list-table::
@@ -265,24 +268,25 @@ holds every TopMetal1 pin shape at the supply, at the typical corner
      - Share of the limit
      - Source
    * - Static drop inside a tile
-     - 0.057% (0.69 mV)
-     - 3.8% of the tile's 1.5%
-     - run ``tile-03-tall``
+     - 0.032% (0.39 mV)
+     - 2.2% of the tile's 1.5%
+     - run ``release-1.1``
    * - Static drop of the top, with each tile as a load at its pins
-     - 0.145% (1.74 mV)
-     - 9.7% of the top's 1.5%
-     - run ``top-10-goal``
+     - 0.142% (1.70 mV)
+     - 9.5% of the top's 1.5%
+     - run ``release-1.1``
    * - Static drop of the block, both added
-     - 0.203% (2.43 mV)
-     - 6.8% of the 3% for the rail
-     - both runs
+     - 0.174% (2.09 mV)
+     - 5.8% of the 3% for the rail
+     - run ``release-1.1``
    * - Power at the typical corner
-     - 48.3 mW, of which 7.64 mW in each tile
-     - not limited
-     - run ``top-10-goal``
+     - 40.2 mW, of which 6.72 mW in each tile (48.3 and 7.64 mW in release
+       1.0)
+     - at most 43.4 mW, the goal of release 1.1
+     - run ``release-1.1``
 
 The chip's grid must keep its own drop to the block's pin shapes within the
-rest of the budget, 2.80% of the supply, and must connect every pin shape for
+rest of the budget, 2.83% of the supply, and must connect every pin shape for
 the block's figure to hold.
 
 Clocks
@@ -307,52 +311,53 @@ the block's clock pin by that mean arrival.
      - Source
    * - ``clk_core`` latency in the views, least to most, at a 0.1 ns
        transition
-     - 1.332 to 1.901
-     - 0.895 to 1.195
-     - 0.619 to 0.792
-     - run ``top-10-goal``
+     - 1.412 to 1.748
+     - 0.903 to 1.127
+     - 0.609 to 0.805
+     - run ``release-1.1``
    * - ``clk_core`` mean arrival at the registers
-     - 1.543
-     - 0.988
-     - 0.676
-     - run ``top-10-goal``
+     - 1.613
+     - 1.039
+     - 0.712
+     - run ``release-1.1``
    * - ``clk_core`` port registers, largest distance from the mean
-     - 0.405
-     - 0.213
-     - 0.110
-     - run ``top-10-goal``
+     - 0.165
+     - 0.093
+     - 0.078
+     - run ``release-1.1``
    * - ``clk_core`` insertion delay, latest register
-     - 2.065
+     - 1.883
      -
-     - 0.831
-     - ``make check-clock-tree``
+     - 0.845
+     - ``make check-clock-tree``, run ``release-1.1``
    * - ``clk_core`` skew across the registers of all four tiles
-     - 0.097
+     - 0.103
      -
-     - 0.063
-     - ``make check-clock-tree``
+     - 0.070
+     - ``make check-clock-tree``, run ``release-1.1``
    * - ``clk_ring`` latency in the views, at a 0.1 ns transition
-     - 0.189 to 0.204
-     - 0.135 to 0.147
-     - 0.101 to 0.111
-     - run ``top-10-goal``
+     - 0.543 to 0.572
+     - 0.344 to 0.367
+     - 0.228 to 0.253
+     - run ``release-1.1``
    * - ``clk_ring`` mean arrival at the registers
-     - 0.241
-     - 0.153
-     - 0.102
-     - run ``top-10-goal``
+     - 0.556
+     - 0.348
+     - 0.231
+     - run ``release-1.1``
    * - ``clk_ring`` port registers, largest distance from the mean
-     - 0.007
-     - 0.006
-     - 0.006
-     - run ``top-10-goal``
+     - 0.012
+     - 0.013
+     - 0.015
+     - run ``release-1.1``
 
 The specification limits the ``clk_core`` insertion delay to 4.6 ns and the
 skew across the tile registers to 0.7 ns. The sign-off holds the clock
 transition at the registers to 150 ps at the typical corner, and the block
-reaches 104 ps. The ``bist_rdata`` registers are the latest ``clk_core``
-registers of the block, and they set the insertion delay, the largest
-distance of a port register from the mean and the slowest transition. The
+reaches 73 ps. The ``bist_rdata`` registers, behind their own clock gate,
+are the ``clk_core`` port registers farthest from the mean at the slow
+corner. The ``clk_ring`` tree is deeper than in release 1.0, because the
+ring node's held command and status now sit behind gates. The
 flat figures come from both routed netlists with their parasitics, so they
 include the tiles, which the views represent by their own latency. The
 constraints that go with these figures:
@@ -542,15 +547,16 @@ Some figures rest on an abstract or on a typical-only model:
 
 * The top's sign-off times the tiles through the tile's timing views.
   ``make compare-views`` compares them with the tile alone and with flat
-  timing of both routed netlists of runs ``tile-03-tall`` and
-  ``top-10-goal``. The functional tile pins agree with flat timing within
-  25 ps at the slow and fast corners. The scan ports differ by up to 156 ps.
-  At the slow corner the view is up to 90 ps pessimistic for the setup of
-  ``scan_in`` and up to 156 ps for the early arrival of ``scan_out``, and it
-  is up to 77 ps optimistic for the late arrival of ``scan_out``. At the
-  corner where each check binds the optimism stays within that check's clock
-  uncertainty. The reset's recovery check is 164 to 171 ps pessimistic in
-  the view at the slow corner.
+  timing of both routed netlists of run ``release-1.1``. Against the tile
+  alone the views agree within 5 ps on the signal pins. Against flat timing
+  at the top the scan ports differ most: at the slow corner the view is up
+  to 109 ps pessimistic for the setup of ``scan_in`` and up to 191 ps for the
+  early arrival of ``scan_out``, and up to 98 ps optimistic for the late
+  arrival of ``scan_out`` and the hold of ``scan_in``. At the fast corner,
+  where hold binds, the view is 64 ps optimistic in the hold of every
+  ``scan_in`` pin, over the 50 ps of hold uncertainty, while flat hold there
+  is at least +140 ps. That item is open (``signoff/pending``). The reset's
+  recovery check is about 423 ps pessimistic in the view at the slow corner.
 * The top's IR drop takes each tile as one load at its pins with the power
   of the tile's own sign-off, and the tile's drop is added from its own run.
 * The IR drop, the power and the clock transition are figures of the typical

@@ -563,12 +563,13 @@ narrower condition have a second gate behind it:
    * - load register index and word
      - ``load_valid``
 
-In the top, the feeder's delay line, the combiner's stages, each pair read
+In the top, the feeder's sample capture and delay line, the combiner's stages, each pair read
 register, the BIST port's write data, mask and read return registers, the
 sequencer's play state, mute and write registers, the core port's command
 and status words and the ring node's held command and status each sit behind
-a gate with their own load condition. The capture-monitor stages, stages 1
-and 2 and the control registers that change in most cycles are not gated. A
+a gate with their own load condition. The capture-monitor stages, the
+valid, ramp start, advance and strobe registers of stages 1 and 2 and the
+control registers that change in most cycles are not gated. A
 gate whose group has a reset also opens while its reset is asserted, and the
 DAC register's gate stays open until the fill is complete. Such a group then
 takes its reset on a clock edge too, which a simulation that starts from

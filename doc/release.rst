@@ -1,5 +1,64 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with lower power, at the same frequency, outline,
+function and pins. The views were built by ``make handoff`` from commit
+``8092b63`` in a clean checkout, whose manifest states a clean tree,
+after ``make signoff`` had built and signed off both levels from commit
+``36625d7`` with an empty build folder at eight threads (run record
+``release-1.1``). The commits between the two change only documents and the
+recorded figures, so the layouts are those that were signed off.
+
+On the workload run of the testbench the block takes 40.15 mW at the typical
+corner, against 48.30 mW in release 1.0, and each tile 6.72 mW against 7.64.
+Most register groups that only hold now sit behind a clock gate with their
+own load condition, each tile has one clock gate at its clock pin, and an
+SRAM's write data and mask pins move only when that SRAM is written. The
+specification's clock gating section lists the groups, and runs
+``power-01`` to ``power-06`` record each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``geneva_tile``
+     - ``geneva_top``
+   * - ``make signoff``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``signoff run --release``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The contents are those of release 1.0 below. What changed for integration:
+
+* The tile's clock latency rose by about 0.26 ns with its root gate, and the
+  views give the new figures. The top's insertion delay fell to 1.883 ns at
+  the slow corner.
+* At the fast corner the tile's view is 0.064 ns optimistic in input hold on
+  the ``scan_in`` pins against flat timing of the top. Flat hold there is at
+  least +0.140 ns.
+* ``MANIFEST`` names a clean commit, and ``make handoff`` refuses a work
+  tree that differs from it.
+
+Open items of release 1.1:
+
+* The top's utilization of 28.6% against the specification's 62%.
+* The view's hold optimism on the ``scan_in`` pins above.
+* Four surviving mutants of the tile (33, 100, 106 and 110), which the
+  locked testbench of this release does not catch.
+* The core reset is buffered as a string of buffers, with 0.58 ns of
+  recovery slack at the slow corner.
+* The block holds no fill. The DRC runs did not check density, and the
+  tile's release run left out the kit's extra rules.
+* The stricter antenna deck that counts no diode was not run on the layouts
+  of release 1.1.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands Geneva-RTS to chip integration as one hard block,
 ``geneva_top``, with its tile ``geneva_tile`` as a second level. Both levels
@@ -8,7 +67,7 @@ folder, by ``make signoff`` and ``make handoff`` at eight threads, and signed
 off by the sign-off command (run record ``release-1.0``).
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes the views of both levels to ``build/handoff/``, with
 a ``MANIFEST`` that names the commit and the SHA-256 checksum of each file.
@@ -39,7 +98,7 @@ The integration notes describe each view and how to use it.
      - ``LEVEL.pins``, ``LEVEL.straps``, ``LEVEL.figures``
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +119,7 @@ with +0.095 ns of setup and +0.072 ns of hold, and the tile at 705.60 x
 top's utilization excepted.
 
 Open items
-----------
+~~~~~~~~~~
 
 * The top's logic fills 28.6% of the area that the tiles, the SRAMs and
   their halos leave free, against the specification's 62%. The die is set by

@@ -231,3 +231,13 @@ timing of each mode with that mode's constraints.
      - 0
      - 22,743 and 10,443
      - 302,730 and 178,650
+   * - ``release-1.1``
+     - tile and top, commit ``36625d7``, clean checkout
+     - sign-off and release
+     - +0.422, +0.091
+     - 0
+     - +0.037, +0.095
+     - 1, 30
+     - 0
+     - 22,743 and 10,443
+     - 302,727 and 178,653
