@@ -28,17 +28,17 @@ Unit                      clock tree  clock gates  registers  combinational  SRA
 tiles                     0.172                               0.000                 30.564    30.736
 capture-monitor pipeline  0.262                    3.563      2.757                           6.583
 BIST port                 0.481                    1.456      0.136                           2.073
-shared clock trunk        1.888                                                               1.888
-feeder                    0.151       0.008        1.001      0.205                           1.365
+shared clock trunk        1.916                                                               1.916
+feeder                    0.131       0.008        0.979      0.204                           1.322
 sequencer                 0.164                    0.923      0.032                           1.119
 combiner                  0.115       0.009        0.526      0.407                           1.058
 table pair 0              0.028       0.003        0.103      0.088          0.436            0.657
 table pair 3              0.020       0.003        0.112      0.087          0.436            0.657
 table pair 2              0.021       0.003        0.099      0.095          0.436            0.653
 table pair 1              0.017       0.003        0.115      0.069          0.436            0.639
-core port                 0.074                    0.502      0.019                           0.595
+core port                 0.066                    0.495      0.019                           0.581
 ring node                 0.030                    0.176      0.039                           0.246
-reset synchronizers       0.006                    0.017      0.004                           0.027
+reset synchronizers       0.006                    0.046      0.005                           0.057
 ports                                                         0.000                           0.000
 fill, taps and antennas                                       0.000                           0.000
 total                     3.431       0.027        8.593      3.939          1.743  30.564    48.297
@@ -53,16 +53,16 @@ Unit                      Registers  Gated  Gated %  Closed % of gated cycles
 ========================  =========  =====  =======  ========================
 capture-monitor pipeline  320        0      0.0
 BIST port                 225        0      0.0
-feeder                    187        112    59.9     75.5
+feeder                    184        112    60.9     75.5
 sequencer                 149        0      0.0
 combiner                  137        132    96.4     63.7
 table pair 0              73         64     87.7     95.3
 table pair 3              73         64     87.7     95.3
 table pair 2              73         64     87.7     95.3
 table pair 1              73         64     87.7     95.3
-core port                 83         0      0.0
+core port                 82         0      0.0
 ring node                 130        0      0.0
-reset synchronizers       4          0      0.0
+reset synchronizers       8          0      0.0
 total                     1527       500    32.7     82.5
 ========================  =========  =====  =======  ========================
 
@@ -133,8 +133,7 @@ cycle and 2.76 mW of buffers that carry the 160-bit bus across the die. It
 is a pass-through with no valid, so both stages must load in every cycle.
 This power is reported and kept.
 
-The top's free clock tree takes 3.23 mW in 264 cells, the largest class of
-the top's own logic. It reaches 1,027 registers that no gate stops, across a
+The top's free clock tree takes 3.23 mW in 264 cells. It reaches 1,027 registers that no gate stops, across a
 die of 2.5 mm. In the tile the tree behind the 42 leaf gates takes 0.76 mW
 in 623 cells, and the free part up to those gates takes 0.35 mW in 20 cells
 plus 0.14 mW in the gates themselves, although every register of the tile
@@ -143,7 +142,7 @@ loads only in an advancing cycle (24.5% of the run) or in reset.
 The BIST port takes 2.07 mW while the workload keeps it off for all but its
 first table fill. Its 225 registers, 136 of them for write data and mask,
 are clocked in every cycle. The sequencer (149 registers, 1.12 mW), the core
-port (83, 0.60 mW) and the ring node (130, 0.25 mW) are clocked in every
+port (82, 0.58 mW) and the ring node (130, 0.25 mW) are clocked in every
 cycle too, and most of their registers only hold.
 
 The eight SRAMs take 1.74 mW. A second run of the sign-off's power step on
