@@ -5,6 +5,7 @@ import sys
 
 import netlist
 import scan_chains
+from pending import pending_keys
 
 UTILIZATION = {"tile": 0.68, "top": 0.62}
 TOLERANCE = 0.03
@@ -405,12 +406,7 @@ def main():
     except (FactsError, ValueError) as error:
         failures.append(str(error))
     # a miss that the pending list names is printed, not failed
-    pending = set()
-    try:
-        with open(arguments.pending) as handle:
-            pending = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
-    except OSError:
-        print(f"{check}: note, there is no pending list at {arguments.pending}")
+    pending = pending_keys(arguments.pending, check)
     open_items = [failure for failure in failures if isinstance(failure, tuple) and failure[0] in pending]
     failures = [failure for failure in failures if failure not in open_items]
     for key, text in open_items:

@@ -4,6 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
 from timing_view import CORNERS, View, ViewError
+from pending import pending_keys
 
 # Each difference is taken so that a positive value is slack that the view
 # promises and the netlist does not have. A class feeds either setup or hold
@@ -113,12 +114,7 @@ def main():
     arguments = parser.parse_args()
 
     # an optimism that the pending list names is printed, not failed
-    pending = set()
-    try:
-        with open(arguments.pending) as handle:
-            pending = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
-    except OSError:
-        print(f"compare-views: note, there is no pending list at {arguments.pending}")
+    pending = pending_keys(arguments.pending, "compare-views")
     open_items = []
 
     failures = []
