@@ -47,6 +47,10 @@ enable is the condition that its load multiplexer used before:
      - load index and word (66)
      - ``load_valid``
 
+The table pairs keep their read-in-flight and load registers (nine flops in
+each pair) on the free clock, fewer than a gate's group of 16, and their read
+registers were already gated.
+
 The run was a full build and sign-off of commit ``6828cda`` with the fence
 change of ``6323f8e``, at four threads in a separate work tree. Both levels
 passed every check but ``record`` (the figures moved by design) and, at the

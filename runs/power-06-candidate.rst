@@ -57,6 +57,12 @@ The top met its new power goal.
      - 21 chains, longest 425
      - 21 chains, longest 426, all shift
 
+No buffer of either tree was sized by hand. With most groups behind gates,
+the tree builder reached fewer free sinks, and the top's free tree fell from
+264 cells and 3.23 mW in release 1.0 to 202 cells and 2.15 mW, while the
+tile's tree behind its root gate takes 0.69 mW against 1.11 mW for the
+tile's whole tree in release 1.0.
+
 The top's worst setup path runs from the BIST mask register
 ``u_bist.bit_mask[8]`` to the BIST mask pin of SRAM 1 of pair 0, whose
 register now sits behind a gate.
