@@ -1,0 +1,8 @@
+create_clock -name clk_core -period 6.667 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_propagated_clock [get_clocks clk_core]
+set_input_delay 0.0 -clock clk_core [get_ports adc_valid]
+set_output_delay 0.0 -clock clk_core [get_ports dac_valid]
+# bad input: a budget from a mean clock arrival that no register reference stands for
+set_input_delay [expr {1.0 + [mean_clock_arrival clk_core]}] -clock clk_core [get_ports adc_valid]
