@@ -181,6 +181,8 @@ test-checks:
 	$(call expect_failure,compare-views-fast-view,compare-views,$(view_case),the fast view is not the fastest)
 	$(call expect_failure,compare-views-missing,compare-views,$(view_case) \
 		CHECK_TILE_VIEW_typical=$(CHECK_CASES)/compare_views/absent.lib,is missing or empty)
+	$(call expect_failure,compare-views-mean,compare-views,$(view_case) \
+		CHECK_TOP_SDC=$(CHECK_CASES)/compare_views/geneva_top_mean.sdc,in a form that the comparison cannot align)
 	$(call expect_failure,floorplan-halo,check-floorplan,CHECK_LEVELS=top \
 		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/top_wide_halo.tcl,cells lie in the halo)
 	@echo "test-checks: every bad input was caught"
