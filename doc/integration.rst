@@ -547,16 +547,18 @@ Some figures rest on an abstract or on a typical-only model:
 
 * The top's sign-off times the tiles through the tile's timing views.
   ``make compare-views`` compares them with the tile alone and with flat
-  timing of both routed netlists of run ``release-1.1``. Against the tile
-  alone the views agree within 5 ps on the signal pins. Against flat timing
-  at the top the scan ports differ most: at the slow corner the view is up
-  to 109 ps pessimistic for the setup of ``scan_in`` and up to 191 ps for the
-  early arrival of ``scan_out``, and up to 98 ps optimistic for the late
-  arrival of ``scan_out`` and the hold of ``scan_in``. At the fast corner,
-  where hold binds, the view is 64 ps optimistic in the hold of every
-  ``scan_in`` pin, over the 50 ps of hold uncertainty, while flat hold there
-  is at least +140 ps. That item is open (``signoff/pending``). The reset's
-  recovery check is about 423 ps pessimistic in the view at the slow corner.
+  timing of both routed netlists, on the layouts of run ``release-1.1``
+  (run ``handoff-02-view-reference``). Against the tile alone the views
+  agree within 5 ps on the signal pins, and against flat timing at the top
+  within 4 ps on every signal pin of every tile, at the slow and the fast
+  corner. For this comparison both timings count the top's port budgets
+  from the clock's source. The constraints' own rule, the register nearest
+  the mean clock arrival, picks a top register when the tiles are views, as
+  in the top's flow, its sign-off and the hand-off constraints, which name
+  that register; in flat timing it picks a register inside a tile, 0.065 ns
+  later at the fast corner, so the flat timing check counts the top's port
+  paths from a slightly different point. The reset's recovery check is
+  about 423 ps pessimistic in the view at the slow corner.
 * The top's IR drop takes each tile as one load at its pins with the power
   of the tile's own sign-off, and the tile's drop is added from its own run.
 * The IR drop, the power and the clock transition are figures of the typical

@@ -38,24 +38,30 @@ The contents are those of release 1.0 below. What changed for integration:
 * The tile's clock latency rose by about 0.26 ns with its root gate, and the
   views give the new figures. The top's insertion delay fell to 1.883 ns at
   the slow corner.
-* At the fast corner the tile's view is 0.064 ns optimistic in input hold on
-  the ``scan_in`` pins against flat timing of the top. Flat hold there is at
-  least +0.140 ns.
 * ``MANIFEST`` names a clean commit, and ``make handoff`` refuses a work
   tree that differs from it.
 
 Open items of release 1.1:
 
 * The top's utilization of 28.6% against the specification's 62%.
-* The view's hold optimism on the ``scan_in`` pins above.
 * Four surviving mutants of the tile (33, 100, 106 and 110), which the
   locked testbench of this release does not catch.
 * The core reset is buffered as a string of buffers, with 0.58 ns of
   recovery slack at the slow corner.
 * The block holds no fill. The DRC runs did not check density, and the
   tile's release run left out the kit's extra rules.
-* The stricter antenna deck that counts no diode was not run on the layouts
-  of release 1.1.
+
+After the release, with no file of the hand-off changed:
+
+* The view comparison had read the tile's view as 0.064 ns optimistic in
+  input hold on the ``scan_in`` pins at the fast corner, and that item was
+  open at the release. The offset was the comparison's: its two timings of
+  the top counted the port budgets from different registers. Corrected, the
+  comparison passes on the released views, which agree with flat timing
+  within 4 ps on every signal pin of every tile (run
+  ``handoff-02-view-reference``).
+* The stricter antenna deck that counts no diode found no violation in the
+  released GDS of either level (run ``antenna-02-strict-1.1``).
 
 Release 1.0
 -----------

@@ -241,3 +241,23 @@ timing of each mode with that mode's constraints.
      - 0
      - 22,743 and 10,443
      - 302,727 and 178,653
+   * - ``handoff-02-view-reference``
+     - tile and top, layouts of ``release-1.1``
+     - view comparison
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``antenna-02-strict-1.1``
+     - tile and top, GDS of ``release-1.1``
+     - stricter antenna deck, by hand
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - 0 antenna violations
+     - unchanged
+     - unchanged
