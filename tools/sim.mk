@@ -16,7 +16,8 @@ SIZES ?= 2 5
 # the runs and the core clock period come from design.json, as sign-off takes them
 design_field = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
 
-.PHONY: test xcheck elab-sizes bench-build
+.PHONY: test xcheck elab-sizes bench-build check-sram-pins test-sram-pins
+BENCH_EXTRA ?=
 
 bench-build:
 	@mkdir -p $(SIM_OUT)/verilator
@@ -42,7 +43,7 @@ test:
 			start="--two-state=random:$${start:-0} --two-state-module $$top"; \
 		fi; \
 		begin=$$(date +%s.%N); \
-		$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) $$start $$args +period_ns=$$period > $$log 2>&1; code=$$?; \
+		$(SIM) sim -f $(BENCH_FILES) $(BENCH_EXTRA) --top $(BENCH_TOP) $$start $$args +period_ns=$$period > $$log 2>&1; code=$$?; \
 		took=$$(awk "BEGIN { print $$(date +%s.%N) - $$begin }"); \
 		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $$log; then \
 			verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -74,3 +75,42 @@ elab-sizes:
 			> $$dir/lint.log 2>&1 || { tail -n 20 $$dir/lint.log; echo "size $$size: lint failed"; exit 1; }; \
 		echo "size $$size: RTL and bench elaborate"; \
 	done
+
+# Every bench run again with a checker bound into each table SRAM: its write
+# data and mask pins stay 0 unless it is written, and its data outside the
+# written half stay 0 when it is (design review, P-3; specification, Commands to the core). Each run must also
+# print the checker's line for all eight SRAMs.
+SRAM_PINS_CHECKER := tests/geneva_sram_pins.sv
+SRAM_PINS_OUT ?= $(SIM_OUT)/sram_pins
+
+check-sram-pins:
+	@rm -rf $(SRAM_PINS_OUT) && mkdir -p $(SRAM_PINS_OUT)
+	@$(MAKE) --no-print-directory test SIM_OUT=$(SRAM_PINS_OUT) BENCH_EXTRA=$(SRAM_PINS_CHECKER)
+	@logs=$$(ls $(SRAM_PINS_OUT)/runs/*.log); \
+	for log in $$logs; do \
+		lines=$$(grep -c '^sram pins: .*, 0 misses$$' $$log); \
+		[ "$$lines" -eq 8 ] || { echo "check-sram-pins: FAIL, $$log has $$lines clean lines of 8 SRAMs"; exit 1; }; \
+	done; \
+	writes=$$(cat $$logs | sed -n 's/^sram pins: .* cycles, \([0-9]*\) writes, .*/\1/p' | awk '{ n += $$1 } END { print n + 0 }'); \
+	[ "$$writes" -gt 0 ] || { echo "check-sram-pins: FAIL, no SRAM was written in any run"; exit 1; }; \
+	echo "check-sram-pins: PASS, $$(echo "$$logs" | wc -w) runs, 8 SRAMs each, $$writes functional writes"
+
+# the check on three table pairs that break it, each made by a sed script under
+# tests/cases/sram_pins: one drives the data pins of every SRAM, one the half
+# that is not written, and one masks both halves
+sram_pins_case = dir=$(SRAM_PINS_OUT)/cases/$(1); mkdir -p $$dir; \
+	sed -f tests/cases/sram_pins/$(1).sed rtl/geneva_table_pair.sv > $$dir/geneva_table_pair.sv; \
+	! cmp -s rtl/geneva_table_pair.sv $$dir/geneva_table_pair.sv || { echo "case $(1): FAIL, the table pair was not changed"; exit 1; }; \
+	sed "s\#^rtl/geneva_table_pair.sv\$$\#$$dir/geneva_table_pair.sv\#" $(BENCH_FILES) > $$dir/files.f; \
+	if $(SIM) sim -f $$dir/files.f $(SRAM_PINS_CHECKER) --top $(BENCH_TOP) +test=workload +seed=1 \
+		+period_ns=$$($(design_field) 'd["clocks"][0]["period_ns"]') > $$dir/sim.log 2>&1 \
+		&& ! grep -q '^ERROR' $$dir/sim.log; then echo "case $(1): FAIL, the check passed"; exit 1; fi; \
+	grep -q 'SRAM PINS FAIL' $$dir/sim.log || { tail -n 20 $$dir/sim.log; echo "case $(1): FAIL, no SRAM PINS FAIL"; exit 1; }; \
+	echo "case $(1): caught: $$(grep -m 1 'SRAM PINS FAIL' $$dir/sim.log | cut -c1-200)";
+
+test-sram-pins:
+	@rm -rf $(SRAM_PINS_OUT)/cases
+	@$(call sram_pins_case,idle-data)
+	@$(call sram_pins_case,other-half)
+	@$(call sram_pins_case,whole-mask)
+	@echo "test-sram-pins: every bad input was caught"
