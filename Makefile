@@ -146,6 +146,7 @@ CI = build/ci
 
 ci:
 	$(MAKE) test
+	$(MAKE) check-sram-pins test-sram-pins
 	signoff run signoff/geneva_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function-top
 	signoff run signoff/geneva_tile.toml --only lock,design -j 4 --out $(CI)/function-tile
 	$(MAKE) tile top

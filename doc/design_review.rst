@@ -400,9 +400,13 @@ and not a proof. The items below remained.
        SRAM is written. A fault there would change only the SRAM's idle
        pins, which the mutant check sets aside.
      - low
-     - None in release 1.1, whose testbench is locked. An assertion in the
-       table pair would cover it.
-     - not covered
+     - None in the RTL. After release 1.1 a checker outside the design and
+       its testbench is bound into each SRAM and run with every bench run:
+       an SRAM that is not written must hold its data and mask pins at 0,
+       and a write must mask one half and hold the other half's data pins
+       at 0. It fails on three table pairs that break this.
+     - ``make check-sram-pins`` and ``make test-sram-pins``, run
+       ``sram-pins-01``
    * - P-4
      - The feeder's capture gate takes ``adc_valid`` straight from its port,
        and its clock pin sees the clock before the registers that the port

@@ -261,3 +261,13 @@ timing of each mode with that mode's constraints.
      - 0 antenna violations
      - unchanged
      - unchanged
+   * - ``sram-pins-01``
+     - top, RTL of ``36625d7``
+     - bench runs with an SRAM pin checker
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
