@@ -146,7 +146,7 @@ CI = build/ci
 
 ci:
 	$(MAKE) test
-	$(MAKE) check-sram-pins test-sram-pins
+	$(MAKE) check-sram-pins test-sram-pins prove-mutants
 	signoff run signoff/geneva_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function-top
 	signoff run signoff/geneva_tile.toml --only lock,design -j 4 --out $(CI)/function-tile
 	$(MAKE) tile top
@@ -154,6 +154,28 @@ ci:
 	signoff run signoff/geneva_top.toml --early $(TOP)/5_place.def -j 4 --out $(CI)/early-top
 	$(MAKE) equiv-tile equiv-top
 	$(MAKE) check-floorplan check-ci-gate test-checks check-tables
+
+# Proofs that tile mutants 106 and 110 change no output of the scatterer,
+# with mutant 100 as the bad input that the same miter must refute by a real
+# trace, and a cover that a boundary is reached after the reset. SymbiYosys
+# with Yices; each job takes seconds.
+FORMAL = build/formal
+.PHONY: prove-mutants
+
+prove-mutants:
+	@rm -rf $(FORMAL) && mkdir -p $(FORMAL)
+	@$(PYTHON) tests/formal/scatterer_mutants.py --root . --out $(FORMAL)
+	@cd $(FORMAL) && for job in prove_110 prove_106 cover; do \
+		sby -f $$job.sby > $$job.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $$job.log; then \
+			grep -h 'summary\|ERROR' $$job.log | tail -n 5; echo "prove-mutants: FAIL, $$job did not pass"; exit 1; fi; \
+		echo "prove-mutants: $$job: $$(grep -m 1 -o 'successful proof by k-induction\|all cover statements were reached\|Reached cover statement[^(]*' $$job.log || echo passed)"; \
+	done; \
+	sby -f prove_100.sby > prove_100.log 2>&1; \
+	if ! grep -q 'returned FAIL for basecase' prove_100.log; then \
+		grep -h 'summary\|ERROR' prove_100.log | tail -n 5; echo "prove-mutants: FAIL, mutant 100 was not refuted by a trace from the reset"; exit 1; fi; \
+	echo "prove-mutants: prove_100 refuted as it must be: $$(grep -m 1 -o 'failed assertion.*step [0-9]*' prove_100.log)"; \
+	echo "prove-mutants: PASS, mutants 106 and 110 change no output of the scatterer"
 
 # the README's layout picture, scaled down from the top's own
 doc/layout.png: $(TOP)/final.png

@@ -62,6 +62,11 @@ After the release, with no file of the hand-off changed:
   ``handoff-02-view-reference``).
 * The stricter antenna deck that counts no diode found no violation in the
   released GDS of either level (run ``antenna-02-strict-1.1``).
+* Tile mutants 106 and 110 were proved to change no output of a scatterer
+  with free inputs (run ``formal-01-load-flag``); they stay listed, since
+  the sign-off's mutant check counts them as survivors.
+* Each table SRAM's write data and mask pins were checked to stay low unless
+  it is written, on every bench run (run ``sram-pins-01``).
 
 Release 1.0
 -----------

@@ -271,3 +271,13 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``formal-01-load-flag``
+     - tile, RTL of one scatterer
+     - proofs of mutants 106 and 110
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
