@@ -558,7 +558,14 @@ Some figures rest on an abstract or on a typical-only model:
   that register; in flat timing it picks a register inside a tile, 0.065 ns
   later at the fast corner, so the flat timing check counts the top's port
   paths from a slightly different point. The reset's recovery check is
-  about 423 ps pessimistic in the view at the slow corner.
+  about 423 ps pessimistic in the view at the slow corner. In shift mode
+  (run ``handoff-03-shift-mode``) every signal pin agrees within 4 ps as
+  well, but the paths from the top's reset ports, which that mode bounds by
+  a maximum delay that ignores clock latency, read 680 ps optimistic at the
+  slow corner through the view: the view's setup arc of ``rst_core_n`` has
+  the tile's clock latency subtracted, and ignoring latency at the top does
+  not restore it. A bound of that kind into the tile should be checked on
+  the tile's netlist or allowed that margin.
 * The top's IR drop takes each tile as one load at its pins with the power
   of the tile's own sign-off, and the tile's drop is added from its own run.
 * The IR drop, the power and the clock transition are figures of the typical

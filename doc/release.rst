@@ -67,6 +67,11 @@ After the release, with no file of the hand-off changed:
   the sign-off's mutant check counts them as survivors.
 * Each table SRAM's write data and mask pins were checked to stay low unless
   it is written, on every bench run (run ``sram-pins-01``).
+* The view comparison was extended to shift mode. Through the views the
+  paths from the top's reset ports, bounded in that mode by a maximum delay
+  that ignores clock latency, are 0.680 ns optimistic at the slow corner,
+  with at least +20.6 ns of flat slack; that item is open (run
+  ``handoff-03-shift-mode``).
 
 Release 1.0
 -----------

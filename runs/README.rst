@@ -281,3 +281,13 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``handoff-03-shift-mode``
+     - tile and top, layouts of ``release-1.1``
+     - view comparison in shift mode
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged

@@ -131,9 +131,11 @@ def main():
             tables = {context: read_table(f"{arguments.tables}/{context}-{corner}.tsv")
                       for context in ("netlist", "model")}
             rows += compare("tile", TILE_CLASSES, tables["model"], tables["netlist"], corner, tile[corner])
-        for corner in ("slow", "fast"):
-            tables = {context: read_table(f"{arguments.tables}/{context}-{corner}.tsv") for context in ("flat", "top")}
-            rows += compare("top", TOP_CLASSES, tables["top"], tables["flat"], corner, tile[corner])
+        for label, mode in (("top", ""), ("top-shift", "-shift")):
+            for corner in ("slow", "fast"):
+                tables = {context: read_table(f"{arguments.tables}/{context}{mode}-{corner}.tsv")
+                          for context in ("flat", "top")}
+                rows += compare(label, TOP_CLASSES, tables["top"], tables["flat"], corner, tile[corner])
     except (CheckError, ViewError) as error:
         failures.append(str(error))
     if not rows and not failures:
@@ -146,13 +148,13 @@ def main():
 
     # largest difference of each class at any corner, and the largest optimism where it binds
     if rows:
-        print(f"{'against':8}{'class':24}{'cases':>6}{'largest':>9}{'corner':>9}  {'at':24}"
+        print(f"{'against':10}{'class':24}{'cases':>6}{'largest':>9}{'corner':>9}  {'at':24}"
               f"{'optimism':>9}{'corner':>8}  {'at':24}")
-    for against, label in (("tile", "tile alone"), ("top", "flat top")):
+    for against, label in (("tile", "tile alone"), ("top", "flat top"), ("top-shift", "flat top in shift mode")):
         for name in dict.fromkeys(row[2] for row in rows if row[0] == against):
             found = [row for row in rows if row[0] == against and row[2] == name]
             largest = max(found, key=lambda row: abs(row[7]))
-            line = f"{against:8}{name:24}{len(found):>6}{largest[7]:>+9.3f}{largest[1]:>9}  {place(largest):24}"
+            line = f"{against:10}{name:24}{len(found):>6}{largest[7]:>+9.3f}{largest[1]:>9}  {place(largest):24}"
             check = found[0][8]
             if check:
                 binding = [row for row in found if row[1] == BINDING_CORNER[check]]

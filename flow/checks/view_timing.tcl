@@ -93,7 +93,14 @@ if {$context in {netlist model}} {
   read_sdc $sdc
 }
 
-set table [open $results/$context-$corner.tsv w]
+# the functional mode's tables keep their plain names; shift mode's, at the top only, name the mode
+set mode [input CHECK_MODE func]
+if {$mode ni {func shift} || ($mode eq "shift" && $context ni {flat top})} {
+  puts "$check: FAIL, no $mode mode in the $context context"
+  exit 1
+}
+set name [expr {$mode eq "func" ? "$context-$corner" : "$context-$mode-$corner"}]
+set table [open $results/$name.tsv w]
 proc row {instance pin kind value} {
   if {$value ne "-"} {
     set value [format %.4f $value]
@@ -194,4 +201,4 @@ switch $context {
   }
 }
 close $table
-puts "$check: $context context, $corner corner, table $results/$context-$corner.tsv"
+puts "$check: $context context, $mode mode, $corner corner, table $results/$name.tsv"
