@@ -66,18 +66,19 @@ check-clock-tree:
 	@$(CHECK_PYTHON) flow/checks/flat_summary.py clock $(CHECKS)/clock_tree/slow.tsv $(CHECKS)/clock_tree/fast.tsv
 
 # the tile's timing views against the tile alone at every corner and against flat timing at the top
-view_session = echo "compare-views: $(1) context, $(2) corner" && \
-	CHECK_CONTEXT=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(CHECKS) \
+view_session = echo "compare-views: $(1) context, $(or $(3),func) mode, $(2) corner" && \
+	CHECK_CONTEXT=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(or $(3),func) CHECK_RESULTS=$(CHECKS) \
 	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) TILE_SDC=$(CHECK_TILE_SDC) \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) TOP_SDC=$(CHECK_TOP_SDC) \
 	TILE_LIBERTY=$(if $(filter model top,$(1)),$(CHECK_TILE_VIEW_$(2))) \
-	$(CHECK_PNR) flow/checks/view_timing.tcl > $(CHECKS)/compare_views/$(1)-$(2).log 2>&1 \
-	|| { tail -n 20 $(CHECKS)/compare_views/$(1)-$(2).log; exit 1; };
+	$(CHECK_PNR) flow/checks/view_timing.tcl > $(CHECKS)/compare_views/$(1)$(if $(3),-$(3))-$(2).log 2>&1 \
+	|| { tail -n 20 $(CHECKS)/compare_views/$(1)$(if $(3),-$(3))-$(2).log; exit 1; };
 
 compare-views:
 	@rm -rf $(CHECKS)/compare_views && mkdir -p $(CHECKS)/compare_views
 	@$(foreach corner,slow typical fast,$(foreach context,netlist model,$(call view_session,$(context),$(corner))))
 	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner))))
+	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner),shift)))
 	@$(CHECK_PYTHON) flow/checks/view_compare.py --tables $(CHECKS)/compare_views \
 		--views geneva_tile $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
 		$(if $(CHECK_TOP_VIEW_slow),--views geneva_top $(foreach corner,slow typical fast,$(CHECK_TOP_VIEW_$(corner)))) \
