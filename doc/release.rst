@@ -67,6 +67,11 @@ After the release, with no file of the hand-off changed:
   the sign-off's mutant check counts them as survivors.
 * Each table SRAM's write data and mask pins were checked to stay low unless
   it is written, on every bench run (run ``sram-pins-01``).
+* The kit's whole DRC deck was run by hand on the released GDS (run
+  ``drc-01-kit-deck-1.1``). The tile breaks only the density rules, the
+  extra rules included. The top breaks the density rules and, inside the
+  kit's SRAM cell, the off-grid rule of the Metal1 pin layer (1,024 shapes
+  in each SRAM). Neither level meets density without fill.
 * The view comparison was extended to shift mode. Through the views the
   paths from the top's reset ports, bounded in that mode by a maximum delay
   that ignores clock latency, are 0.680 ns optimistic at the slow corner,

@@ -291,3 +291,13 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``drc-01-kit-deck-1.1``
+     - tile and top, GDS of ``release-1.1``
+     - the kit's whole DRC deck and density, by hand
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - density fails at both levels; 8,192 off-grid SRAM pin shapes at the top
+     - unchanged
+     - unchanged
