@@ -1,6 +1,14 @@
 source flow/common/setup.tcl
 set ::clock_tree_built 1
-load_stage $routed_stage
+
+# a metal-only ECO hands over its spliced DEF, which stays the final one
+if {[info exists ::env(FINISH_DEF)]} {
+  read_libraries
+  read_def $::env(FINISH_DEF)
+  read_constraints
+} else {
+  load_stage $routed_stage
+}
 
 check_placement
 check_antennas -report_file $reports/final_antennas.rpt
@@ -8,7 +16,9 @@ drt::check_drc -output_file $reports/final_drc.rpt
 
 # The database and DEF go out before extraction, which drops the router's patches.
 save_stage final
-write_def $results/final.def
+if {![info exists ::env(FINISH_DEF)]} {
+  write_def $results/final.def
+}
 write_verilog $results/final.v
 
 extract_parasitics -ext_model_file $rc_rules

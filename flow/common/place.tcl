@@ -10,6 +10,10 @@ if {$keep_port_buffers} {
   set_opt_config -keep_port_buffers 1
 }
 
+foreach hook $place_hooks {
+  source $hook
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by location
@@ -127,6 +131,8 @@ close $chain_file
 if {[dict size $domains]} {
   error "scan: no chain for the flops of [dict keys $domains]"
 }
+
+source flow/common/spares.tcl
 
 # repair and legalize
 estimate_parasitics -placement

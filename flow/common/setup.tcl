@@ -29,6 +29,30 @@ set cts_max_fanout 0
 set keep_port_buffers 0
 set limit_margin 0
 set routed_stage 8_droute
+set place_hooks {}
+
+# spare cells: one module's mix, and its ties
+set spare_cells {
+  sg13g2_nand2_1 4
+  sg13g2_nor2_1 4
+  sg13g2_inv_1 2
+  sg13g2_a21oi_1 2
+  sg13g2_o21ai_1 2
+  sg13g2_xor2_1 1
+  sg13g2_mux2_1 1
+  sg13g2_buf_2 1
+  sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_clock_port clk_core
+set spare_pitch 110.0
+set spare_reach 100.0
+set spare_wanted 2
+set spare_sample_step 10.0
+set spare_row_width 25.0
 
 source flow/$level/settings.tcl
 

@@ -75,6 +75,15 @@ set tile_edge_registers {
   {{^tile_rst_q\W+(\d+)\W} rst_core_n}
 }
 
+# BIST write nets: a trunk buffer for each register and a repeater per pair, before global placement
+set place_hooks {flow/top/bist_repeaters.tcl}
+set bist_write_registers {^u_bist\.(address|write_data|bit_mask|memory_enable|write_enable|read_enable|select)\W}
+set bist_trunk_cell sg13g2_buf_8
+set bist_repeater_cell sg13g2_buf_4
+
+# the core reset synchronizer stands at the middle of the logic column
+set reset_synchronizer {^u_core_reset_sync\.release_}
+
 # the macros set the die, so the top's logic fills a small part of its free
 # area. the planned 62% is therefore the density at which it packs where its
 # pins pull it, rather than a spread over the whole free area.
@@ -109,6 +118,9 @@ set antenna_diode sg13g2_antennanp
 set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 set routed_stage 9_eco
+
+# metal-only ECO: the patch is routed below Metal5, which carries the grid
+set eco_layers Metal2-Metal4
 
 # hand-off views
 set abstract_bloat 10

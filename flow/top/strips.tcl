@@ -14,7 +14,7 @@ foreach row [$block getRows] {
 }
 
 # rows already holding a register, by the column of registers they stand in
-set taken [dict create west {} east {} west_tiles {} east_tiles {}]
+set taken [dict create west {} east {} west_tiles {} east_tiles {} reset {}]
 
 proc free_row {side y name} {
   set row [expr {int(round(double($y - [$::core yMin]) / $::row_step - 0.5))}]
@@ -178,3 +178,22 @@ foreach {name side} [list bist_write $bist_write_side bist_return $bist_return_s
   }
   puts [format "strips: %d cells of %s fenced on the %s side" [llength [set $name]] $name $side]
 }
+
+# core reset synchronizer
+# the core reset releases about 300 registers in every region, and the
+# buffer string that the repairs build follows the synchronizer's place. it
+# stands at the middle of the logic column, so that the string repeats from
+# run to run.
+set column_x [expr {($tile_right + $sram_left - $side_halo) / 2}]
+set column_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set placed 0
+foreach inst [$block getInsts] {
+  if {[regexp $reset_synchronizer [$inst getName]]} {
+    place_firm $inst $column_x [free_row reset $column_y [$inst getName]]
+    incr placed
+  }
+}
+if {$placed != 2} {
+  error "strips: found $placed core reset synchronizer flops, not 2"
+}
+puts "strips: core reset synchronizer at the middle of the logic column"

@@ -46,7 +46,8 @@ endef
 $(eval $(call top_stage,2_floorplan,flow/common/floorplan.tcl flow/top/floorplan.tcl,$(TOP)/1_synth.v $(TOP_TILE_VIEWS)))
 $(eval $(call top_stage,3_scan,flow/common/scan.tcl,$(TOP)/2_floorplan.odb))
 $(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl,$(TOP)/3_scan.odb))
-$(eval $(call top_stage,5_place,flow/common/place.tcl,$(TOP)/4_pdn.odb))
+$(eval $(call top_stage,5_place,flow/common/place.tcl flow/common/spares.tcl flow/common/spare_sites.py \
+	flow/top/bist_repeaters.tcl,$(TOP)/4_pdn.odb))
 $(eval $(call top_stage,6_cts,flow/common/cts.tcl flow/top/clock.tcl,$(TOP)/5_place.odb))
 $(eval $(call top_stage,7_groute,flow/common/groute.tcl,$(TOP)/6_cts.odb))
 $(eval $(call top_stage,8_droute,flow/common/droute.tcl,$(TOP)/7_groute.odb))
