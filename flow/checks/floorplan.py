@@ -45,9 +45,11 @@ class Facts:
             self.level = self.one("level")[0]
             self.die = [float(value) for value in self.one("die")]
             self.core = [float(value) for value in self.one("core")]
-            count, area, spacers = self.one("cells")
+            count, area, spacers, spares, spare_area = self.one("cells")
             self.cell_count = int(count)
             self.cell_area = float(area)
+            self.spare_count = int(spares)
+            self.spare_area = float(spare_area)
         except (ValueError, IndexError) as error:
             raise FactsError(f"{path}: {error}")
         if self.level not in UTILIZATION:
@@ -110,11 +112,16 @@ def utilization(facts, failures):
     if free <= 0.0:
         failures.append(f"{facts.level}: no free area")
         return
-    used = facts.cell_area / free
+    # spare cells are no logic, so the target is judged without them
+    logic_area = facts.cell_area - facts.spare_area
+    used = logic_area / free
     target = UTILIZATION[facts.level]
-    print(f"{facts.level}: {facts.cell_count} cells, {facts.cell_area:.0f} um2, utilization {100 * used:.1f}% "
-          f"(target {100 * target:.0f}% +-{100 * TOLERANCE:.0f} points)")
+    print(f"{facts.level}: {facts.cell_count - facts.spare_count} cells, {logic_area:.0f} um2, "
+          f"utilization {100 * used:.1f}% (target {100 * target:.0f}% +-{100 * TOLERANCE:.0f} points)")
+    print(f"{facts.level}: with {facts.spare_count} spare cells of {facts.spare_area:.0f} um2, "
+          f"utilization {100 * facts.cell_area / free:.1f}%")
     print(f"figure: {facts.level}_utilization_pct = {100 * used:.1f}")
+    print(f"figure: {facts.level}_utilization_with_spares_pct = {100 * facts.cell_area / free:.1f}")
     if abs(used - target) > TOLERANCE + 1e-9:
         failures.append((f"geneva_{facts.level}-utilization",
                          f"{facts.level}: utilization {100 * used:.1f}% is off the {100 * target:.0f}% target "

@@ -34,6 +34,8 @@ fact core {*}[box [$block getCoreArea]]
 set cell_area 0.0
 set cells 0
 set spacers 0
+set spare_area 0.0
+set spares 0
 set srams {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -48,10 +50,15 @@ foreach inst [$block getInsts] {
     incr spacers
   } else {
     incr cells
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+    set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
-fact cells $cells [format %.3f $cell_area] $spacers
+fact cells $cells [format %.3f $cell_area] $spacers $spares [format %.3f $spare_area]
 
 dict for {name master} $masters {
   set shapes [$master getObstructions]
