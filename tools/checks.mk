@@ -159,6 +159,8 @@ test-checks:
 	$(call expect_failure,flat-timing-missed,check-flat-timing,$(flat_case),setup -)
 	$(call expect_failure,flat-timing-missing,check-flat-timing,$(flat_case) \
 		CHECK_TOP_NETLIST=$(CHECK_CASES)/flat_design/absent.v,is missing or empty)
+	$(call expect_failure,flat-timing-mean,check-flat-timing,$(flat_case) \
+		CHECK_TOP_SDC=$(CHECK_CASES)/flat_design/geneva_top_mean.sdc,cannot be moved to the clock source)
 	$(call expect_failure,clock-tree-insertion,check-clock-tree,$(flat_case),is over 4.6 ns)
 	$(call expect_failure,clock-tree-skew,check-clock-tree,$(flat_case),is over 0.7 ns)
 	$(call expect_failure,utilization,check-utilization,CHECK_LEVELS=tile \
@@ -183,7 +185,7 @@ test-checks:
 	$(call expect_failure,compare-views-missing,compare-views,$(view_case) \
 		CHECK_TILE_VIEW_typical=$(CHECK_CASES)/compare_views/absent.lib,is missing or empty)
 	$(call expect_failure,compare-views-mean,compare-views,$(view_case) \
-		CHECK_TOP_SDC=$(CHECK_CASES)/compare_views/geneva_top_mean.sdc,in a form that the comparison cannot align)
+		CHECK_TOP_SDC=$(CHECK_CASES)/compare_views/geneva_top_mean.sdc,cannot be moved to the clock source)
 	$(call expect_failure,floorplan-halo,check-floorplan,CHECK_LEVELS=top \
 		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/top_wide_halo.tcl,cells lie in the halo)
 	@echo "test-checks: every bad input was caught"

@@ -18,6 +18,31 @@ if {$tile_liberty eq ""} {
   require_files $check $top_netlist $tile_liberty $top_spef $sdc
 }
 
+# The top's port budgets count from the register whose clock arrival is
+# nearest the mean. Flat, that mean takes in the tiles' registers and picks one
+# inside a tile, 0.065 ns off the top register that timing through the views
+# picks at the fast corner in release 1.1. Every flat session reads a copy in
+# which the budgets count from the clock's source instead, so that the
+# reference does not depend on which registers the session can see. Note that
+# port paths then read earlier than in the sign-off by that register's clock
+# latency (0.6 ns at the fast corner, 1.6 ns at the slow one), while paths
+# between registers do not move.
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set count [regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[list -clock \1]} text]
+if {[regexp {mean_clock_arrival|at_mean_arrival} $text]} {
+  puts "$check: FAIL, $sdc counts from a mean clock arrival in a form that cannot be moved to the clock source"
+  exit 1
+}
+file mkdir $results/constraints
+set copy $results/constraints/$check-$mode-$corner.sdc
+set channel [open $copy w]
+puts -nonewline $channel $text
+close $channel
+puts "$check: $count references to the mean clock arrival in $sdc count from the clock source in $copy"
+set sdc $copy
+
 set stdcell_liberty(slow) sg13g2_stdcell_slow_1p08V_125C.lib
 set stdcell_liberty(fast) sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_liberty(slow) RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib

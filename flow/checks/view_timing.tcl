@@ -15,35 +15,8 @@ if {($context in {model top}) != ($tile_liberty ne "")} {
   exit 1
 }
 
-# The top's port budgets count from the register whose clock arrival is
-# nearest the mean. Flat timing takes that mean over the tiles' registers too,
-# and timing through the views over the top's alone, so the two contexts
-# counted their port paths from different registers (0.065 ns apart at the
-# fast corner in release 1.1), and every path from a top port into a tile
-# differed by that much. Both contexts read a copy of the constraints whose
-# budgets count from the clock's source, so the paths outside the tiles
-# are the same in both.
-proc source_referenced {sdc} {
-  require_files $::check $sdc
-  set channel [open $sdc]
-  set text [read $channel]
-  close $channel
-  set count [regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[list -clock \1]} text]
-  if {[regexp {mean_clock_arrival|at_mean_arrival} $text]} {
-    puts "$::check: FAIL, $sdc counts from a mean clock arrival in a form that the comparison cannot align"
-    exit 1
-  }
-  set copy $::results/[file rootname [file tail $sdc]].$::context-$::corner.sdc
-  set channel [open $copy w]
-  puts -nonewline $channel $text
-  close $channel
-  puts "$::check: $count references to the mean clock arrival in $sdc count from the clock source in $copy"
-  return $copy
-}
-
 # the top with its tiles, by netlist or by view
 if {$context in {flat top}} {
-  set ::env(TOP_SDC) [source_referenced [input TOP_SDC constraints/geneva_top.[input CHECK_MODE func].sdc]]
   source flow/checks/flat_design.tcl
 }
 
