@@ -194,6 +194,14 @@ power-report:
 	@mv $(POWER_REPORT).new $(POWER_REPORT)
 	@cat $(POWER_REPORT)
 
+# the buffers between the core reset synchronizer and the top's reset pins; a report, not a check
+RESET_RESULTS ?= $(TOP)
+.PHONY: reset-depth
+
+reset-depth:
+	@FLOW_LEVEL=top FLOW_RESULTS=$(RESET_RESULTS) TILE_RESULTS=$(TILE) RESET_SOURCE='u_core_reset_sync.release_second$$_DFF_PN0_' \
+		$(PNR_RUN) flow/common/reset_depth.tcl 2>&1 | grep '^reset depth\|rror'
+
 # the worst setup and hold paths of each level, quoted from the sign-off's
 # timing reports as reStructuredText for a run record; a report, not a check
 PATH_RUNS ?= build/signoff-run
@@ -201,3 +209,15 @@ PATH_RUNS ?= build/signoff-run
 
 path-excerpts:
 	@$(PYTHON) flow/common/path_excerpts.py --tile $(PATH_RUNS)/geneva_tile --top $(PATH_RUNS)/geneva_top
+
+# the layers in which a changed copy of the top's GDS, such as a metal-only
+# ECO, differs from it in the top cell's own shapes, as a report and not a check
+LAYER_BASE ?= $(TOP)/final.gds
+LAYER_CHANGED ?=
+LAYER_KEEP ?= Metal5 TopMetal1
+.PHONY: layer-changes
+
+layer-changes:
+	@test -n "$(LAYER_CHANGED)" || { echo "layer-changes: name the changed GDS as LAYER_CHANGED"; exit 1; }
+	@$(PYTHON_EXE) flow/common/layer_changes.py $(LAYER_BASE) $(LAYER_CHANGED) geneva_top \
+		$(if $(LAYER_KEEP),--keep $(LAYER_KEEP))

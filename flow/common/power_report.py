@@ -18,12 +18,16 @@ TOP_UNITS = [
     ("u_ring_reset_sync.", "reset synchronizers"),
     ("g_tile_reset[", "reset synchronizers"),
     ("tile_rst_q[", "reset synchronizers"),
+    ("bist_trunk_", "BIST port"),
+    ("bist_repeater_", "BIST port"),
+    ("spare_", "spare cells"),
 ]
 
 TILE_UNITS = [
     ("u_mixer.", "mixer"),
     ("load_", "load register"),
     ("u_gate_load_", "load register"),
+    ("spare_", "spare cells"),
 ]
 
 SHARED = "shared clock trunk"
