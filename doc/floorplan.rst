@@ -215,6 +215,19 @@ both ends of every strip are used:
   over the south half of the logic column, and the functional nets and read
   bits leave by the west end.
 
+Each BIST write register drives the same pin of all eight SRAMs. Left to
+the repairs, such a net became a string of the smallest buffers: in release
+1.1 the top's worst setup path ran from ``u_bist.bit_mask[8]`` through
+thirteen ``buf_1`` and ``inv_1`` repeaters to pair 0, bank B, with 6.95 ns of
+data path and +0.091 ns of slack at the slow corner. The placement script
+now builds every such net before global placement as a two-level tree. The
+register drives one ``sg13g2_buf_8`` trunk buffer, which the placer puts in
+the east strip, and the trunk drives one ``sg13g2_buf_4`` repeater for each
+pair, which drives the pin of both banks along the strip. The 138 repeaters of a
+pair stand firm in a block at the east end of its strip, in
+the rows nearest the strip's middle, so every write net enters the strip
+once and runs west on the strip's own tracks.
+
 Without the fences the placer put these registers and the return
 multiplexer at the centroid of the four pairs, inside a pair strip, whose
 mouth then carried every BIST bus (runs top-06 and top-07). At global route
@@ -334,6 +347,9 @@ as free there. The design is not padded to reach the target. The 62% is applied
 instead as the placement density, the density at which the top logic packs
 where its pins pull it.
 
+Spare cells are no logic, so the floorplan check judges the target without
+them and gives the figure with them beside it.
+
 .. list-table::
    :header-rows: 1
 
@@ -352,6 +368,57 @@ where its pins pull it.
      - 488,266 um2 free of macros and halos
      - 26.0%
      - measured (top-10, floorplan)
+   * - Tile, placed, without and with spares
+     - 291,625 and 307,200 um2
+     - 418,310 um2 of tile core
+     - 69.7% and 73.4%
+     - measured (eco-01-base, placement)
+   * - Top, placed, without and with spares
+     - 161,650 and 187,698 um2
+     - 560,768 um2 free of tiles, SRAMs and halos
+     - 28.8% and 33.5%
+     - measured (eco-01-base, placement)
+
+Spare cells
+-----------
+
+The specification fixes the spare module's mix and the rule that places the
+modules (Spare cells and ECOs). The placement script creates them after the
+first global placement and the scan stitching, so that no spare flop joins a
+chain, and before the repairs and the legalization, which settle them among
+the logic. The standard-cell area is sampled every 10 um along every third
+row, outside macros and placement blockages. The channels between the tiles
+carry soft blockages, so they hold no spares. Each module's cells stand side
+by side in rows of about 25 um around its site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modules (on the lattice)
+     - Cells
+     - Area
+     - Farthest point from a module
+     - Fewest modules within 100 um (median)
+   * - Tile
+     - 58 (39)
+     - 1,450
+     - 15,575 um2
+     - 68.8 um
+     - 2 (3)
+   * - Top
+     - 97 (43)
+     - 2,425
+     - 26,048 um2
+     - 69.0 um
+     - 2 (3)
+
+The top's lattice points miss most of its narrow regions (the west strip of
+58 um, the logic column of 127 um, the east strip of 72 um and the pair
+strips of 45 um), so more than half of its modules are added by the second
+part of the rule. The spare flops hang on the clock net that clocks most
+scan flops: the root-gated clock of the tile and the ``clk_core`` port net of
+the top.
 
 Outline attempts
 ----------------
@@ -579,26 +646,30 @@ registers of the top on their ``RESET_B`` pins through its scan-mode
 multiplexer. They stand in every region: the logic column, the pair strips,
 the east strip and the west strip. No flow step builds this net as a tree.
 Timing-driven global placement buffers it along its route, each buffer
-driving the next one and up to seven registers, and the repairs after the
+driving the next one and up to eight registers, and the repairs after the
 clock tree and on the global routes lengthen the string where a recovery
-check is short. In release 1.0 the combiner's DAC registers were reached
-through 16 buffers behind the multiplexer, 5.10 ns after the synchronizer's
-clock edge, with 1.11 ns of recovery slack at the slow corner. In release 1.1
-the synchronizer stands elsewhere, and the longest string ends at the west
-strobe copy ``u_feeder.tile_strobe[0]``: about 37 buffers, 5.17 ns from the
-multiplexer, with 0.58 ns of recovery slack at the slow corner. The length
-of the string changes from run to run with the synchronizer's place.
+check is short.
 
-The chain is left as it is. A trial on the layout flow of commit
-``e027926`` built the net as a tree in the placement script, with groups of
-at most eight pins under ``sg13g2_buf_16`` cells that the repairs had to leave
-alone. Every register was then three buffers deep, and the recovery slack of
-the DAC registers rose from 3.66 to 4.26 ns in that layout, but the same
-build lost 0.11 ns of setup slack and 0.035 ns of hold slack elsewhere, ended
-under the hold margin of the routed repair, and nearly doubled the
-global-route overflow. The release distributes the reset with recovery met at
-every corner, so the tree was not adopted. The trial was one build on one
-seed and is not part of the flow.
+The length of the string follows the synchronizer's place. In release 1.0
+the DAC registers were reached through 16 buffers with 1.11 ns of recovery
+slack at the slow corner, and in release 1.1, with the synchronizer in the
+north of the logic column, the longest string had about 37 buffers and the
+worst recovery slack was +0.58 ns. The floorplan step now sets both
+synchronizer flops firm at the middle of the logic column, at half the core
+height, which is the middle of the loads in height and lies between the
+west strip and the east strip. The string then starts from the same place
+in every run. In the base of release 1.2 (``make reset-depth``) the 298
+reset pins lie 4 to 14 buffers behind the multiplexer, most of them 5 to 8,
+and the worst recovery slack is +2.99 ns at the slow corner (run
+``eco-01-base``).
+
+A tree built by the placement script was tried on the layout flow of commit
+``e027926``, with groups of at most eight pins under ``sg13g2_buf_16`` cells
+that the repairs had to leave alone. Every register was then three buffers
+deep and recovery improved, but the same build lost 0.11 ns of setup slack
+and 0.035 ns of hold slack elsewhere and nearly doubled the global-route
+overflow, so the tree was not adopted. The trial was one build on one seed
+and is not part of the flow.
 
 Routing
 -------

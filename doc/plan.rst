@@ -602,3 +602,67 @@ ports, the core domain of the top four and the ring domain one.
 In shift mode ``scan_en`` is high and opens every clock gate, and
 ``scan_mode`` routes the reset ports around the synchronizers and holds every
 SRAM deselected. Both clocks then run at 20 MHz.
+
+Spare cells and ECOs
+--------------------
+
+Both levels carry spare cells, so that a functional change after tape-out
+can be made in the metal layers alone. The spares are grouped in modules of
+one fixed mix, and every module is the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_nand2_1``
+     - 4
+   * - ``sg13g2_nor2_1``
+     - 4
+   * - ``sg13g2_inv_1``
+     - 2
+   * - ``sg13g2_a21oi_1``
+     - 2
+   * - ``sg13g2_o21ai_1``
+     - 2
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 1
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 1
+   * - ``sg13g2_tielo``
+     - 6, at most eight inputs each
+
+A module holds 18 gates and one flop in 25 cells and 268 um2. A patch of
+about twenty gates must find its spares within about 100 um of the logic
+that it changes, wherever that logic stands, so every point of a level's
+standard-cell area has at least two modules (36 gates) within 100 um. The
+modules stand on a staggered lattice of 110 um pitch over the rows, outside
+macros and placement blockages, and further modules are added where the
+lattice leaves a point with fewer than two modules within 100 um (the edges
+of the area and the narrow strips of the top). The rule takes no account of
+any planned change. The floorplan document gives the counts.
+
+Every input of a spare is tied low through a tie cell, every output is
+open, and the gates and tie cells are kept from the repairs. The cells are
+named ``spare_M_CELL_K`` (module ``M``, cell type without the library
+prefix, index ``K``) and the tie nets ``spare_M_low_K``. The spare flop stays
+off the scan chains. Its clock pin hangs on the level's main clock net, so
+the clock tree is built with it, and its reset is held low, so that its
+output stays 0. An ECO that uses a spare flop connects its data input and
+reconnects its reset to the reset net of its domain. The clock tree then
+stays as it is, but the flop is not scanned until the chains are stitched
+again, which changes the scan ports' order of flops and needs a new scan
+shift run.
+
+A change made as an ECO keeps the signed-off base of its release: every
+cell, its place, the pins, the clock tree and the grid layers Metal5 and
+TopMetal1. The change is mapped by a script onto named spare cells of the
+base's final layout, only the nets that it touches are routed again, on
+Metal2 to Metal4, and the new design is signed off against the base (frozen
+layout) and against the changed RTL. The changed RTL and testbench are kept
+as patches, which the build applies to a copy of the sources, so that the
+base still builds from the sources as they stand.
