@@ -25,13 +25,22 @@ bench-build:
 		-Mdir $(SIM_OUT)/verilator > $(SIM_OUT)/verilator/build.log 2>&1 \
 		|| { tail -n 30 $(SIM_OUT)/verilator/build.log; echo "bench build failed, see $(SIM_OUT)/verilator/build.log"; exit 1; }
 
+# The runs of both levels' sign-off benches, and the power-up start from more
+# random states than the sign-off's bench has room for.
+BENCH_DESIGNS = design.json designs/geneva_tile.json
+POWER_UP_STARTS ?= 2 8 9
+
 # one line per run; a run passes on exit 0 with BENCH PASS, no BENCH FAIL and no error. A run that
 # gives Verilator's random start plusargs starts the design from the same kind of state here.
 test:
 	@mkdir -p $(SIM_OUT)/runs
 	@period=$$($(design_field) 'd["clocks"][0]["period_ns"]'); \
 	top=$$($(design_field) 'd["top"]'); \
-	runs=$$($(design_field) '"\n".join(d["bench"]["plusargs"])'); \
+	runs=$$($(PYTHON) -c 'import json, sys; runs = []; \
+		[runs.append(run) for name in sys.argv[1:] for run in json.load(open(name))["bench"]["plusargs"] if run not in runs]; \
+		print("\n".join(runs))' $(BENCH_DESIGNS)); \
+	for start in $(POWER_UP_STARTS); do \
+		runs="$$runs"$$'\n'"+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+$$start"; done; \
 	failed=0; total=0; started=$$(date +%s.%N); \
 	while IFS= read -r args; do \
 		[ -n "$$args" ] || continue; \
