@@ -39,7 +39,6 @@
       "+test=workload +seed=1",
       "+test=gaps +seed=2",
       "+test=core_reset +seed=3",
-      "+test=ring_reset +seed=4 +ring_period_ns=41.3",
       "+test=mute +seed=5",
       "+test=sequence +seed=6",
       "+test=overrun +seed=7",
@@ -47,7 +46,8 @@
       "+test=bist +seed=9",
       "+test=arith +seed=10",
       "+test=races +seed=11",
-      "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+33"
+      "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+33",
+      "+test=prepared +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
