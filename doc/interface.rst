@@ -66,7 +66,7 @@ Top ports
      - 14 each
      - clk_core
      - east
-     - output sample, two's complement
+     - output sample, two's complement, -8191 to 8191
    * - ``dac_valid``
      - out
      - 1
@@ -162,6 +162,14 @@ so the DAC interface counts samples by ``dac_valid`` alone. The result of
 sample ``k`` is on ``dac_i`` and ``dac_q`` with ``dac_valid`` high in the
 cycle that ends with edge ``c_(k+8) + 3``, where ``c_k`` is the edge that
 captures sample ``k``.
+
+The output samples lie in -8191 to 8191. A result that rounds to -8192 or
+below is driven as -8191, and -8192 never appears on ``dac_i`` or ``dac_q``,
+not even for a cycle. The ports follow the DAC register through a few gates
+that lift -8192 to -8191, so they change a little after the register's clock
+edge rather than with it, and they are timed against the east output budget
+of 3.0 ns like the other DAC ports. ``dac_valid`` still comes straight from
+its register.
 
 Ring words
 ----------

@@ -196,9 +196,18 @@ and Q (as two 26-bit pair sums in stage 10, added in stage 11), and rounds ``z /
 
 ``r = (z + 64 - (z < 0 ? 1 : 0)) >>> 7``
 
-``r`` is then saturated to -8192 to 8191 and driven as ``dac_i`` and ``dac_q``.
-A single scatterer at gain 16383 and phase 0 applied to a sample of 8191 gives
-8189, so full gain is close to unity.
+``r`` is then saturated to the symmetric range -8191 to 8191 and driven as
+``dac_i`` and ``dac_q``, so that a negated output sample never overflows. The
+code -8192 is never driven: a result that rounds to -8192 or below is driven
+as -8191. A single scatterer at gain 16383 and phase 0 applied to a sample of
+8191 gives 8189, so full gain is close to unity.
+
+The DAC register of stage 11 holds ``r`` saturated to -8192 to 8191, as in
+release 1.1, and the one code -8192 is lifted to -8191 between the register
+and the ports. The ports are therefore driven through about four gate levels
+after the register rather than straight from it, within the east output
+budget. Rounding, latency, throughput, ``dac_valid`` and the zeros before the
+first result are those of release 1.1.
 
 Pipeline
 --------
