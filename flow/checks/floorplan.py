@@ -360,7 +360,10 @@ def chains(facts, failures, liberty):
             failures.append(f"{facts.level}: chain {index} has {chain['length']} flops, over {MAX_CHAIN}")
         if chain["domains"] != {domain}:
             failures.append(f"{facts.level}: chain {index} holds flops of {domains}, not {domain} alone")
-    unstitched = len(design.scan_flops()) - stitched
+    # spare flops stay off the chains by design
+    spares = [name for name in design.scan_flops() if name.lstrip("\\").startswith("spare_")]
+    print(f"{facts.level}: {len(spares)} spare scan flops, off the chains")
+    unstitched = len(design.scan_flops()) - len(spares) - stitched
     if unstitched:
         failures.append(f"{facts.level}: {unstitched} scan flops are on no chain")
     if facts.level == "top":
