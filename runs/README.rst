@@ -301,3 +301,13 @@ timing of each mode with that mode's constraints.
      - density fails at both levels; 8,192 off-grid SRAM pin shapes at the top
      - unchanged
      - unchanged
+   * - ``eco-01-base``
+     - tile and top, commit ``df63365``, clean checkout
+     - sign-off of the base of release 1.2
+     - +0.642, +0.056
+     - 0
+     - +0.043, +0.078
+     - 4, 36
+     - 0
+     - 24,046 and 12,492, spares included
+     - 317,549 and 202,384

@@ -1,32 +1,32 @@
 name,figure,value
 geneva_tile,bench_latency_cycles,11
 geneva_tile,bench_throughput_pct,100
-geneva_tile,cell_area_um2,302727
+geneva_tile,cell_area_um2,317549
 geneva_tile,core_area_um2,418310
 geneva_tile,die_area_um2,429414
 geneva_tile,excepted_endpoints,0
 geneva_tile,exceptions,2
-geneva_tile,hold_slack_ns,0.037499
+geneva_tile,hold_slack_ns,0.042624
 geneva_tile,period_ns,6.667
-geneva_tile,power_mw,6.72295
-geneva_tile,setup_slack_ns,0.421503
+geneva_tile,power_mw,6.73256
+geneva_tile,setup_slack_ns,0.641871
 geneva_tile,synth_cells,20221
 geneva_tile,timed_endpoints,8742
-geneva_tile,wire_length_um,675727
+geneva_tile,wire_length_um,631808
 geneva_top,bench_latency_cycles,11
 geneva_top,bench_throughput_pct,100
-geneva_top,cell_area_um2,178653
+geneva_top,cell_area_um2,202384
 geneva_top,core_area_um2,3.10646e+06
 geneva_top,die_area_um2,3.1684e+06
 geneva_top,die_aspect_ratio,1.99971
 geneva_top,excepted_endpoints,1210
 geneva_top,exceptions,16
-geneva_top,hold_slack_ns,0.095317
+geneva_top,hold_slack_ns,0.07804
 geneva_top,max_delays_ns,31.667
 geneva_top,outline_area_um2,3.1684e+06
 geneva_top,period_ns,6.667
-geneva_top,power_mw,40.1527
-geneva_top,setup_slack_ns,0.091416
-geneva_top,synth_cells,4928
+geneva_top,power_mw,41.1332
+geneva_top,setup_slack_ns,0.0564
+geneva_top,synth_cells,4917
 geneva_top,timed_endpoints,10604
-geneva_top,wire_length_um,2.31346e+06
+geneva_top,wire_length_um,2.38558e+06
