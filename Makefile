@@ -6,6 +6,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+-include eco/eco.mk
 include tools/checks.mk
 
 PYTHON ?= python3
@@ -40,6 +41,9 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_SPREAD_slow = 1.12
 HANDOFF_SPREAD_typical = 1.0
 HANDOFF_SPREAD_fast = 0.88
+# the top is handed off as the ECO on its base
+HANDOFF_SOURCE_geneva_tile = $(TILE)
+HANDOFF_SOURCE_geneva_top = $(ECO)
 .PHONY: handoff
 
 # The manifest must name a commit that holds every input, so a work tree that
@@ -60,43 +64,43 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pins .straps .fig
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_SOURCE_$(1))/final.gds
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_SOURCE_$(1))/final.v
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_SOURCE_$(1))/views/$(1).lef
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE_$(1))/views/$(1)_%.lib
 	@mkdir -p $$(@D) && cp $$< $$@
 
 # The session that writes a corner's timing view also writes the extraction
 # it timed, with that corner's capacitance spread. The copy is refused if the
 # spread is missing, since the scaling would otherwise fail without a word.
-$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE_$(1))/views/$(1)_%.lib
 	@mkdir -p $$(@D)
-	@head -20 build/$(1)/views/$(1)_$$*.spef | grep -q -x -F "*C_UNIT $$(HANDOFF_SPREAD_$$*) PF" \
-		|| { echo "handoff: build/$(1)/views/$(1)_$$*.spef lacks *C_UNIT $$(HANDOFF_SPREAD_$$*) PF"; exit 1; }
-	cp build/$(1)/views/$(1)_$$*.spef $$@
+	@head -20 $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef | grep -q -x -F "*C_UNIT $$(HANDOFF_SPREAD_$$*) PF" \
+		|| { echo "handoff: $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef lacks *C_UNIT $$(HANDOFF_SPREAD_$$*) PF"; exit 1; }
+	cp $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef $$@
 
 # written back from the final database, and read again to see the same worst slacks as the source
-$(HANDOFF)/$(1)/$(1).%.sdc: build/$(1)/final.odb build/$(1)/views/$(1)_slow.lib constraints/$(1).%.sdc \
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SOURCE_$(1))/views/$(1)_slow.lib constraints/$(1).%.sdc \
 		flow/common/handoff_sdc.tcl
-	@mkdir -p $$(@D) build/$(1)/logs
-	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=build/$(1) SDC_SOURCE=constraints/$(1).$$*.sdc SDC_WRITE=$$@.new \
-		$(PNR_RUN) flow/common/handoff_sdc.tcl > build/$(1)/logs/handoff_$$*.log 2>&1 \
-		|| { tail -20 build/$(1)/logs/handoff_$$*.log; exit 1; }
-	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=build/$(1) SDC_SOURCE=$$@.new \
-		$(PNR_RUN) flow/common/handoff_sdc.tcl > build/$(1)/logs/handoff_$$*_read.log 2>&1 \
-		|| { tail -20 build/$(1)/logs/handoff_$$*_read.log; exit 1; }
-	@grep -h "^handoff slacks:" build/$(1)/logs/handoff_$$*.log build/$(1)/logs/handoff_$$*_read.log | uniq -c \
+	@mkdir -p $$(@D) $(HANDOFF_SOURCE_$(1))/logs
+	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) SDC_SOURCE=constraints/$(1).$$*.sdc SDC_WRITE=$$@.new \
+		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log; exit 1; }
+	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) SDC_SOURCE=$$@.new \
+		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log 2>&1 \
+		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log; exit 1; }
+	@grep -h "^handoff slacks:" $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log | uniq -c \
 		| awk '$$$$1 == 2 { found = 1; print "$(1) $$*:", $$$$0 } END { exit !found }' \
 		|| { echo "handoff: $$@ times differently from its source"; exit 1; }
 	@mv $$@.new $$@
 
-$(HANDOFF)/$(1)/$(1).pins: build/$(1)/final.def flow/common/pin_order.py
+$(HANDOFF)/$(1)/$(1).pins: $(HANDOFF_SOURCE_$(1))/final.def flow/common/pin_order.py
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/common/pin_order.py $$< $$@
 
@@ -128,10 +132,16 @@ handoff: $(HANDOFF_FILES)
 # sign-off of every level from RTL, then the project's own checks
 .PHONY: signoff
 
-signoff: tile top
+# The top's release layout is the ECO on the base, so the project's checks
+# read the ECO's netlist, views and reports, and the base's placement and
+# scan chains, which the ECO keeps.
+ECO_CHECKS = CHECK_TOP=$(ECO) CHECK_DATABASE_top=$(TOP)/5_place.odb CHECK_TOP_STITCH=$(TOP)/reports/scan_chains.txt
+
+signoff: tile top eco
 	signoff run signoff/geneva_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_tile
 	signoff run signoff/geneva_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_top
-	$(MAKE) checks xcheck
+	signoff run signoff/geneva_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_top_eco
+	$(MAKE) checks xcheck $(ECO_CHECKS)
 
 # the quarter-wave tables against their formula
 QUARTER_WAVE ?= rtl/geneva_quarter_wave.sv
@@ -154,6 +164,10 @@ ci:
 	signoff run signoff/geneva_top.toml --early $(TOP)/5_place.def -j 4 --out $(CI)/early-top
 	$(MAKE) equiv-tile equiv-top
 	$(MAKE) check-floorplan check-ci-gate test-checks check-tables
+	$(MAKE) eco
+	signoff run signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function-eco
+	$(MAKE) equiv-eco
+	$(MAKE) check-ci-gate $(ECO_CHECKS)
 
 # Proofs that tile mutants 106 and 110 change no output of the scatterer,
 # with mutant 100 as the bad input that the same miter must refute by a real
@@ -178,19 +192,20 @@ prove-mutants:
 	echo "prove-mutants: PASS, mutants 106 and 110 change no output of the scatterer"
 
 # the README's layout picture, scaled down from the top's own
-doc/layout.png: $(TOP)/final.png
+doc/layout.png: $(ECO)/final.png
 	convert $< -resize 600x -colors 64 $@
 
 # power by unit and class, and clock gating by unit, from the sign-off's power
 # tables of both levels; a report, not a check
 POWER_RUNS ?= build/signoff-run
 POWER_REPORT ?= build/power-report.rst
+POWER_TOP ?= geneva_top_eco
 .PHONY: power-report
 
 power-report:
-	$(PYTHON) flow/common/power_report.py --tile $(POWER_RUNS)/geneva_tile --top $(POWER_RUNS)/geneva_top \
+	$(PYTHON) flow/common/power_report.py --tile $(POWER_RUNS)/geneva_tile --top $(POWER_RUNS)/$(POWER_TOP) \
 		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		$(wildcard $(POWER_RUNS)/geneva_top/power/macro*.lib) > $(POWER_REPORT).new
+		$(wildcard $(POWER_RUNS)/$(POWER_TOP)/power/macro*.lib) > $(POWER_REPORT).new
 	@mv $(POWER_REPORT).new $(POWER_REPORT)
 	@cat $(POWER_REPORT)
 
@@ -205,10 +220,11 @@ reset-depth:
 # the worst setup and hold paths of each level, quoted from the sign-off's
 # timing reports as reStructuredText for a run record; a report, not a check
 PATH_RUNS ?= build/signoff-run
+PATH_TOP ?= geneva_top_eco
 .PHONY: path-excerpts
 
 path-excerpts:
-	@$(PYTHON) flow/common/path_excerpts.py --tile $(PATH_RUNS)/geneva_tile --top $(PATH_RUNS)/geneva_top
+	@$(PYTHON) flow/common/path_excerpts.py --tile $(PATH_RUNS)/geneva_tile --top $(PATH_RUNS)/$(PATH_TOP)
 
 # the layers in which a changed copy of the top's GDS, such as a metal-only
 # ECO, differs from it in the top cell's own shapes, as a report and not a check

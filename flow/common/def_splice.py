@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+ENTRY = re.compile(r"^\s*-\s+(\S+)")
+
+
+def nets(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    start = next((k for k, line in enumerate(lines) if re.match(r"^NETS \d+ ;", line)), None)
+    end = next((k for k, line in enumerate(lines) if line.startswith("END NETS")), None)
+    if start is None or end is None or end < start:
+        sys.exit(f"def splice: {path} has no NETS section")
+    entries = []
+    current = None
+    for line in lines[start + 1:end]:
+        match = ENTRY.match(line)
+        if current is None:
+            if not match:
+                sys.exit(f"def splice: {path}: a net entry does not start with its name: {line[:80]}")
+            current = [match.group(1), [line]]
+        else:
+            current[1].append(line)
+        if line.rstrip().endswith(";"):
+            entries.append((current[0], "\n".join(current[1])))
+            current = None
+    if current is not None:
+        sys.exit(f"def splice: {path}: the last net entry has no end")
+    return lines, start, end, entries
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("routed")
+    parser.add_argument("touched")
+    parser.add_argument("out")
+    arguments = parser.parse_args()
+
+    with open(arguments.touched) as handle:
+        touched = [line.strip() for line in handle if line.strip()]
+    lines, start, end, base = nets(arguments.base)
+    routed = dict(nets(arguments.routed)[3])
+    missing = [name for name in touched if name not in routed]
+    if missing:
+        sys.exit(f"def splice: {len(missing)} touched nets are not in {arguments.routed}: {' '.join(missing[:5])}")
+
+    # the base's entries in their order, the touched ones from the routed
+    # design, and new nets at the end
+    names = {name for name, _ in base}
+    wanted = set(touched)
+    entries = [routed[name] if name in wanted else text for name, text in base]
+    entries += [routed[name] for name in touched if name not in names]
+    out = lines[:start] + [f"NETS {len(entries)} ;"] + entries + lines[end:]
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(out))
+    print(f"def splice: {len(entries)} nets, {len(wanted & names)} rerouted and {len(wanted - names)} new")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,17 @@
+include = ["signoff/geneva_top.limits.toml", "signoff/geneva_top.common.toml"]
+design = "build/geneva_top_eco/design.json"
+
+[vars]
+layout = "build/geneva_top_eco/final"
+
+[files]
+synth = "build/geneva_top_eco/1_synth.v"
+def = "$layout.def"
+gds = "build/geneva_top_eco/final.gds"
+
+# the DAC range change as a metal-only ECO on spare cells of the signed-off base
+[frozen]
+start = "build/geneva_top/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Metal5", "TopMetal1", "TopVia1"]
+reason = "the change may rewire spare cells and route on Metal1 to Metal4 only; the cells, the pins, the clock tree and the grid layers stay as in the base"
