@@ -202,10 +202,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] routed nets held as special wiring"
 
-# the patch is routed below the grid layers
+# the patch is routed below the grid layers, and its router DRC report takes
+# the name of the flow's routing stage, which the CI gate reads
 set_routing_layers -signal $eco_layers -clock $eco_layers
 global_route -verbose
-detailed_route -output_drc $reports/eco_droute_drc.rpt -verbose 1
+detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1
 
 # only the touched nets' wiring is taken from here, and the held wiring has
 # patch shapes that DEF can't give as special wires, so it is dropped first
