@@ -415,3 +415,141 @@ and not a proof. The items below remained.
      - None needed. The gate's setup and hold checks are timed by the
        sign-off against the port budget at every corner.
      - sign-off slack of run ``release-1.1``
+
+Release 1.2 review
+------------------
+
+The layouts and records of release 1.1 were read again before the spare
+cells and the ECO of release 1.2. Five findings followed, and a sixth
+(R-10) came from a probe written for the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-5
+     - The top's worst setup path (+0.091 ns, slow corner) ran from
+       ``u_bist.bit_mask[8]`` to pair 0, bank B, ``A_BIST_BM[8]`` through
+       thirteen ``buf_1`` and ``inv_1`` repeaters, with 6.95 ns of data path
+       and slews up to 0.79 ns. The BIST write nets had been left to slew
+       repair.
+     - medium
+     - Every BIST write net is built before global placement as a trunk
+       buffer and one repeater per pair, the repeaters in a block at the
+       east end of their strip (floorplan document, SRAM column). The
+       worst path through a BIST write pin now has +2.93 ns of slack at the
+       slow corner.
+     - run ``eco-01-base``
+   * - R-6
+     - The flat timing check counted the top's port paths from a tile
+       register, 0.065 ns off the clock-source reference that the view
+       comparison uses.
+     - low
+     - Both checks read the same copy of the top's constraints, counted
+       from the clock source. None of the flat check's groups times a port
+       path, so its figures on the release 1.1 layout are unchanged. Note
+       that the clock source lies a whole clock latency from the sign-off's
+       reference register, so neither check can stand in for the sign-off's
+       port budgets.
+     - ``make check-flat-timing`` on the release 1.1 layout, and its
+       bad-input case ``flat-timing-mean``
+   * - R-7
+     - Tile mutants 33 and 100 survived because no bench run showed them.
+     - medium
+     - The bench run ``prepared`` checks every scatterer's prepared boundary
+       increment to its last bit, with phases held where a one-step error
+       carries into the 12 phase bits in use, and strobes boundaries at the
+       earliest advancing edge that a table load allows. It kills mutant 33.
+       Mutant 100 cannot be killed by any run: scatterer 3's increment is
+       right again one edge before the earliest strobe that the sequencer
+       allows, and the same mutation in scatterer 4 fails the run. Mutant
+       100 stays pending with that reason, and 106 and 110 with their proof.
+     - bench run ``prepared``, the tile's mutant check of run
+       ``eco-01-base``
+   * - R-8
+     - The ``power_up`` run passed at a start seed chosen for its start
+       state.
+     - low
+     - ``make test`` runs the power-up start from the random states 2, 8, 9
+       and 33, where the sign-off's bench keeps 33, and all four pass. In
+       state 8 the core reset synchronizer starts low, the case that the
+       chosen seed had avoided.
+     - ``make test``
+   * - R-9
+     - The core reset's buffer string changed from run to run with the
+       synchronizer's place (about 37 buffers, recovery +0.58 ns at the slow
+       corner in release 1.1).
+     - low
+     - The synchronizer's flops stand firm at the middle of the logic
+       column. The 298 reset pins then lie 4 to 14 buffers deep, and the
+       worst recovery slack is +2.99 ns at the slow corner.
+     - ``make reset-depth`` and the sign-off recovery slack of run
+       ``eco-01-base``
+   * - R-10
+     - A random soak written to probe mutant 100, outside the bench, makes
+       the RTL differ from the model when ``bist_en`` rises so that the
+       BIST port's first register is high on the last advancing edge of a
+       table load. The sequencer then takes the load as complete and the
+       next boundary retunes, where the specification (BIST) calls a load
+       that overlaps BIST incomplete and the model overruns. The shadows
+       are complete in that case, so the retune plays the right table.
+     - low
+     - Not fixed in release 1.2. No bench run reaches the case, since every
+       BIST window of the bench starts after a flush. The specification and
+       the RTL disagree, and one of them must change in a later release.
+     - not covered
+
+ECO review
+----------
+
+The ECO of release 1.2 was worked through against the specification and its
+own runs before its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - In front of the DAC register the patch would add five gate levels
+       (1.12 ns at the slow corner) to stage 11, whose worst path into the
+       register keeps +0.48 ns in the base.
+     - high
+     - The patch stands between the register and the port buffers, where
+       the east output budget leaves 2.6 ns. ``dac_i[0]`` and ``dac_q[0]``
+       keep +1.44 ns.
+     - run ``eco-02-dac-range``
+   * - E-2
+     - The first mapping took an o21ai for a NOR of two active-low terms and
+       inverted the condition. The sign-off's equivalence and RTL checks
+       found ``dac_i[0]`` and ``dac_q[0]`` different from the changed RTL.
+     - high
+     - The mapping was rewritten, and a scratch script outside the
+       repository evaluated it for all 16,384 register values before the
+       next run. Both checks pass on it.
+     - sign-off ``equiv`` and ``rtl`` of run ``eco-02-dac-range``
+   * - E-3
+     - The spare module has no tie-high cell, so a NOR made from an o21ai
+       needs a high input that no tie gives.
+     - low
+     - A spare inverter whose input stays on its tie-low net drives the
+       high input. A later module mix could carry a tie-high cell.
+     - run ``eco-02-dac-range``
+   * - E-4
+     - A mapping that used the module's mux2 for the last OR stopped in
+       detailed routing: with every other net held, its output pin had no
+       access point left.
+     - medium
+     - The last OR is an o21ai with an inverted bit 0. A later ECO can meet
+       the same stop on another pin, and the script then fails plainly
+       rather than reroute a neighbour.
+     - run ``eco-02-dac-range``

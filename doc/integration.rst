@@ -437,6 +437,15 @@ minimum is the earliest. Inputs are assumed to be driven like
      - 3.5, 0.0
      - 3.5, 0.0
 
+In release 1.2 the DAC ports are driven through the gates of the range
+ECO, which stand between the DAC register and the port buffers. The
+sample's bits 13 to 1 still go straight from the register to their buffers,
+while bit 0 passes five spare gates. In the signed-off layout ``dac_i[0]``
+and ``dac_q[0]`` keep 1.4 ns of their output budget at the slow corner and
+the other DAC ports 2.6 ns (run ``eco-02-dac-range``), and the views carry
+the longer clock-to-output arcs. ``dac_valid`` still comes from its
+register.
+
 The reset ports are asynchronous. They are bounded to 6.667 ns in the
 functional mode and to 25 ns in shift mode, in both cases without clock
 latency and without a hold check. In the views they appear as setup arcs to
