@@ -30,3 +30,20 @@ geneva_top,setup_slack_ns,0.0564
 geneva_top,synth_cells,4917
 geneva_top,timed_endpoints,10604
 geneva_top,wire_length_um,2.38558e+06
+geneva_top_eco,bench_latency_cycles,11
+geneva_top_eco,bench_throughput_pct,100
+geneva_top_eco,cell_area_um2,202384
+geneva_top_eco,core_area_um2,3.10646e+06
+geneva_top_eco,die_area_um2,3.1684e+06
+geneva_top_eco,die_aspect_ratio,1.99971
+geneva_top_eco,excepted_endpoints,1210
+geneva_top_eco,exceptions,16
+geneva_top_eco,hold_slack_ns,0.078269
+geneva_top_eco,max_delays_ns,31.667
+geneva_top_eco,outline_area_um2,3.1684e+06
+geneva_top_eco,period_ns,6.667
+geneva_top_eco,power_mw,41.1464
+geneva_top_eco,setup_slack_ns,0.046476
+geneva_top_eco,synth_cells,4956
+geneva_top_eco,timed_endpoints,10604
+geneva_top_eco,wire_length_um,2.38714e+06
