@@ -311,3 +311,23 @@ timing of each mode with that mode's constraints.
      - 0
      - 24,046 and 12,492, spares included
      - 317,549 and 202,384
+   * - ``eco-02-dac-range``
+     - top, ECO on the base of ``eco-01-base``
+     - sign-off of the ECO, in the working folder
+     - +0.046
+     - 0
+     - +0.078
+     - none, only the touched nets routed
+     - 0
+     - 12,492, no cell changed
+     - 202,384
+   * - ``release-1.2``
+     - tile, base top and ECO top, commit ``4c3152b``, clean checkout
+     - sign-off and release
+     - +0.642, +0.056, +0.046
+     - 0
+     - +0.043, +0.078, +0.078
+     - 4, 36 (base)
+     - 0
+     - 24,046 and 12,492
+     - 317,549 and 202,384
