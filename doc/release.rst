@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 makes the DAC interface symmetric and prepares the block for
+metal-only changes. Its base is release 1.1 with spare cells at both levels,
+the BIST write nets built as planned trees and the core reset synchronizer
+at a fixed place, signed off at both levels at commit ``df63365`` (run
+record ``eco-01-base``). The DAC range change is a metal-only ECO on the
+top's base (run ``eco-02-dac-range``), and the tile is the base's. The views
+were built by ``make handoff`` from commit ``216f68d`` in a clean
+checkout, after ``make signoff`` had built the base, applied the ECO and
+signed off every level from commit ``4c3152b`` with an empty build folder
+at eight threads (run record ``release-1.2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``geneva_tile``
+     - ``geneva_top`` (base)
+     - ``geneva_top_eco``
+   * - ``make signoff``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 checks passed
+     - not run (the base is not handed off)
+     - SIGNOFF PASS, 32 checks passed
+
+The hand-off's top is the ECO's layout, and its contents are those of
+release 1.0 below. What changed for integration:
+
+* ``dac_i`` and ``dac_q`` lie in -8191 to 8191, and -8192 is never driven.
+  A result that rounds to -8192 or below leaves as -8191. Rounding, latency,
+  throughput, ``dac_valid`` and the zeros before the first result are those
+  of release 1.1.
+* ``dac_i[0]`` and ``dac_q[0]`` are driven through five spare gates after
+  the DAC register and keep 1.4 ns of the east output budget at the slow
+  corner. The other DAC bits and ``dac_valid`` come straight from their
+  registers.
+* The top's GDS differs from the base only in Metal1 to Metal4 and Via1 to
+  Via3, the masks that a metal-only respin of this change would cut. The
+  base's cells, pins, pin order, outline and clock tree are kept, as are
+  Via4, Metal5, TopVia1 and TopMetal1.
+* Both levels carry spare cells for later ECOs (58 modules in each tile, 97
+  at the top, 18 gates and one scan flop each). The ECO used 28 gates of
+  top modules 47 and 53.
+* The block takes 41.15 mW on the workload, 1.19 mW of it in the spare
+  cells, under the goal of 43.4 mW.
+
+Open items of release 1.2:
+
+* The top's utilization of 28.8% (33.5% with spare cells) against the
+  specification's 62%.
+* Tile mutants 100, 106 and 110 survive the sign-off's mutant check; 106
+  and 110 are proved to change no output, and 100 cannot be reached by any
+  strobe that the sequencer allows.
+* The sequencer and the specification disagree on a table load whose last
+  advancing edge meets the start of BIST (design review, R-10).
+* The shift-mode view item of the reset ports, and the block's missing
+  fill, as in release 1.1. The stricter antenna deck and the kit's whole
+  DRC deck were not run on the release 1.2 GDS.
+
 Release 1.1
 -----------
 
