@@ -204,9 +204,9 @@ as -8191. A single scatterer at gain 16383 and phase 0 applied to a sample of
 
 The DAC register of stage 11 holds ``r`` saturated to -8192 to 8191, as in
 release 1.1, and the one code -8192 is lifted to -8191 between the register
-and the ports. The ports are therefore driven through about four gate levels
-after the register rather than straight from it, within the east output
-budget. Rounding, latency, throughput, ``dac_valid`` and the zeros before the
+and the ports. Bit 0 of each port is therefore driven through five gate
+levels after the register rather than straight from it, within the east
+output budget. Rounding, latency, throughput, ``dac_valid`` and the zeros before the
 first result are those of release 1.1.
 
 Pipeline
