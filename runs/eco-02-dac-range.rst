@@ -161,8 +161,14 @@ The patched bit-0 path at the slow corner::
    1.435   slack (MET)
 
 The top's worst setup path, the SRAM read of pair 0 into ``pair_data[61]``,
-moved from +0.056 to +0.046 ns although none of its nets was touched. The
-cause was not found.
+moved from +0.056 to +0.046 ns although none of its nets was touched. Its
+launch clock reaches the SRAM 0.010 ns later (1.692 to 1.702 ns). The
+sign-off's slow extraction of the ECO gives 284 untouched nets a higher
+capacitance than the base's, the neighbours of the new wires, among them
+the clock net ``clknet_3_1__f_clk_core`` on that launch path (309.2 to
+316.7 fF) and ``clknet_leaf_13_clk_core`` (116.1 to 127.3 fF). The new
+wires' coupling to the clock tree is therefore the likely cause. It was read
+from the two extractions and not tested further.
 
 Spares used and left
 --------------------
