@@ -553,3 +553,13 @@ own runs before its sign-off.
        the same stop on another pin, and the script then fails plainly
        rather than reroute a neighbour.
      - run ``eco-02-dac-range``
+   * - E-5
+     - The ECO's new wires run beside untouched clock nets, and the slow
+       extraction gives the clock net ``clknet_3_1__f_clk_core`` 7.5 fF
+       more, so the SRAM read of pair 0 launches 0.010 ns later and the top's
+       worst setup slack falls from +0.056 to +0.046 ns.
+     - low
+     - None in release 1.2, where the path still meets. The ECO script
+       routes with the clock nets held but not spaced from, so a later ECO
+       near a clock trunk should check the clock arrivals that it moves.
+     - run ``eco-02-dac-range``
