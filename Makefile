@@ -2,11 +2,18 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := tile
 
+# configuration: the released 20-target block, or the 16-target derivative,
+# which builds from a patched copy of the sources
+CONFIG ?=
+CONFIG_NAME = $(or $(CONFIG),geneva)
+CONFIG_SRC = $(if $(CONFIG),build/$(CONFIG)/src/)
+
 include tools/tools.mk
 -include tools/sim.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include eco/eco.mk
+-include geneva16/geneva16.mk
 include tools/checks.mk
 
 PYTHON ?= python3
@@ -24,10 +31,10 @@ stamp = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
 .PHONY: tile top test xcheck signoff-tile early-tile clean FORCE
 
 signoff-tile: tile
-	signoff run signoff/geneva_tile.toml -j $(THREADS) --out build/signoff-run/geneva_tile
+	signoff run signoff/$(TILE_NAME).toml -j $(THREADS) --out build/signoff-run/$(TILE_NAME)
 
 early-tile: $(TILE)/5_place.def
-	signoff run signoff/geneva_tile.toml -j $(THREADS) --early $(TILE)/5_place.def --out build/signoff-run/geneva_tile-early
+	signoff run signoff/$(TILE_NAME).toml -j $(THREADS) --early $(TILE)/5_place.def --out build/signoff-run/$(TILE_NAME)-early
 
 clean:
 	rm -rf $(CLEAN_DIRS) build/signoff-run

@@ -6,14 +6,6 @@ sdc = ["constraints/geneva_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/geneva_top.shift.sdc"]
 
-# the tile's own sign-off, as make signoff-tile writes it, vouches for its GDS
-[[macro]]
-name = "geneva_tile"
-lef = "build/geneva_tile/views/geneva_tile.lef"
-gds = "build/geneva_tile/final.gds"
-report = "build/signoff-run/geneva_tile/report.json"
-lib = { slow = "build/geneva_tile/views/geneva_tile_slow.lib", typical = "build/geneva_tile/views/geneva_tile_typical.lib", fast = "build/geneva_tile/views/geneva_tile_fast.lib" }
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

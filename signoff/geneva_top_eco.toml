@@ -15,3 +15,11 @@ start = "build/geneva_top/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["Metal5", "TopMetal1", "TopVia1"]
 reason = "the change may rewire spare cells and route on Metal1 to Metal4 only; the cells, the pins, the clock tree and the grid layers stay as in the base"
+
+# the tile's own sign-off, as make signoff-tile writes it, vouches for its GDS
+[[macro]]
+name = "geneva_tile"
+lef = "build/geneva_tile/views/geneva_tile.lef"
+gds = "build/geneva_tile/final.gds"
+report = "build/signoff-run/geneva_tile/report.json"
+lib = { slow = "build/geneva_tile/views/geneva_tile_slow.lib", typical = "build/geneva_tile/views/geneva_tile_typical.lib", fast = "build/geneva_tile/views/geneva_tile_fast.lib" }

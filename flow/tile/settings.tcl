@@ -1,5 +1,9 @@
 # design
-set design geneva_tile
+set config geneva
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+  set config $::env(FLOW_CONFIG)
+}
+set design ${config}_tile
 set sdc constraints/geneva_tile.func.sdc
 
 # floorplan
@@ -56,6 +60,11 @@ set antenna_diode sg13g2_antennanp
 # hand-off views
 set abstract_bloat 10
 set abstract_exact_layers {Metal3 Metal5 TopMetal1}
+
+# the derivative's own sizes
+if {$config ne "geneva"} {
+  source flow/tile/$config.tcl
+}
 
 # floorplan attempts, each in a build folder of its own
 if {[info exists ::env(TILE_VARIANT)] && $::env(TILE_VARIANT) ne ""} {

@@ -1,11 +1,15 @@
 # design
-set design geneva_top
+set config geneva
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+  set config $::env(FLOW_CONFIG)
+}
+set design ${config}_top
 set sdc constraints/geneva_top.func.sdc
 
 # macros
-set tile_master geneva_tile
+set tile_master ${config}_tile
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set tile_results build/geneva_tile
+set tile_results build/$tile_master
 if {[info exists ::env(TILE_RESULTS)]} {
   set tile_results $::env(TILE_RESULTS)
 }
@@ -125,6 +129,11 @@ set eco_layers Metal2-Metal4
 # hand-off views
 set abstract_bloat 10
 set abstract_exact_layers {Metal5 TopMetal1}
+
+# the derivative's own settings
+if {[file exists flow/top/$config.tcl]} {
+  source flow/top/$config.tcl
+}
 
 # floorplan attempts, each in a build folder of its own
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {

@@ -1,0 +1,38 @@
+import argparse
+import json
+import pathlib
+
+NAMES = {"geneva_tile": "geneva16_tile", "geneva_top": "geneva16_top"}
+
+
+def moved(path, source):
+    return source + path if path.startswith(("rtl/", "tb/")) else path
+
+
+def derive(design, source):
+    design["top"] = NAMES.get(design["top"], design["top"])
+    design["macros"] = [NAMES.get(name, name) for name in design["macros"]]
+    design["files"] = [moved(path, source) for path in design["files"]]
+    design["bench"]["files"] = [moved(path, source) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"], source)
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--source", required=True, help="folder of the patched copy, ending in /")
+    parser.add_argument("--top", required=True, help="design description of the top to write")
+    parser.add_argument("--tile", required=True, help="design description of the tile to write")
+    arguments = parser.parse_args()
+
+    for original, target in (("design.json", arguments.top), ("designs/geneva_tile.json", arguments.tile)):
+        design = derive(json.load(open(original)), arguments.source)
+        pathlib.Path(target).write_text(json.dumps(design, indent=2) + "\n")
+
+    bench_list = pathlib.Path(arguments.source + "tb/geneva_tb.f")
+    lines = [moved(line, arguments.source) for line in bench_list.read_text().splitlines()]
+    bench_list.write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
