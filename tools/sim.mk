@@ -5,8 +5,8 @@ PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
-SIM_OUT ?= build/bench
-BENCH_FILES := tb/geneva_tb.f
+SIM_OUT ?= $(if $(CONFIG),build/$(CONFIG)/bench,build/bench)
+BENCH_FILES := $(CONFIG_SRC)tb/geneva_tb.f
 BENCH_TOP := geneva_tb
 BENCH_BIN := $(SIM_OUT)/verilator/V$(BENCH_TOP)
 XCHECK_TOP := geneva_xcheck_tb
@@ -14,9 +14,9 @@ XCHECK_SEED ?= 1
 SIZES ?= 2 5
 
 # the runs and the core clock period come from design.json, as sign-off takes them
-design_field = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+design_field = $(PYTHON) -c 'import json, sys; d = json.load(open("$(firstword $(BENCH_DESIGNS))")); print(eval(sys.argv[1]))'
 
-.PHONY: test xcheck elab-sizes bench-build check-sram-pins test-sram-pins
+.PHONY: test bench-runs xcheck elab-sizes bench-build check-sram-pins test-sram-pins
 BENCH_EXTRA ?=
 
 bench-build:
@@ -27,12 +27,19 @@ bench-build:
 
 # The runs of both levels' sign-off benches, and the power-up start from more
 # random states than the sign-off's bench has room for.
-BENCH_DESIGNS = design.json designs/geneva_tile.json
+BENCH_DESIGNS = $(if $(CONFIG),build/$(CONFIG)/design.json build/$(CONFIG)/tile.json,design.json designs/geneva_tile.json)
 POWER_UP_STARTS ?= 2 8 9
+
+# both configurations, the derivative from its patched copy
+test: bench-runs
+ifeq ($(CONFIG),)
+	@$(MAKE) --no-print-directory geneva16-sources
+	@$(MAKE) --no-print-directory bench-runs CONFIG=geneva16
+endif
 
 # one line per run; a run passes on exit 0 with BENCH PASS, no BENCH FAIL and no error. A run that
 # gives Verilator's random start plusargs starts the design from the same kind of state here.
-test:
+bench-runs:
 	@mkdir -p $(SIM_OUT)/runs
 	@period=$$($(design_field) 'd["clocks"][0]["period_ns"]'); \
 	top=$$($(design_field) 'd["top"]'); \
@@ -61,12 +68,12 @@ test:
 		reason=$$( [ $$verdict = FAIL ] && grep -m1 'BENCH FAIL\|%Error\|^ERROR' $$log | cut -c1-160 ); \
 		printf '%-4s %-40s %6.2f s  %s\n' $$verdict "$$name" $$took "$${reason:-$$counts}"; \
 	done <<< "$$runs"; \
-	printf '%d of %d runs passed, %.1f s in all\n' $$((total - failed)) $$total $$(awk "BEGIN { print $$(date +%s.%N) - $$started }"); \
+	printf '%s bench: %d of %d runs passed, %.1f s in all\n' $(TOP_NAME) $$((total - failed)) $$total $$(awk "BEGIN { print $$(date +%s.%N) - $$started }"); \
 	[ $$failed -eq 0 ]
 
 xcheck:
 	@mkdir -p $(SIM_OUT)/xcheck
-	@$(SIM) sim -f $(BENCH_FILES) tb/$(XCHECK_TOP).sv --top $(XCHECK_TOP) --seed $(XCHECK_SEED) \
+	@$(SIM) sim -f $(BENCH_FILES) $(CONFIG_SRC)tb/$(XCHECK_TOP).sv --top $(XCHECK_TOP) --seed $(XCHECK_SEED) \
 		> $(SIM_OUT)/xcheck/xcheck.log 2>&1; code=$$?; \
 	grep -E 'XCHECK|^xcheck' $(SIM_OUT)/xcheck/xcheck.log; \
 	[ $$code -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_OUT)/xcheck/xcheck.log
@@ -94,7 +101,7 @@ SRAM_PINS_OUT ?= $(SIM_OUT)/sram_pins
 
 check-sram-pins:
 	@rm -rf $(SRAM_PINS_OUT) && mkdir -p $(SRAM_PINS_OUT)
-	@$(MAKE) --no-print-directory test SIM_OUT=$(SRAM_PINS_OUT) BENCH_EXTRA=$(SRAM_PINS_CHECKER)
+	@$(MAKE) --no-print-directory bench-runs SIM_OUT=$(SRAM_PINS_OUT) BENCH_EXTRA=$(SRAM_PINS_CHECKER)
 	@logs=$$(ls $(SRAM_PINS_OUT)/runs/*.log); \
 	for log in $$logs; do \
 		lines=$$(grep -c '^sram pins: .*, 0 misses$$' $$log); \
