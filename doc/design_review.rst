@@ -503,6 +503,14 @@ cells and the ECO of release 1.2. Five findings followed, and a sixth
        BIST window of the bench starts after a flush. The specification and
        the RTL disagree, and one of them must change in a later release.
      - not covered
+   * - R-11
+     - The README and run record ``release-1.2`` gave the clock insertion
+       delay as 1.873 ns slow and 0.820 ns fast. Those are the base top's
+       figures. The release run's clock-tree check on the ECO top printed
+       1.877 and 0.821 ns, with the same skew (0.114 and 0.077 ns).
+     - low
+     - Both now give 1.877 and 0.821 ns and name the release run.
+     - run ``release-1.2``, clock-tree figures
 
 ECO review
 ----------

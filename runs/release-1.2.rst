@@ -174,13 +174,23 @@ Figures
      - 41.15, 6.73
    * - Insertion delay, slow and fast (ns)
      - 1.883, 0.845
-     - 1.873, 0.820
+     - 1.877, 0.821
    * - Skew across the tiles, slow and fast (ns)
      - 0.103, 0.070
      - 0.114, 0.077
    * - DAC output slack, bit 0 and other bits, slow (ns)
      - not timed apart
      - +1.44, +2.62
+
+The insertion delays of release 1.2 are those that the project's clock-tree
+check printed in this run, on the ECO top::
+
+   figure: clock_insertion_slow_ns = 1.877 over 8540 registers (from 1.539)
+   figure: clock_insertion_fast_ns = 0.821 over 8540 registers (from 0.666)
+
+The first version of this record gave 1.873 and 0.820 ns, which are the
+base's figures of run ``eco-01-base`` (design review, R-11). The skew figures
+are the same in both.
 
 Worst paths
 -----------
