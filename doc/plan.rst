@@ -29,21 +29,27 @@ The package ``geneva_pkg`` holds the sizing parameter
    * - Quantity
      - Value
      - At S = 5
+     - At S = 4
    * - Scatterers
      - 4 S
      - 20
+     - 16
    * - Ramps per bank (R)
      - floor(256 / S)
      - 51
+     - 64
    * - Mute bits
      - 4 S
      - 20
+     - 16
    * - Minimum ramp length
      - S + 6 samples
      - 11
+     - 10
 
-The design is built at S = 5, the largest size that the specification
-accepts (2 to 5). Trial synthesis gave 16,721 cells for
+The released block is built at S = 5, the largest size that the
+specification accepts (2 to 5). The 16-target configuration builds it at
+S = 4 (see The 16-target configuration below). Trial synthesis gave 16,721 cells for
 a tile at S = 4 and 20,050 at S = 5, and the top about 4,700. The first
 estimate of 124,000 placed cells assumed a larger top. The planned size is
 therefore the measured one at S = 5, 98,729 placed cells at RTL freeze
@@ -675,3 +681,57 @@ Metal2 to Metal4, and the new design is signed off against the base (frozen
 layout) and against the changed RTL. The changed RTL and testbench are kept
 as patches, which the build applies to a copy of the sources, so that the
 base still builds from the sources as they stand.
+
+The 16-target configuration
+---------------------------
+
+The product needs 16 targets. The configuration ``geneva16`` builds the
+block at S = 4 from the same sources: four tiles of four scatterers, each
+bank holding 64 ramps. Its function is that of release 1.2 at that size.
+The tile is the module and macro ``geneva16_tile`` and the top
+``geneva16_top``, so that both tiles can stand in one library. Instances,
+ports, clocks, resets, modes and the I/O budgets are those of the 20-target
+block.
+
+The DAC's symmetric range is part of the RTL. Stage 11 saturates ``r`` to
+-8191 to 8191, so the DAC register holds the driven value and every DAC port
+comes straight from its register, as ``dac_valid`` does. The ports show
+exactly the values of release 1.2 in every cycle, with the same latency and
+zeros before the first result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At S = 5
+     - At S = 4
+   * - Scatterer ``n``, tile and local scatterer
+     - ``n / 5``, ``n % 5``
+     - ``n / 4``, ``n % 4``
+   * - SRAM address of local scatterer ``s`` in ramp ``k``
+     - ``5 k + s``, 0 to 254
+     - ``4 k + s``, 0 to 255
+   * - Longest play length accepted
+     - 51
+     - 64
+   * - Table load complete at advancing edge
+     - 9
+     - 8
+   * - Mute argument bits that are read
+     - 19:0
+     - 15:0, bits 19:16 ignored
+   * - Flops per tile, tile scan chain length
+     - 1,704, at most 426
+     - 1,423, at most 356
+
+The rest does not follow S. The latency stays 11 advancing cycles and the
+throughput one sample per cycle, since the pipeline has the same stages. The
+port list and widths, the ring word format (the mute argument keeps its
+20-bit field), the status word, the BIST port and the scan ports with their
+21 chains are the same. The SRAMs, the clock and reset structure, the
+constraints and the floorplan arrangement are shared with the 20-target
+block, and the floorplan document derives the derivative's outline.
+
+The configuration is a patch applied to a copy of the sources by the build,
+which sets S, renames the two modules and sets the combiner's lower limit.
+The sources themselves stay those of release 1.2.
