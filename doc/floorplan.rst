@@ -755,3 +755,104 @@ clocks are ideal, the wire estimates lead round the SRAMs and the repairs
 have not yet run. The worst path there runs into the enable of pair 3's
 bank B and misses by 4.1 ns, and it closes once the tree and its repairs are
 in.
+
+The 16-target derivative
+------------------------
+
+The derivative ``geneva16`` (specification, The 16-target configuration)
+keeps the arrangement above: the 2 x 2 tile block in the west, the logic
+column, the column of four SRAM pairs with 13-row strips, the east strip,
+the same pin sides, halos and channels, and the same grid. Only the tile
+outline is derived again, from the derivative's own synthesis. The figures
+of this section are measured in run ``geneva16-01-first-pass`` unless they
+are marked planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flops
+     - Cell area
+     - With scan flops
+   * - ``geneva16_tile``
+     - 17,035
+     - 1,423
+     - 217,282 um2
+     - 237,998 um2
+   * - ``geneva16_top``, without its macros
+     - 4,908
+     - 1,523
+     - 105,616 um2
+     - 127,736 um2
+
+The SRAM column does not shrink with the tile. Its height of 1,234.00 um
+rests on the pair mouths, whose 13-row strips give each mouth the tracks for
+every net of its pair (SRAM column above), so the core must be at least 327
+rows (1,236.06 um) high. A tile whose block set the height of a 2:1 die at
+68% would be about 622 x 572 um, and its block of 1,170.5 um would leave the
+SRAM column 64 um too tall for the core. The tile therefore takes the height
+at which its block fills the 327 rows exactly, and the width that the
+utilization gives:
+
+    2 (7.56 + 158 x 3.78) + 26.46 = 1,236.06 um
+
+    core width = 237,998 um2 / 0.68 / 597.24 um = 586.04 um, 1,221 sites
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 20-target block
+     - Derivative
+   * - Tile core
+     - 696.00 x 601.02 um
+     - 586.08 x 597.24 um (158 rows)
+   * - Tile die
+     - 705.60 x 608.58 um
+     - 595.68 x 604.80 um (360,268 um2)
+   * - Tile utilization at the floorplan
+     - 67.6%
+     - 68.0%
+   * - Tile block
+     - 1,440.96 x 1,243.62 um
+     - 1,221.12 x 1,236.06 um
+   * - Top core
+     - 2,497.92 x 1,243.62 um
+     - 2,483.04 x 1,236.06 um
+   * - Die
+     - 2,517.12 x 1,258.74 um, 3,168,400 um2
+     - 2,502.24 x 1,251.18 um, 3,130,700 um2, aspect 2.000
+   * - West strip, logic column, SRAM column, east strip
+     - 60.48, 129.40, 794.48, 72.60 um
+     - 60.48, 336.76, 794.48, 70.20 um
+   * - Pair strip
+     - 49.14 um (13 rows)
+     - 49.14 um (13 rows)
+
+The die is 37,700 um2 smaller, and the 2:1 rule gives the width that the
+narrower tiles leave to the logic column, which grows from 129 to 337 um.
+The top's cells then fill 17.4% of the area that the tiles, SRAMs and halos
+leave free (127,736 over 733,618 um2 at the floorplan), against the
+specification's 62%, as in the 20-target block (see Utilization). An outline
+at both targets, with every tile at 68% and the top's cells at 62% of the
+free area, would need a core of about 2,694,000 um2 (planned: four tiles of
+360,268 um2, the SRAMs with 20 um halos as in the limits' derivation,
+1,047,287 um2, and 127,736 / 0.62 = 206,026 um2), 436,700 um2 less than
+the die built. No 2:1 die of that area holds the SRAM column.
+
+The vertical channel stays 29.76 um and the horizontal one 26.46 um. The
+tile's floorplan places its 16 TopMetal1 straps symmetrically about the
+middle of the vertical channel (VDD offset 26.880 um, pitch 72.96 um), and
+the top's floorplan found them on its grid in all four orientations with a
+worst miss of 0.000 um over 64 straps. Metal5 over each tile keeps 1,057 of
+its 1,440 tracks free.
+
+Spare cells follow the rule of release 1.2 at both levels. The tile carries
+50 modules (33 on the lattice, 13,427 um2) and the top 125 modules (67 on
+the lattice, 33,566 um2), more than the 20-target top's 97 because the wider
+logic column needs more of them to keep two modules within 100 um of every
+point. The BIST write trees (138 trunk buffers and 552 pair repeaters) and
+the core reset synchronizer at the middle of the logic column are built as
+in release 1.2. The tile has four chains of at most 356 flops, the top four
+of at most 348 and one ring chain of 132.
