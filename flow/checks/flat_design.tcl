@@ -1,9 +1,11 @@
 set corner [input CHECK_CORNER slow]
 set mode [input CHECK_MODE func]
-set top_netlist [input TOP_NETLIST build/geneva_top/final.v]
-set tile_netlist [input TILE_NETLIST build/geneva_tile/final.v]
-set top_spef [input TOP_SPEF build/geneva_top/final.spef]
-set tile_spef [input TILE_SPEF build/geneva_tile/final.spef]
+set top_module [input TOP_MODULE geneva_top]
+set tile_module [input TILE_MODULE geneva_tile]
+set top_netlist [input TOP_NETLIST build/$top_module/final.v]
+set tile_netlist [input TILE_NETLIST build/$tile_module/final.v]
+set top_spef [input TOP_SPEF build/$top_module/final.spef]
+set tile_spef [input TILE_SPEF build/$tile_module/final.spef]
 set sdc [input TOP_SDC constraints/geneva_top.$mode.sdc]
 set tile_liberty [input TILE_LIBERTY ""]
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
@@ -57,7 +59,7 @@ if {$tile_liberty eq ""} {
   read_liberty $tile_liberty
 }
 read_verilog $top_netlist
-link_design geneva_top
+link_design $top_module
 set hierarchical [expr {$tile_liberty eq ""}]
 foreach tile $tiles {
   set cell [get_cells -quiet $tile]

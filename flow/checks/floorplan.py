@@ -17,6 +17,7 @@ BANK_ORIENTATION = {0: "R0", 1: "MX"}
 TOP_SIGNAL_LAYER = {"tile": "Metal4", "top": "Metal5"}
 FORBIDDEN_LAYER = "TopMetal2"
 TILE_CLOCK_REACH_UM = 40.0
+MODULES = {"tile": "geneva_tile", "top": "geneva_top"}
 
 
 class FactsError(Exception):
@@ -91,7 +92,7 @@ def srams(facts):
 
 
 def tiles(facts):
-    return {name: block for name, block in facts.blocks.items() if block["master"] == "geneva_tile"}
+    return {name: block for name, block in facts.blocks.items() if block["master"] == MODULES["tile"]}
 
 
 def utilization(facts, failures):
@@ -123,7 +124,7 @@ def utilization(facts, failures):
     print(f"figure: {facts.level}_utilization_pct = {100 * used:.1f}")
     print(f"figure: {facts.level}_utilization_with_spares_pct = {100 * facts.cell_area / free:.1f}")
     if abs(used - target) > TOLERANCE + 1e-9:
-        failures.append((f"geneva_{facts.level}-utilization",
+        failures.append((f"{MODULES[facts.level]}-utilization",
                          f"{facts.level}: utilization {100 * used:.1f}% is off the {100 * target:.0f}% target "
                          f"by more than {100 * TOLERANCE:.0f} points"))
 
@@ -325,7 +326,7 @@ def chains(facts, failures, liberty):
     except netlist.NetlistError as error:
         failures.append(f"{facts.level}: {error}")
         return
-    top = "geneva_tile" if facts.level == "tile" else "geneva_top"
+    top = MODULES[facts.level]
     if top not in modules:
         failures.append(f"{facts.level}: {path} defines no {top}")
         return
@@ -393,7 +394,10 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--tile-module", default=MODULES["tile"])
+    parser.add_argument("--top-module", default=MODULES["top"])
     arguments = parser.parse_args()
+    MODULES.update(tile=arguments.tile_module, top=arguments.top_module)
     check = "utilization" if arguments.kind == "utilization" else "floorplan-targets"
     failures = []
     try:

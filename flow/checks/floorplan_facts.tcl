@@ -2,9 +2,11 @@ set check floorplan
 source flow/checks/common.tcl
 
 set level [input CHECK_LEVEL tile]
-set database [input CHECK_DATABASE build/geneva_$level/5_place.odb]
+set module [input [string toupper $level]_MODULE geneva_$level]
+set tile_module [input TILE_MODULE geneva_tile]
+set database [input CHECK_DATABASE build/$module/5_place.odb]
 set settings_file [input FLOW_SETTINGS flow/$level/settings.tcl]
-set tile_lef [input TILE_LEF build/geneva_tile/views/geneva_tile.lef]
+set tile_lef [input TILE_LEF build/$tile_module/views/$tile_module.lef]
 set facts_file [input CHECK_FACTS $results/floorplan/$level.facts]
 require_files $check $database $settings_file
 
@@ -92,7 +94,7 @@ foreach term [$block getBTerms] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "geneva_tile"} continue
+  if {[[$inst getMaster] getName] ne $tile_module} continue
   set clock [$inst findITerm clk_core]
   if {$clock ne "NULL"} {
     fact tile_clock_pin [$inst getName] {*}[box [$clock getBBox]]

@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--top-stitch")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref"))
     parser.add_argument("--bench", default="tb/scan/scan_shift_tb.sv")
+    parser.add_argument("--tile-module", default="geneva_tile")
+    parser.add_argument("--top-module", default="geneva_top")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -69,9 +71,9 @@ def main():
     try:
         cells = netlist.read_liberty(arguments.liberty)
         tile_modules = netlist.read_verilog([arguments.tile_netlist])
-        if "geneva_tile" not in tile_modules:
-            raise netlist.NetlistError(f"{arguments.tile_netlist} defines no geneva_tile")
-        tile = scan_chains.Design(tile_modules["geneva_tile"], cells)
+        if arguments.tile_module not in tile_modules:
+            raise netlist.NetlistError(f"{arguments.tile_netlist} defines no {arguments.tile_module}")
+        tile = scan_chains.Design(tile_modules[arguments.tile_module], cells)
         chains = tile_chains(tile)
         compare(chains, arguments.tile_stitch, list(range(TILE_CHAINS)), failures)
         if arguments.level == "top":
@@ -84,9 +86,9 @@ def main():
             if not arguments.top_netlist:
                 raise netlist.NetlistError("no top netlist given")
             top_modules = netlist.read_verilog([arguments.top_netlist])
-            if "geneva_top" not in top_modules:
-                raise netlist.NetlistError(f"{arguments.top_netlist} defines no geneva_top")
-            top = scan_chains.Design(top_modules["geneva_top"], cells, modules=tile_modules)
+            if arguments.top_module not in top_modules:
+                raise netlist.NetlistError(f"{arguments.top_netlist} defines no {arguments.top_module}")
+            top = scan_chains.Design(top_modules[arguments.top_module], cells, modules=tile_modules)
             chains = []
             for index in range(TOP_CHAINS):
                 chain = scan_chains.trace(top, f"scan_in[{index}]", block_chains)
@@ -122,6 +124,8 @@ def main():
     cell_models = os.path.join(arguments.kit, "sg13g2_stdcell", "verilog")
     sram_models = os.path.join(arguments.kit, "sg13g2_sram", "verilog")
     files = [f"+incdir+{arguments.out}",
+             f"+define+SCAN_TILE_MODULE={arguments.tile_module}",
+             f"+define+SCAN_TOP_MODULE={arguments.top_module}",
              os.path.join(cell_models, "sg13g2_udp.v"),
              os.path.join(cell_models, "sg13g2_stdcell.v"),
              arguments.tile_netlist]

@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--tables", required=True, help="folder of the timing tables")
     parser.add_argument("--views", nargs=4, action="append", required=True,
                         metavar=("LEVEL", "SLOW", "TYPICAL", "FAST"))
+    parser.add_argument("--tile-level", default="geneva_tile")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
@@ -124,9 +125,9 @@ def main():
         for level, *paths in arguments.views:
             views[level] = {corner: View(level, corner, path) for corner, path in zip(CORNERS, paths)}
             failures += check_order(level, views[level])
-        tile = views.get("geneva_tile")
+        tile = views.get(arguments.tile_level)
         if tile is None:
-            raise CheckError("no geneva_tile views given")
+            raise CheckError(f"no {arguments.tile_level} views given")
         for corner in CORNERS:
             tables = {context: read_table(f"{arguments.tables}/{context}-{corner}.tsv")
                       for context in ("netlist", "model")}
@@ -163,7 +164,7 @@ def main():
                 if worst[7] > LIMIT_NS[check]:
                     text = (f"the {worst[1]} view is {worst[7]:.3f} ns optimistic against the {label} "
                             f"in {name} at {place(worst)}, over the {LIMIT_NS[check]} ns of {check} uncertainty")
-                    key = f"geneva_tile-view-{against}-{name.replace(',', '').replace(' ', '-')}"
+                    key = f"{arguments.tile_level}-view-{against}-{name.replace(',', '').replace(' ', '-')}"
                     if key in pending:
                         open_items.append((key, text))
                     else:

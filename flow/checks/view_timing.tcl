@@ -22,8 +22,9 @@ if {$context in {flat top}} {
 
 # the tile alone, or its view in a wrapper with the same ports, under the tile's own constraints
 if {$context in {netlist model}} {
-  set tile_netlist [input TILE_NETLIST build/geneva_tile/final.v]
-  set tile_spef [input TILE_SPEF build/geneva_tile/final.spef]
+  set tile_module [input TILE_MODULE geneva_tile]
+  set tile_netlist [input TILE_NETLIST build/$tile_module/final.v]
+  set tile_spef [input TILE_SPEF build/$tile_module/final.spef]
   set sdc [input TILE_SDC constraints/geneva_tile.func.sdc]
   require_files $check $tile_netlist $sdc {*}[expr {$context eq "netlist" ? $tile_spef : $tile_liberty}]
   set stdcell_liberty [dict get {slow sg13g2_stdcell_slow_1p08V_125C.lib typical sg13g2_stdcell_typ_1p20V_25C.lib
@@ -32,7 +33,7 @@ if {$context in {netlist model}} {
 
   if {$context eq "netlist"} {
     read_verilog $tile_netlist
-    link_design geneva_tile
+    link_design $tile_module
     read_spef [spread $tile_spef [dict get {slow 1.12 typical 1.0 fast 0.88} $corner] tile]
   } else {
     read_liberty $tile_liberty
@@ -52,15 +53,15 @@ if {$context in {netlist model}} {
       lappend lines "  $direction $range$name;"
       lappend connections ".$name\($name\)"
     }
-    set wrapper $results/geneva_tile_model.v
+    set wrapper $results/${tile_module}_model.v
     set channel [open $wrapper w]
-    puts $channel "module geneva_tile_model ([join $names {, }]);"
+    puts $channel "module ${tile_module}_model ([join $names {, }]);"
     puts $channel [join $lines \n]
-    puts $channel "  geneva_tile u_tile ([join $connections {, }]);"
+    puts $channel "  $tile_module u_tile ([join $connections {, }]);"
     puts $channel "endmodule"
     close $channel
     read_verilog $wrapper
-    link_design geneva_tile_model
+    link_design ${tile_module}_model
   }
   set ::clock_tree_built 1
   read_sdc $sdc
