@@ -5,8 +5,10 @@ CHECK_SIM ?= poppy sim -nospecify --seed 1 --threads $(CHECK_THREADS)
 CHECK_PYTHON ?= python3
 
 CHECKS ?= build/checks
-CHECK_TILE ?= build/geneva_tile
-CHECK_TOP ?= build/geneva_top
+CHECK_TILE_NAME ?= $(or $(TILE_NAME),geneva_tile)
+CHECK_TOP_NAME ?= $(or $(TOP_NAME),geneva_top)
+CHECK_TILE ?= build/$(CHECK_TILE_NAME)
+CHECK_TOP ?= build/$(CHECK_TOP_NAME)
 CHECK_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 CHECK_LIBERTY = $(CHECK_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECK_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -21,23 +23,27 @@ CHECK_TOP_SPEF_slow ?= $(CHECK_TOP)/final.spef
 CHECK_TOP_SPEF_fast ?= $(CHECK_TOP)/final.spef
 CHECK_TOP_SDC ?=
 CHECK_CAP_SCALE ?=
-CHECK_TILE_LEF ?= $(CHECK_TILE)/views/geneva_tile.lef
+CHECK_TILE_LEF ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME).lef
 CHECK_TILE_SPEF_typical ?= $(CHECK_TILE)/final.spef
 CHECK_TILE_SDC ?= constraints/geneva_tile.func.sdc
-CHECK_TILE_VIEW_slow ?= $(CHECK_TILE)/views/geneva_tile_slow.lib
-CHECK_TILE_VIEW_typical ?= $(CHECK_TILE)/views/geneva_tile_typical.lib
-CHECK_TILE_VIEW_fast ?= $(CHECK_TILE)/views/geneva_tile_fast.lib
-CHECK_TOP_VIEW_slow ?= $(CHECK_TOP)/views/geneva_top_slow.lib
-CHECK_TOP_VIEW_typical ?= $(CHECK_TOP)/views/geneva_top_typical.lib
-CHECK_TOP_VIEW_fast ?= $(CHECK_TOP)/views/geneva_top_fast.lib
+CHECK_TILE_VIEW_slow ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_slow.lib
+CHECK_TILE_VIEW_typical ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_typical.lib
+CHECK_TILE_VIEW_fast ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_fast.lib
+CHECK_TOP_VIEW_slow ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME)_slow.lib
+CHECK_TOP_VIEW_typical ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME)_typical.lib
+CHECK_TOP_VIEW_fast ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME)_fast.lib
 CHECK_DATABASE_tile ?= $(CHECK_TILE)/5_place.odb
 CHECK_DATABASE_top ?= $(CHECK_TOP)/5_place.odb
 CHECK_FINAL_tile ?= $(CHECK_TILE)/final.odb
 CHECK_FINAL_top ?= $(CHECK_TOP)/final.odb
-CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/geneva_tile.lef
-CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/geneva_top.lef
+CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME).lef
+CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME).lef
 CHECK_LEVELS ?= tile top
 CHECK_PENDING ?= signoff/pending
+
+# module names and flow configuration
+CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_NAME) TOP_MODULE=$(CHECK_TOP_NAME)
+CHECK_CONFIG ?= $(CONFIG)
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
 	check-ci-gate check-abstract-antennas compare-views test-checks
@@ -50,7 +56,7 @@ flat_session = echo "$(3): $(1) mode, $(2) corner" && \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) TOP_SDC=$(CHECK_TOP_SDC) \
 	CHECK_CAP_SCALE=$(CHECK_CAP_SCALE) \
-	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(CHECKS) \
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(CHECKS) $(CHECK_MODULES) \
 	$(CHECK_PNR) flow/checks/$(subst -,_,$(3)).tcl > $(CHECKS)/$(subst -,_,$(3))/$(1)-$(2).log 2>&1 \
 	|| { tail -n 20 $(CHECKS)/$(subst -,_,$(3))/$(1)-$(2).log; exit 1; };
 
@@ -70,7 +76,7 @@ view_session = echo "compare-views: $(1) context, $(or $(3),func) mode, $(2) cor
 	CHECK_CONTEXT=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(or $(3),func) CHECK_RESULTS=$(CHECKS) \
 	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) TILE_SDC=$(CHECK_TILE_SDC) \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) TOP_SDC=$(CHECK_TOP_SDC) \
-	TILE_LIBERTY=$(if $(filter model top,$(1)),$(CHECK_TILE_VIEW_$(2))) \
+	TILE_LIBERTY=$(if $(filter model top,$(1)),$(CHECK_TILE_VIEW_$(2))) $(CHECK_MODULES) \
 	$(CHECK_PNR) flow/checks/view_timing.tcl > $(CHECKS)/compare_views/$(1)$(if $(3),-$(3))-$(2).log 2>&1 \
 	|| { tail -n 20 $(CHECKS)/compare_views/$(1)$(if $(3),-$(3))-$(2).log; exit 1; };
 
@@ -80,31 +86,32 @@ compare-views:
 	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner))))
 	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner),shift)))
 	@$(CHECK_PYTHON) flow/checks/view_compare.py --tables $(CHECKS)/compare_views \
-		--views geneva_tile $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
-		$(if $(CHECK_TOP_VIEW_slow),--views geneva_top $(foreach corner,slow typical fast,$(CHECK_TOP_VIEW_$(corner)))) \
+		--tile-level $(CHECK_TILE_NAME) --views $(CHECK_TILE_NAME) $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
+		$(if $(CHECK_TOP_VIEW_slow),--views $(CHECK_TOP_NAME) $(foreach corner,slow typical fast,$(CHECK_TOP_VIEW_$(corner)))) \
 		--out $(CHECKS)/compare_views/differences.tsv
 
 # floorplan facts of each level's placed database
 floorplan_facts = CHECK_LEVEL=$(1) CHECK_DATABASE=$(CHECK_DATABASE_$(1)) CHECK_FACTS=$(CHECKS)/floorplan/$(1).facts \
-	CHECK_RESULTS=$(CHECKS) TILE_LEF=$(CHECK_TILE_LEF) \
+	CHECK_RESULTS=$(CHECKS) TILE_LEF=$(CHECK_TILE_LEF) $(CHECK_MODULES) FLOW_CONFIG=$(CHECK_CONFIG) \
 	$(CHECK_PNR) flow/checks/floorplan_facts.tcl > $(CHECKS)/floorplan/$(1).log 2>&1 \
 	|| { tail -n 20 $(CHECKS)/floorplan/$(1).log; exit 1; };
 
 check-utilization:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
-	@$(CHECK_PYTHON) flow/checks/floorplan.py utilization $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts)
+	@$(CHECK_PYTHON) flow/checks/floorplan.py utilization $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
+		--tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME)
 
 check-floorplan:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py targets $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--interface doc/interface.rst --liberty $(CHECK_LIBERTY)
+		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME)
 
 # scan shift through every chain of the final netlists
 scan_shift = $(CHECK_PYTHON) flow/checks/scan_shift.py --level $(1) --tile-netlist $(CHECK_TILE_NETLIST) \
 	--top-netlist $(CHECK_TOP_NETLIST) --tile-stitch=$(CHECK_TILE_STITCH) --top-stitch=$(CHECK_TOP_STITCH) \
-	--liberty $(CHECK_LIBERTY) --out $(CHECKS)/scan_shift/$(1) \
+	--liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME) --out $(CHECKS)/scan_shift/$(1) \
 	&& { $(CHECK_SIM) -f $(CHECKS)/scan_shift/$(1)/files.f --top scan_shift_tb > $(CHECKS)/scan_shift/$(1)/sim.log 2>&1; \
 	status=$$?; grep -h "^scan shift\|ERROR\|Error" $(CHECKS)/scan_shift/$(1)/sim.log | head -n 40; \
 	test $$status -eq 0 && grep -q "scan shift: PASS" $(CHECKS)/scan_shift/$(1)/sim.log; } \
@@ -115,7 +122,7 @@ check-scan-shift:
 	@$(foreach level,$(CHECK_LEVELS),$(call scan_shift,$(level)))
 
 check-ci-gate:
-	@$(CHECK_PYTHON) flow/checks/ci_gate.py geneva_tile=$(CHECK_TILE)/reports geneva_top=$(CHECK_TOP)/reports \
+	@$(CHECK_PYTHON) flow/checks/ci_gate.py $(CHECK_TILE_NAME)=$(CHECK_TILE)/reports $(CHECK_TOP_NAME)=$(CHECK_TOP)/reports \
 		--pending $(CHECK_PENDING)
 
 # antenna figures of each level's abstract against the cells behind its pins
