@@ -144,11 +144,18 @@ handoff: $(HANDOFF_FILES)
 # scan chains, which the ECO keeps.
 ECO_CHECKS = CHECK_TOP=$(ECO) CHECK_DATABASE_top=$(TOP)/5_place.odb CHECK_TOP_STITCH=$(TOP)/reports/scan_chains.txt
 
-signoff: tile top eco
-	signoff run signoff/geneva_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_tile
-	signoff run signoff/geneva_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_top
-	signoff run signoff/geneva_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva_top_eco
-	$(MAKE) checks xcheck $(ECO_CHECKS)
+# Every level and both configurations' checks run even where one fails, so
+# that one run gives every miss; the target fails at the end if any did.
+SIGNOFF_LEVELS = geneva_tile geneva_top geneva_top_eco geneva16_tile geneva16_top
+
+signoff: tile top eco geneva16
+	@failed=; \
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory checks xcheck $(ECO_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16 || failed="$$failed geneva16-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
 # the quarter-wave tables against their formula
 QUARTER_WAVE ?= rtl/geneva_quarter_wave.sv
@@ -167,14 +174,24 @@ ci:
 	signoff run signoff/geneva_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function-top
 	signoff run signoff/geneva_tile.toml --only lock,design -j 4 --out $(CI)/function-tile
 	$(MAKE) tile top
-	signoff run signoff/geneva_tile.toml --early $(TILE)/5_place.def -j 4 --out $(CI)/early-tile
-	signoff run signoff/geneva_top.toml --early $(TOP)/5_place.def -j 4 --out $(CI)/early-top
+	$(MAKE) early-ci
 	$(MAKE) equiv-tile equiv-top
 	$(MAKE) check-floorplan check-ci-gate test-checks check-tables
 	$(MAKE) eco
 	signoff run signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function-eco
 	$(MAKE) equiv-eco
 	$(MAKE) check-ci-gate $(ECO_CHECKS)
+	$(MAKE) geneva16-sources
+	signoff run signoff/geneva16_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function16-top
+	signoff run signoff/geneva16_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function16-tile
+	$(MAKE) geneva16
+	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate
+
+# the early sign-off on each level's placed design, into the CI folder
+.PHONY: early-ci
+early-ci:
+	signoff run signoff/$(TILE_NAME).toml --early $(TILE)/5_place.def -j 4 --out $(CI)/early-$(TILE_NAME)
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/5_place.def -j 4 --out $(CI)/early-$(TOP_NAME)
 
 # Proofs that tile mutants 106 and 110 change no output of the scatterer,
 # with mutant 100 as the bad input that the same miter must refute by a real
