@@ -250,6 +250,13 @@ PATH_TOP ?= geneva_top_eco
 path-excerpts:
 	@$(PYTHON) flow/common/path_excerpts.py --tile $(PATH_RUNS)/geneva_tile --top $(PATH_RUNS)/$(PATH_TOP)
 
+# coupled capacitance of the top's clock nets in its final extraction; a report, not a check
+COUPLING_LAYOUT ?= $(TOP)
+.PHONY: clock-coupling
+
+clock-coupling: $(COUPLING_LAYOUT)/final.def $(COUPLING_LAYOUT)/final.spef
+	@$(PYTHON) flow/common/clock_coupling.py $(COUPLING_LAYOUT)/final.def $(COUPLING_LAYOUT)/final.spef
+
 # the layers in which a changed copy of the top's GDS, such as a metal-only
 # ECO, differs from it in the top cell's own shapes, as a report and not a check
 LAYER_BASE ?= $(TOP)/final.gds

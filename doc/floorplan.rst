@@ -856,3 +856,45 @@ point. The BIST write trees (138 trunk buffers and 552 pair repeaters) and
 the core reset synchronizer at the middle of the logic column are built as
 in release 1.2. The tile has four chains of at most 356 flops, the top four
 of at most 348 and one ring chain of 132.
+
+The clock nets keep the rules that the tree builder gives them: a spacing
+rule (``CTS_NDR_0``, twice the layer's spacing or more on Metal2 to Metal5)
+on every trunk and branch net, and the default rule on most leaves. No
+further spacing or shielding is added. In release 1.2 the ECO's new wires
+gave the clock net ``clknet_3_1__f_clk_core`` 7.2 fF more (310.0 to 317.2
+fF), which delayed the SRAM read of pair 0 by 0.010 ns (design review, E-5).
+``make clock-coupling`` reads each clock net's coupled share of its
+capacitance from the final extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - 20-target top (eco-01-base)
+     - Derivative top (geneva16-01-first-pass)
+   * - Trunk and branch, spacing rule
+     - 169 nets, 4,590 fF, 47.5% coupled
+     - 144 nets, 4,458 fF, 46.6% coupled
+   * - Leaves, spacing rule
+     - 28 nets, 488 fF, 45.8% coupled
+     - 26 nets, 1,091 fF, 45.8% coupled
+   * - Leaves, default rule
+     - 374 nets, 2,995 fF, 39.0% coupled
+     - 382 nets, 2,958 fF, 35.8% coupled
+
+The nets with the spacing rule are no less coupled than those without it,
+so most of their coupled capacitance lies to wires on the layers above and
+below, which more spacing on the net's own layer does not remove, and the
+router offers no shielding. Wider spacing would cost Metal3 and Metal5
+tracks in the pair mouths for no measured gain. An ECO near a clock trunk
+must instead check the clock arrivals that it moves, as E-5 says.
+
+The worst functional setup path of the derivative top is again an SRAM read,
+now of pair 3, bank A, into ``pair_data[62]``, at +0.026 ns (slow corner;
+the 20-target top's was pair 0 at +0.046 ns). The SRAM's clock-to-output
+takes 5.467 of the 6.667 ns. Its clock pin is reached at 1.592 ns, while the
+pair read register, behind the pair's capture gate and a subtree of four
+levels, is clocked at 1.401 ns, so the path loses 0.191 ns of skew less
+0.047 ns of common path. The bank multiplexer adds 0.513 ns and the
+register's setup time 0.318 ns. The path is set by the SRAM's access time
+and the capture clock arriving before the launch clock, not by the outline.
