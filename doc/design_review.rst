@@ -571,3 +571,72 @@ own runs before its sign-off.
        routes with the clock nets held but not spaced from, so a later ECO
        near a clock trunk should check the clock arrivals that it moves.
      - run ``eco-02-dac-range``
+
+Review of the 16-target derivative
+----------------------------------
+
+The derivative's plan (specification, The 16-target configuration, and the
+floorplan document, The 16-target derivative, with the arrangement that they
+rest on) was worked through against the requirements alone, for faults that
+a failing case shows. The review ran after the first layout of run
+``geneva16-01-first-pass`` had been built, not before it. It found no fault
+in the tile's sizing (1,221 sites, 586.08 x 597.24 um, 68.0%), the strap
+alignment of the mirrored tiles, the load's edges, the minimum ramp length,
+the addresses, the mute bits or the chain lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-1
+     - The plan gives each pair strip 13 rows. The pair pitch of 309.10 um
+       is 81.77 rows, so the SRAM edges miss the row grid, and the floorplan
+       removes the rows that the halos cut. At 327 rows no more than three
+       strips could hold 13 whole rows. Each strip in fact holds 12 whole
+       rows (45.36 um) in both configurations.
+     - medium
+     - The documents now say that the mouth of 69.14 um, with 164 tracks a
+       layer, sets the column height, and that the strips hold 12 rows of
+       cells. These hold the pair logic, as in release 1.2. The die stays.
+     - row count in the final DEF of ``geneva16-01-first-pass`` and of
+       ``eco-01-base``, and the placement and routing of both tops
+   * - D-2
+     - The derivative has no outline goal, and the floorplan document
+       compared the core needed at the targets with the die (436,700 um2).
+       Core against core, the outline at 68% and 62% needs 2,694,385 um2,
+       374,800 um2 less than the core built, and no 2:1 die of that size
+       holds the SRAM column.
+     - low
+     - The document compares cores, gives the outline at the targets
+       (about 2.75 mm2) and says that no 20-target goal applies. The top's
+       utilization stands pending. The outline goal joins the derivative's
+       limits after this pass.
+     - ``make check-utilization CONFIG=geneva16``, pending
+       ``geneva16_top-utilization``
+   * - D-3
+     - The specification said that the derivative's DAC ports show release
+       1.2's values in every cycle. In scan shift, or before the first
+       reset, a DAC register that holds -8192 drives it on the port, where
+       release 1.2 lifts every value after the register.
+     - low
+     - The specification and the interface description limit the claim to
+       functional mode after a reset and state the other case.
+     - bench run ``arith`` in both configurations and the derivative's
+       equivalence check, both in functional mode. Shift mode is not
+       simulated for it.
+   * - D-4
+     - The spare-cell rule said that modules beyond the lattice go to the
+       area's edges and the top's narrow strips. On a staggered 110 um
+       lattice a point between neighbouring sites has one module within
+       100 um, so the lattice fails inside the area too.
+     - low
+     - The specification now says so. The placement script already adds a
+       module wherever a sampled point has fewer than two (17 of the tile's
+       50 and 58 of the top's 125).
+     - placement log of ``geneva16-01-first-pass``: every sample has at
+       least two modules within 100 um

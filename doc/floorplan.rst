@@ -169,10 +169,14 @@ multiplexer and the address, data and BIST multiplexers. The column is
 
 high: eight SRAMs, three gaps between pairs, whose back edges carry no pins,
 and four pair mouths. A mouth is the pair strip and the two pin-side halos.
-The strip takes the rows that the core height leaves after the SRAMs, the
-gaps and the halos, and at least 13 rows (49.14 um), so the mouth is
+The strip takes the height that the core leaves after the SRAMs, the gaps
+and the halos, and at least 49.14 um (13 row heights), so the mouth is
 69.14 um high. The column stands 4.81 um clear of the core's north and south
-edges.
+edges. The SRAM edges do not fall on the 3.78 um row grid, since the pair
+pitch of 309.10 um is no whole number of rows, and the rows that the halos
+cut are removed, so each strip holds 12 whole rows (45.36 um) of cells in
+the final layout of both configurations (design review, D-1). The mouth's
+tracks, not its rows, set the column height.
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +765,7 @@ The 16-target derivative
 
 The derivative ``geneva16`` (specification, The 16-target configuration)
 keeps the arrangement above: the 2 x 2 tile block in the west, the logic
-column, the column of four SRAM pairs with 13-row strips, the east strip,
+column, the column of four SRAM pairs with their 69.14 um mouths, the east strip,
 the same pin sides, halos and channels, and the same grid. Only the tile
 outline is derived again, from the derivative's own synthesis. The figures
 of this section are measured in run ``geneva16-01-first-pass`` unless they
@@ -787,7 +791,7 @@ are marked planned.
      - 127,736 um2
 
 The SRAM column does not shrink with the tile. Its height of 1,234.00 um
-rests on the pair mouths, whose 13-row strips give each mouth the tracks for
+rests on the pair mouths of 69.14 um, which give each mouth the tracks for
 every net of its pair (SRAM column above), so the core must be at least 327
 rows (1,236.06 um) high. A tile whose block set the height of a 2:1 die at
 68% would be about 622 x 572 um, and its block of 1,170.5 um would leave the
@@ -827,8 +831,8 @@ utilization gives:
      - 60.48, 129.40, 794.48, 72.60 um
      - 60.48, 336.76, 794.48, 70.20 um
    * - Pair strip
-     - 49.14 um (13 rows)
-     - 49.14 um (13 rows)
+     - 49.14 um, 12 whole rows of cells
+     - 49.14 um, 12 whole rows of cells
 
 The die is 37,700 um2 smaller, and the 2:1 rule gives the width that the
 narrower tiles leave to the logic column, which grows from 129 to 337 um.
@@ -838,8 +842,12 @@ specification's 62%, as in the 20-target block (see Utilization). An outline
 at both targets, with every tile at 68% and the top's cells at 62% of the
 free area, would need a core of about 2,694,000 um2 (planned: four tiles of
 360,268 um2, the SRAMs with 20 um halos as in the limits' derivation,
-1,047,287 um2, and 127,736 / 0.62 = 206,026 um2), 436,700 um2 less than
-the die built. No 2:1 die of that area holds the SRAM column.
+1,047,287 um2, and 127,736 / 0.62 = 206,026 um2), 374,800 um2 (12%) less
+than the core built (3,069,188 um2). At 2:1 with the present margins that is
+a die of about 2,340 x 1,176 um (2.75 mm2), which cannot hold the SRAM
+column. The derivative's limits carry no outline goal yet (design review,
+D-2), and the goal that the 20-target limits give (3,170,000 um2) is not
+applied to it.
 
 The vertical channel stays 29.76 um and the horizontal one 26.46 um. The
 tile's floorplan places its 16 TopMetal1 straps symmetrically about the

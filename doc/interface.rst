@@ -171,6 +171,11 @@ edge rather than with it, and they are timed against the east output budget
 of 3.0 ns like the other DAC ports. ``dac_valid`` still comes straight from
 its register.
 
+In the 16-target configuration ``geneva16`` the DAC register itself holds
+the symmetric range, and ``dac_i`` and ``dac_q`` come straight from it, as
+``dac_valid`` does. Before the first ``rst_core_n`` and in scan shift they
+show the register's flops, which can hold -8192.
+
 Ring words
 ----------
 

@@ -656,9 +656,11 @@ about twenty gates must find its spares within about 100 um of the logic
 that it changes, wherever that logic stands, so every point of a level's
 standard-cell area has at least two modules (36 gates) within 100 um. The
 modules stand on a staggered lattice of 110 um pitch over the rows, outside
-macros and placement blockages, and further modules are added where the
-lattice leaves a point with fewer than two modules within 100 um (the edges
-of the area and the narrow strips of the top). The rule takes no account of
+macros and placement blockages, and further modules are added wherever the
+lattice leaves a sampled point with fewer than two modules within 100 um.
+On a staggered 110 um lattice that happens inside the area too, in the
+middle between neighbouring lattice sites, besides the edges of the area and
+the narrow strips of the top (design review, D-4). The rule takes no account of
 any planned change. The floorplan document gives the counts.
 
 Every input of a spare is tied low through a tie cell, every output is
@@ -695,9 +697,12 @@ block.
 
 The DAC's symmetric range is part of the RTL. Stage 11 saturates ``r`` to
 -8191 to 8191, so the DAC register holds the driven value and every DAC port
-comes straight from its register, as ``dac_valid`` does. The ports show
-exactly the values of release 1.2 in every cycle, with the same latency and
-zeros before the first result.
+comes straight from its register, as ``dac_valid`` does. In functional mode
+after a reset the ports show exactly the values of release 1.2 in every
+cycle, with the same latency and zeros before the first result. Before the
+first reset and in scan shift the ports show whatever the DAC register's
+flops hold, which can be -8192, where release 1.2 lifts every value after
+the register (design review, D-3).
 
 .. list-table::
    :header-rows: 1
