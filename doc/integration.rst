@@ -130,10 +130,95 @@ TopMetal1 obstruction. The block's GDS has no shape on TopVia2 or TopMetal2
 The block needs no keep-out outside its outline, but every signal pin sits on
 the outline's edge and must be reached from outside it.
 
-The block holds no metal fill, and its own DRC ran without the density
-rules. The chip's fill must bring the area of the block within the kit's
-global density rules, among them M1.j to M5.k for Metal1 to Metal5, TM1.c and
-TM1.d for TopMetal1, and TM2.c and TM2.d for TopMetal2.
+The block holds no fill on any layer, and the chip fills it. The kit's global
+density rules (AFil.g, GFil.g, M1.j to M5.k, TM1.c and TM1.d, TM2.c and
+TM2.d) are taken over the whole chip, and its window rules (AFil.g2 and
+AFil.g3, M1Fil.h to M5Fil.k) over every 800 um square of it. The block's
+TopMetal2 belongs to the chip, so the block alone cannot meet TM2.c, and its
+density is a matter for the chip. The kit's density rules on the released
+GDS of each level give the figures below, and the column over the SRAMs was
+measured on the same GDS within the eight SRAM outlines (run
+``drc-02-kit-deck-1.2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Top, whole outline
+     - Top, over the SRAMs
+     - Global rule
+   * - Activ
+     - 38.11%
+     - 34.95%
+     - 36.87%
+     - 35 to 55%
+   * - GatPoly
+     - 18.88%
+     - 19.43%
+     - 19.83%
+     - at least 15%
+   * - Metal1
+     - 32.82%
+     - 30.88%
+     - 39.05%
+     - 35 to 60%
+   * - Metal2
+     - 10.54%
+     - 16.42%
+     - 37.13%
+     - 35 to 60%
+   * - Metal3
+     - 14.23%
+     - 20.11%
+     - 40.47%
+     - 35 to 60%
+   * - Metal4
+     - 6.89%
+     - 17.92%
+     - 47.34%
+     - 35 to 60%
+   * - Metal5
+     - 2.67%
+     - 14.48%
+     - 19.18%
+     - 35 to 60%
+   * - TopMetal1
+     - 5.92%
+     - 6.08%
+     - 5.89%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 25 to 70%
+
+The kit's rules ask of the fill only its spacing to the block's drawn shapes
+on the same layer, 0.42 um on Metal1 to Metal5 (MFil.c) and 3.0 um on
+TopMetal1 (TM1Fil.c), with the spacings of AFil.c to AFil.e, GFil.d and
+GFil.e for Activ and GatPoly fill. The block's GDS and the kit's SRAM hold no
+nofill, TRANS or NoMetFiller shape, and every pin shape also lies on its
+drawing layer. Fill may therefore go on every layer over the whole block,
+the tiles and SRAMs included, and the kit's fill script keeps the spacing
+from the pins and the TopMetal1 straps without further marking. The straps
+give TopMetal1 its 6%, and between most pairs of neighbouring straps 28.3 um
+are left for fill.
+
+The following are recommendations, not rules of the kit:
+
+* Fill after the chip's routing, so that the fill keeps its spacing from the
+  wires that reach the block's pins at the outline.
+* Leave Metal1 to Metal4 unfilled over the SRAMs. Their own layout already
+  exceeds the 35% minimum there, and the SRAM's datasheet in the kit says
+  nothing of fill over the macro.
+* The kit's fill script keeps Metal1 to Metal5 fill at the 0.42 um minimum
+  from drawn metal. Over the tiles and the top's logic, a larger distance to
+  the block's wires keeps the added wire capacitance lower, where the
+  chip's fill allows it.
+
+The block's timing was signed off without fill, and the effect of the chip's
+fill on it was not estimated.
 
 Pins
 ----
@@ -548,9 +633,11 @@ What the views leave out
 * The views hold no power. The block's power is the sign-off figure above.
 * The parasitics of every corner come from one nominal extraction, with the
   capacitance scaled and the resistance unchanged.
-* The block's DRC left out the density rules, and the tiles and SRAMs were
+* The sign-off's DRC left out the density rules, and the tiles and SRAMs were
   checked in their own runs, not inside the top's (runs ``tile-03-tall``
-  and ``top-10-goal``).
+  and ``top-10-goal``). The kit's whole deck, run by hand on the merged top
+  of release 1.2, finds only density and the off-grid Metal1 pin shapes of
+  the kit's SRAM (run ``drc-02-kit-deck-1.2``).
 
 Some figures rest on an abstract or on a typical-only model:
 

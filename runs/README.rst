@@ -331,3 +331,14 @@ timing of each mode with that mode's constraints.
      - 0
      - 24,046 and 12,492
      - 317,549 and 202,384
+   * - ``drc-02-kit-deck-1.2``
+     - tile and ECO top, GDS of ``release-1.2``
+     - the kit's whole DRC deck, density and both antenna decks, by hand
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - density fails at both levels; 8,192 off-grid SRAM pin shapes at the
+       top; 0 antenna violations
+     - unchanged
+     - unchanged
