@@ -511,6 +511,17 @@ cells and the ECO of release 1.2. Five findings followed, and a sixth
      - low
      - Both now give 1.877 and 0.821 ns and name the release run.
      - run ``release-1.2``, clock-tree figures
+   * - R-12
+     - Run ``antenna-02-strict-1.1`` says that its stricter copy of the
+       kit's antenna deck holds every gate to the unprotected ratio. A
+       three-gate test layout shows that the copy counts a net only until
+       it reaches a diffusion, so it finds a driver joined by a higher metal
+       but drops the protected limits (Ant.e, Ant.f) for every net already
+       joined.
+     - low
+     - Release 1.2 was checked with the copy and with the kit's own antenna
+       deck, and neither found a violation. Release 1.1 had the copy alone.
+     - run ``drc-02-kit-deck-1.2``
 
 ECO review
 ----------
