@@ -491,18 +491,23 @@ cells and the ECO of release 1.2. Five findings followed, and a sixth
      - ``make reset-depth`` and the sign-off recovery slack of run
        ``eco-01-base``
    * - R-10
-     - A random soak written to probe mutant 100, outside the bench, makes
-       the RTL differ from the model when ``bist_en`` rises so that the
-       BIST port's first register is high on the last advancing edge of a
-       table load. The sequencer then takes the load as complete and the
-       next boundary retunes, where the specification (BIST) calls a load
-       that overlaps BIST incomplete and the model overruns. The shadows
-       are complete in that case, so the retune plays the right table.
+     - A random soak written to probe mutant 100, outside the bench, made the
+       RTL differ from the model when ``bist_en`` rose so that the BIST
+       port's first register was high on the last advancing edge of a table
+       load. The sequencer takes the load as complete and the next boundary
+       retunes, where the specification (BIST) called a load that overlaps
+       BIST incomplete and the model overran. A sweep of BIST windows against
+       loads and boundaries, also outside the bench, then showed the model
+       one edge off at both ends of BIST. A boundary sample presented with
+       the first high ``bist_en`` retunes in the RTL, and one captured as the
+       second register falls overruns.
      - low
-     - Not fixed in release 1.2. No bench run reaches the case, since every
-       BIST window of the bench starts after a flush. The specification and
-       the RTL disagree, and one of them must change in a later release.
-     - not covered
+     - None in the RTL. In that case the shadows and prepared increments are
+       complete, and the retune plays the right table. The specification
+       (BIST) now gives the sequencer's rules by the edges that find either
+       register high, and the model follows them.
+     - bench run ``bist`` at S = 5 and S = 4, run
+       ``bench-01-bist-load-edge``
    * - R-11
      - The README and run record ``release-1.2`` gave the clock insertion
        delay as 1.873 ns slow and 0.820 ns fast. Those are the base top's

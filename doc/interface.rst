@@ -345,8 +345,10 @@ Outcome of meeting requests
      - overrun: no retune, overrun set, the ramp index advances and the next
        load starts
    * - BIST while a bank plays
-     - functional reads stop, every boundary is an overrun, the output keeps
-       the last ramp's tones
+     - functional reads stop. A boundary is an overrun if either ``bist_en``
+       register is high when its sample is captured, or if BIST stopped the
+       load before it (specification, BIST). The output then keeps the tones
+       of the ramp that played
    * - Ring command while the core is in reset
      - reply not accepted, nothing changes in the core
    * - Ring command accepted in the two ``clk_ring`` cycles before the node

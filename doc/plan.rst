@@ -346,7 +346,8 @@ Counting the boundary edge as advancing edge 0, the load reads local scatterer
 register takes the data at edge ``2 + s``, the tile load register at
 ``3 + s``, the shadow registers at ``4 + s`` and the prepared increment at
 ``5 + s``. The load is complete at advancing edge ``S + 4``, which sets the
-sequencer's ``load_ready`` flag. A new boundary clears it while a load starts.
+sequencer's ``load_ready`` flag, unless BIST has stopped it (see BIST). A new
+boundary clears it while a load starts.
 
 The stage 2 strobe copies are loaded with ``adc_valid AND adc_ramp_start AND
 load_ready`` from stage 1. A ramp of at least S + 6 samples therefore never
@@ -501,11 +502,29 @@ BIST
 writes (the write refused flag is set) and shows in the status word. The
 second drives every SRAM's ``A_BIST_EN``. The functional SRAM ports are idle
 while either register is high, which gives the cycle of no operation that the
-SRAM requires on each side of a change of ``A_BIST_EN``. Table reads stop and
-``load_ready`` is held low over the same time, and a load that overlaps it is
-incomplete, so every boundary during BIST is an overrun. A BIST access must therefore start
-at least two cycles after ``bist_en`` rises, and ``bist_en`` must stay high for
-two cycles after the last access.
+SRAM requires on each side of a change of ``A_BIST_EN``. A BIST access must
+therefore start at least two cycles after ``bist_en`` rises, and ``bist_en``
+must stay high for two cycles after the last access.
+
+Table reads stop over the same time. Below, an edge finds a register high when
+the register holds 1 just before that edge. Two rules decide how BIST meets
+the table load:
+
+* A load is incomplete if any clock edge after the boundary edge that starts
+  it and before its advancing edge ``S + 4`` finds either register high. A load
+  whose last advancing edge is the first of its edges to find the first
+  register high is complete. Only the tiles still load at that edge, and BIST
+  does not stop them, so the shadows and prepared increments hold the whole
+  entry.
+* ``load_ready`` is cleared by every edge that finds either register high, and
+  the first edge that finds both low sets it again if the load is complete. A
+  boundary is therefore an overrun if the edge that captures its sample
+  (stage 1) finds either register high. A boundary sample presented in the
+  same cycle as the first high ``bist_en`` is still strobed if its load is
+  complete, and it retunes although the first register is high when it
+  enters stage 3. A boundary
+  sample captured by the edge at which the second register falls is an
+  overrun, although both registers are low when its strobe copies load.
 
 ``bist_select`` chooses SRAM ``tile * 2 + bank``. The port registers drive
 the selected SRAM's BIST pins. The write data and mask registers load only

@@ -342,3 +342,13 @@ timing of each mode with that mode's constraints.
        top; 0 antenna violations
      - unchanged
      - unchanged
+   * - ``bench-01-bist-load-edge``
+     - tile and top at S = 5 and S = 4, RTL of ``82cefc5``
+     - bench, coverage and mutants
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
