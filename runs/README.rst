@@ -352,3 +352,13 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``geneva16-01-first-pass``
+     - derivative tile and top, commit ``5e9a684``, working folder
+     - first sign-off of the 16-target derivative
+     - +0.278, +0.026
+     - 0
+     - +0.033, +0.068
+     - 1, 144
+     - 0
+     - 20,150 and 13,013, spares included
+     - 266,390 and 208,060
