@@ -159,3 +159,43 @@ RTL.
 
 The constraints are the 20-target block's files, unchanged. The derivative
 needed no change to them.
+
+Sign-off from a clean checkout
+------------------------------
+
+After the bench changes, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+ran on a clean checkout of commit ``0575324`` with an empty build folder
+(44 min 35 s). It built the 20-target block, checked the base against run
+``eco-01-base``, built the ECO and the derivative, and signed off all five
+levels::
+
+   SIGNOFF PASS geneva_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS geneva_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS geneva_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS geneva16_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS geneva16_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The derivative's final DEF and GDS of both levels equal those of the first
+pass in the working folder (tile DEF ``71c08a69...``, top DEF
+``76309489...``), so every layout figure above stands. The sign-off gave
+the same slacks and power (top ``setup_slack_ns=0.025636``,
+``power_mw=40.673``). The project's checks of the derivative printed the
+lines of the first pass, with the same two open items. The recorded
+figures of the two new levels are in ``runs/signoff.csv``.
+
+The derivative tile's mutant check passes with one survivor, mutant 107,
+scatterer 2's ``shadow_loaded`` stuck at 1, the change of the 20-target
+tile's mutant 110. It stands in ``signoff/pending`` with the proof that
+covers it. The derivative's counterpart of 20-target mutant 100 is killed by
+the run ``prepared``, because scatterer 3 is the last at four scatterers.
+
+Not checked
+-----------
+
+* The derivative's outline is not yet a goal of its limits, so the sign-off
+  judged no outline or utilization of it. The floorplan check lists the
+  top's 19.9% against 62% as pending.
+* No ECO, hand-off or release run was made for the derivative, and the
+  kit's whole DRC deck and the antenna decks were not run on its GDS.
+* The cause of the tile view's larger shift-mode reset item (0.941 against
+  0.738 ns) was not traced.
