@@ -1,6 +1,30 @@
 Releases
 ========
 
+After release 1.2
+-----------------
+
+Release 1.2 stands as released, and no new hand-off was made. Its open
+items have since been worked on without a change to its RTL or layout:
+
+* The specification's BIST rules now say what the sequencer does, which
+  release 1.2 already does. A table load whose last advancing edge is the
+  first to find the BIST port's first register high is complete, and
+  ``load_ready`` follows the BIST registers one edge late, so a boundary
+  sample captured as ``bist_en`` first rises still retunes and one captured
+  as the second register falls overruns (design review, R-10, run
+  ``bench-01-bist-load-edge``). No case plays a wrong table.
+* The kit's whole DRC deck, its density rules and both antenna decks ran on
+  the release 1.2 GDS. They find only density and the kit SRAM's off-grid
+  Metal1 pin shapes, and no antenna violation (run ``drc-02-kit-deck-1.2``).
+  The integration notes give the block's density per layer for the chip's
+  fill.
+* The clock insertion delay of the ECO top is 1.877 ns slow and 0.821 ns
+  fast, as the release run printed (design review, R-11).
+
+The 16-target derivative ``geneva16`` has passed its first full sign-off
+and is not released (README).
+
 Release 1.2
 -----------
 
