@@ -767,7 +767,11 @@ The derivative ``geneva16`` (specification, The 16-target configuration)
 keeps the arrangement above: the 2 x 2 tile block in the west, the logic
 column, the column of four SRAM pairs with their 69.14 um mouths, the east strip,
 the same pin sides, halos and channels, and the same grid. Only the tile
-outline is derived again, from the derivative's own synthesis. The figures
+outline is derived again, from the derivative's own synthesis. ``make
+geneva16`` applies the patch ``geneva16/rtl.patch`` to a copy of the
+sources, which sets the size, the module names and the DAC range, and runs
+the same flow scripts, which read the derivative's own settings
+(``flow/tile/geneva16.tcl``) through the configuration name. The figures
 of this section are measured in run ``geneva16-01-first-pass`` unless they
 are marked planned.
 
