@@ -223,13 +223,15 @@ doc/layout.png: $(ECO)/final.png
 # tables of both levels; a report, not a check
 POWER_RUNS ?= build/signoff-run
 POWER_REPORT ?= build/power-report.rst
+POWER_TILE ?= geneva_tile
 POWER_TOP ?= geneva_top_eco
+POWER_FLAGS ?=
 .PHONY: power-report
 
 power-report:
-	$(PYTHON) flow/common/power_report.py --tile $(POWER_RUNS)/geneva_tile --top $(POWER_RUNS)/$(POWER_TOP) \
+	$(PYTHON) flow/common/power_report.py --tile $(POWER_RUNS)/$(POWER_TILE) --top $(POWER_RUNS)/$(POWER_TOP) \
 		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		$(wildcard $(POWER_RUNS)/$(POWER_TOP)/power/macro*.lib) > $(POWER_REPORT).new
+		$(wildcard $(POWER_RUNS)/$(POWER_TOP)/power/macro*.lib) $(POWER_FLAGS) > $(POWER_REPORT).new
 	@mv $(POWER_REPORT).new $(POWER_REPORT)
 	@cat $(POWER_REPORT)
 

@@ -362,3 +362,14 @@ timing of each mode with that mode's constraints.
      - 0
      - 20,150 and 13,013, spares included
      - 266,390 and 208,060
+   * - ``power-07-derivative``
+     - derivative tile and top against release 1.2, layouts of
+       ``geneva16-01-first-pass`` and ``release-1.2``
+     - power report
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged

@@ -292,7 +292,7 @@ def classify(cell, name, tree):
     return "combinational"
 
 
-def report_level(level, run, liberty, tile_power_mw):
+def report_level(level, run, liberty, tile_power_mw, tile_cell=None):
     power = read_power(f"{run}/power/instances.tsv")
     activity = read_activity(f"{run}/activity/activity.tcl")
     with open(f"{run}/report.json") as handle:
@@ -309,11 +309,13 @@ def report_level(level, run, liberty, tile_power_mw):
     table = defaultdict(float)
     for name, (cell, _) in design.instances.items():
         watts = power[name][1]
-        if level == "top" and cell == "geneva_tile":
+        if level == "top" and cell == tile_cell:
             continue
         table[(units[name], classify(cell, name, tree))] += watts * 1e3
     if level == "top":
-        tiles = sum(1 for cell, _ in design.instances.values() if cell == "geneva_tile")
+        tiles = sum(1 for cell, _ in design.instances.values() if cell == tile_cell)
+        if not tiles:
+            raise ValueError(f"{run}: no instance of the tile {tile_cell}")
         table[("tiles", "tile run")] = tiles * tile_power_mw
 
     # clock cells on free branches against those behind a gate
@@ -386,20 +388,46 @@ def render(level, table, coverage, branches, figures, run):
     return "\n".join(lines)
 
 
+def render_energy(level, table, activity, pin, run):
+    if pin not in activity or activity[pin][0] == 0:
+        raise ValueError(f"{run}: no activity on {pin}")
+    cycles = activity[pin][0] / 2
+    units = sorted({unit for unit, _ in table}, key=lambda unit: -sum(v for (u, _), v in table.items() if u == unit))
+    header = ["Unit"] + CLASSES + ["Total"]
+    rows = []
+    for unit in units:
+        values = [table.get((unit, kind), 0.0) * 1e9 / cycles for kind in CLASSES]
+        rows.append([unit] + [f"{value:.2f}" if value else "" for value in values] + [f"{sum(values):.2f}"])
+    totals = [sum(table.get((unit, kind), 0.0) for unit in units) * 1e9 / cycles for kind in CLASSES]
+    rows.append(["total"] + [f"{value:.2f}" for value in totals] + [f"{sum(totals):.2f}"])
+    return "\n".join([f"{level}: energy per cycle of {pin} (pJ), {cycles:.4g} cycles a second", "",
+                      format_table(header, rows), ""])
+
+
 def main():
     parser = argparse.ArgumentParser(description="power by unit and class from the sign-off's power table")
     parser.add_argument("--tile", required=True, help="sign-off output folder of the tile")
     parser.add_argument("--top", required=True, help="sign-off output folder of the top")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files that give pin directions")
+    parser.add_argument("--tile-cycles", metavar="PIN",
+                        help="also give the tile's power as energy per cycle of this clock pin, such as its root gate's output")
     arguments = parser.parse_args()
     try:
         tile = report_level("tile", arguments.tile, arguments.liberty, 0.0)
-        top = report_level("top", arguments.top, arguments.liberty, tile[-1]["power_mw"])
+        with open(f"{arguments.tile}/report.json") as handle:
+            tile_cell = json.load(handle)["top"]
+        top = report_level("top", arguments.top, arguments.liberty, tile[-1]["power_mw"], tile_cell)
+        energy = None
+        if arguments.tile_cycles:
+            activity = read_activity(f"{arguments.tile}/activity/activity.tcl")
+            energy = render_energy("tile", tile[0], activity, arguments.tile_cycles, arguments.tile)
     except (OSError, ValueError, KeyError) as error:
         print(f"power-report: {error}", file=sys.stderr)
         return 1
     print(render("top", *top, arguments.top))
     print(render("tile", *tile, arguments.tile))
+    if energy:
+        print(energy)
     return 0
 
 
