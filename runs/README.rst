@@ -373,3 +373,13 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``handoff-04-reset-arc``
+     - tile at S = 5 and S = 4 in their tops, layouts of commit ``0575324``
+     - view comparison and trace of the reset arc
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
