@@ -41,24 +41,33 @@ clean:
 
 FORCE:
 
-# hand-off views of both levels, from the final routed database of each
-HANDOFF = build/handoff
-HANDOFF_LEVELS = geneva_tile geneva_top
+# hand-off views of both levels, from the final routed database of each,
+# into a folder of the configuration's own
+HANDOFF_geneva = build/handoff
+HANDOFF_geneva16 = build/handoff16
+HANDOFF = $(or $(HANDOFF_$(CONFIG_NAME)),build/handoff-$(CONFIG_NAME))
+HANDOFF_TITLE_geneva = Geneva-RTS hand-off
+HANDOFF_TITLE_geneva16 = Geneva-RTS 16-target hand-off
+HANDOFF_LEVELS = $(TILE_NAME) $(TOP_NAME)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SPREAD_slow = 1.12
 HANDOFF_SPREAD_typical = 1.0
 HANDOFF_SPREAD_fast = 0.88
-# the top is handed off as the ECO on its base
-HANDOFF_SOURCE_geneva_tile = $(TILE)
+# the released top is handed off as the ECO on its base, the derivative's as built
+HANDOFF_SOURCE_$(TILE_NAME) = $(TILE)
 HANDOFF_SOURCE_geneva_top = $(ECO)
-.PHONY: handoff
+HANDOFF_SOURCE_geneva16_top = $(TOP)
+.PHONY: handoff handoff-geneva16
+
+# tile or top, from the level's name
+handoff_kind = $(lastword $(subst _, ,$(1)))
 
 # The manifest must name a commit that holds every input, so a work tree that
 # differs from HEAD (untracked files too) is refused before anything is built;
 # HANDOFF_DIRTY=1 builds from it on purpose, "with uncommitted changes".
 HANDOFF_DIRTY ?=
 handoff_changes = $(shell git status --porcelain --untracked-files=all 2>&1 || echo "git status failed")
-ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-geneva16,$(MAKECMDGOALS)),)
 ifneq ($(HANDOFF_DIRTY),1)
 ifneq ($(handoff_changes),)
 $(error handoff: the work tree differs from HEAD (see git status); commit everything first, or set HANDOFF_DIRTY=1 to build the views from it on purpose)
@@ -92,14 +101,18 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE_$(1))/views/$(1)_%.lib
 		|| { echo "handoff: $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef lacks *C_UNIT $$(HANDOFF_SPREAD_$$*) PF"; exit 1; }
 	cp $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef $$@
 
-# written back from the final database, and read again to see the same worst slacks as the source
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SOURCE_$(1))/views/$(1)_slow.lib constraints/$(1).%.sdc \
-		flow/common/handoff_sdc.tcl
+# Written back from the final database, and read again to see the same worst
+# slacks as the source. The derivative is timed with the 20-target block's
+# constraint files as they are, as its flow and checks read them.
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SOURCE_$(1))/views/$(1)_slow.lib \
+		constraints/geneva_$(call handoff_kind,$(1)).%.sdc flow/common/handoff_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SOURCE_$(1))/logs
-	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) SDC_SOURCE=constraints/$(1).$$*.sdc SDC_WRITE=$$@.new \
+	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
+		SDC_SOURCE=constraints/geneva_$(call handoff_kind,$(1)).$$*.sdc SDC_WRITE=$$@.new \
 		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log; exit 1; }
-	FLOW_LEVEL=$(subst geneva_,,$(1)) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) SDC_SOURCE=$$@.new \
+	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
+		SDC_SOURCE=$$@.new \
 		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log; exit 1; }
 	@grep -h "^handoff slacks:" $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log | uniq -c \
@@ -131,10 +144,14 @@ handoff: $(HANDOFF_FILES)
 		&& if [ -z "$$changes" ]; then state="work tree clean at commit $$commit"; \
 		elif [ "$(HANDOFF_DIRTY)" = 1 ]; then state="commit $$commit with uncommitted changes"; \
 		else rm -f $(HANDOFF)/MANIFEST; echo "handoff: the work tree differs from HEAD; no manifest written"; exit 1; fi \
-		&& { echo "# Geneva-RTS hand-off, $$state"; \
+		&& { echo "# $(HANDOFF_TITLE_$(CONFIG_NAME)), $$state"; \
 		cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $(HANDOFF)/MANIFEST
-	@cat $(HANDOFF)/geneva_top/geneva_top.figures
+	@cat $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME).figures
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed with their checksums in $(HANDOFF)/MANIFEST"
+
+# the 16-target derivative's views, into build/handoff16
+handoff-geneva16: geneva16-sources
+	$(MAKE) --no-print-directory CONFIG=geneva16 handoff
 
 # sign-off of every level from RTL, then the project's own checks
 .PHONY: signoff
@@ -164,7 +181,8 @@ QUARTER_WAVE ?= rtl/geneva_quarter_wave.sv
 check-tables:
 	$(PYTHON) rtl/gen/quarter_wave_tables.py | diff - $(QUARTER_WAVE)
 
-# continuous integration
+# Continuous integration. The derivative's views are built into the CI folder
+# from whatever the work tree holds, and their manifest says so.
 CI = build/ci
 .PHONY: ci
 
@@ -186,6 +204,7 @@ ci:
 	signoff run signoff/geneva16_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function16-tile
 	$(MAKE) geneva16
 	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate
+	$(MAKE) handoff-geneva16 HANDOFF_DIRTY=1 HANDOFF_geneva16=$(CI)/handoff16
 
 # the early sign-off on each level's placed design, into the CI folder
 .PHONY: early-ci

@@ -668,3 +668,165 @@ Some figures rest on an abstract or on a typical-only model:
   corner only.
 * The top's own views were checked for their corner and their clock-to-output
   order, but not compared with the top's netlist.
+
+The 16-target derivative
+------------------------
+
+The derivative ``geneva16`` is the same block built with four scatterers per
+tile (specification, The 16-target configuration). It is delivered as
+``geneva16_top``, which contains four tiles ``geneva16_tile`` as ``u_tile0``
+to ``u_tile3`` and the same eight SRAMs, so both blocks can stand in one
+library. Its ports and their widths, pin sides and layers, clocks, resets,
+modes, port budgets, scan and BIST ports, and the placement and fill rules
+are those of the 20-target block. The derivative has not been released.
+
+``make handoff-geneva16``, the same as ``make handoff CONFIG=geneva16``,
+builds the views of both levels into ``build/handoff16/`` under the
+derivative's names. The set of files, the manifest and the refusal of a
+work tree that differs from its commit are those of ``make handoff``. The
+top's views come from the derivative top as routed, since it has no ECO
+level. The constraint files of both levels are written back from those of
+the 20-target block, which the derivative uses unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 20-target block
+     - Derivative
+   * - Top and tile, module and macro
+     - ``geneva_top``, ``geneva_tile``
+     - ``geneva16_top``, ``geneva16_tile``
+   * - Scatterers per tile, in all
+     - 5, 20
+     - 4, 16
+   * - Ramps per bank, longest play length accepted
+     - 51
+     - 64
+   * - Table address of local scatterer ``s`` in ramp ``k``
+     - ``5 k + s``, 0 to 254
+     - ``4 k + s``, 0 to 255
+   * - Mute argument bits that are read
+     - 19:0
+     - 15:0, bits 19:16 ignored
+   * - Status ramp index (bits 7:0) and length (bits 15:8)
+     - 0 to 50, at most 51
+     - 0 to 63, at most 64
+   * - Table load complete, shortest ramp that never overruns
+     - advancing edge 9, 11 samples
+     - advancing edge 8, 10 samples
+   * - DAC ports
+     - through the gates of the range ECO
+     - straight from the DAC register
+   * - Flops in each chain, tile, top and ring
+     - 425, 425, 425, 424 and 349, 349, 349, 348 and 132
+     - 356, 356, 356, 355 and 348, 348, 348, 347 and 132
+
+The derivative's combiner saturates to the symmetric range itself
+(``DAC_MIN = -DAC_MAX``), so the DAC register holds the driven value and
+``dac_i`` and ``dac_q`` leave it without gates, as ``dac_valid`` does. In
+functional mode after a reset the ports show exactly the values of release
+1.2. Before the first ``rst_core_n`` and in scan shift they show the
+register's flops, which can hold -8192 (design review, D-3), so a DAC that
+cannot take that code must ignore the ports at those times.
+
+The layout figures below come from the derivative's figures files
+(``geneva16_tile.figures`` and ``geneva16_top.figures``) of ``make
+handoff-geneva16`` on the layouts of run ``geneva16-01-first-pass``, which
+the clean sign-off of commit ``0575324`` repeated bit for bit. Pin positions
+are measured along the edge as in Pins, and straps are given by their
+centres from the west edge. All supply straps are TopMetal1, 2.2 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+   * - Tile outline
+     - 595.68 x 604.80 um, 0.3603 mm2
+   * - Tile straps, pins over the whole height
+     - ``VDD`` at 26.88 + n x 72.96 um and ``VSS`` at 63.36 + n x 72.96 um,
+       n = 0 to 7
+   * - Top outline
+     - 2502.24 x 1251.18 um, 3.1308 mm2, origin at the south-west corner
+   * - Top ``VDD`` straps
+     - 34, at 24.00 + n x 72.96 um for n = 0 to 33 (24.00 to 2431.68)
+   * - Top ``VSS`` straps
+     - 35, at 60.48 + n x 72.96 um for n = 0 to 33 (60.48 to 2468.16), and
+       674.24 um
+   * - Straps over the tile block, pins from y = 7.56 to 1243.62 um
+     - 16 ``VDD`` from 96.96 to 1264.32 um, 16 ``VSS`` from 133.44 to
+       1227.84 um
+   * - ``VSS`` strap at 674.24 um, in the vertical channel
+     - pins from y = 6.93 to 620.55 um and from 634.41 to 1240.47 um
+   * - Other top straps, pins over the full height
+     - the ``VDD`` strap at 680.64 um between the tile columns and every
+       strap west and east of the tile block
+   * - Sample in (``adc_*``), west
+     - 567.42 to 683.76 um
+   * - Capture monitor (``cap_in``, ``cap_out``), west and east
+     - 16.80 to 1234.38 um in six groups
+   * - DAC out (``dac_*``), east
+     - 567.84 to 683.34 um
+   * - Ring in, north
+     - 1210.08 to 1405.92 um
+   * - ``clk_ring``, ``rst_ring_n``, north
+     - 1413.12, 1423.20 um
+   * - Ring out, north
+     - 1429.92 to 1625.76 um
+   * - Scan, tiles 0 and 2, south
+     - 76.32 to 264.00 um
+   * - ``scan_en``, ``clk_core``, ``scan_mode``, south
+     - 673.92, 680.64, 687.36 um
+   * - Scan, tiles 1 and 3 and the top, south
+     - 1094.88 to 1287.36 um
+   * - ``bist_rdata``, with ``rst_core_n`` after ``bist_rdata[0]``, south
+     - 1293.60 to 1625.28 um, ``rst_core_n`` at 1296.00 um
+   * - BIST inputs, south
+     - 2422.56 to 2490.24 um
+   * - ``clk_core`` latency in the views at a 0.1 ns transition
+     - 1.360 to 1.611 ns slow, 0.879 to 1.090 ns typical, 0.601 to 0.781 ns
+       fast
+   * - ``clk_ring`` latency in the views at a 0.1 ns transition
+     - 0.493 to 0.529 ns slow, 0.316 to 0.349 ns typical, 0.211 to 0.241 ns
+       fast
+
+The spare cells have the module mix, names and placement rule of the
+20-target block (specification, Spare cells and ECOs), and every spare flop
+is off the chains. The top needs more modules than the 20-target top's 97,
+because its logic column is wider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``geneva16_tile``
+     - ``geneva16_top``
+     - Source
+   * - Spare modules (on the lattice)
+     - 50 (33)
+     - 125 (67)
+     - run ``geneva16-01-first-pass``
+   * - Spare cells and their area
+     - 1,250, 13,427 um2
+     - 3,125, 33,566 um2
+     - ``make check-utilization CONFIG=geneva16``, run
+       ``geneva16-01-first-pass``
+   * - Power at the typical corner, on the workload
+     - 6.58 mW
+     - 40.67 mW, with each tile at 6.58 mW
+     - run ``geneva16-01-first-pass``
+
+The sign-off's IR drop check passed at both levels in that run, but no drop
+figure of the derivative is recorded, and the drops given in Power belong to
+the 20-target block. The kit's whole DRC deck and its antenna decks were not
+run on the derivative's GDS, so the densities given above are not its own.
+
+``make compare-views CONFIG=geneva16`` compares the derivative tile's views
+with the tile alone and with flat timing at the top, in the functional and
+the shift mode, as for the 20-target tile. On the layouts of run
+``geneva16-01-first-pass`` every signal pin agrees with flat timing within
+7 ps at both corners and in both modes, and against the tile alone within
+10 ps. Through the slow view the shift-mode bound on the reset paths reads
+0.941 ns optimistic, where the 20-target tile's reads 0.738 ns, so a bound
+of that kind into the derivative tile needs that margin.

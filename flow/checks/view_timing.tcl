@@ -73,8 +73,8 @@ if {$mode ni {func shift} || ($mode eq "shift" && $context ni {flat top})} {
   puts "$check: FAIL, no $mode mode in the $context context"
   exit 1
 }
-set name [expr {$mode eq "func" ? "$context-$corner" : "$context-$mode-$corner"}]
-set table [open $results/$name.tsv w]
+set table_file $results/[expr {$mode eq "func" ? "$context-$corner" : "$context-$mode-$corner"}].tsv
+set table [open $table_file w]
 proc row {instance pin kind value} {
   if {$value ne "-"} {
     set value [format %.4f $value]
@@ -175,4 +175,4 @@ switch $context {
   }
 }
 close $table
-puts "$check: $context context, $mode mode, $corner corner, table $results/$name.tsv"
+puts "$check: $context context, $mode mode, $corner corner, table $table_file"
