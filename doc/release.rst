@@ -18,12 +18,15 @@ items have since been worked on without a change to its RTL or layout:
   the release 1.2 GDS. They find only density and the kit SRAM's off-grid
   Metal1 pin shapes, and no antenna violation (run ``drc-02-kit-deck-1.2``).
   The integration notes give the block's density per layer for the chip's
-  fill.
+  fill. The stricter antenna copy drops the protected limits, so release 1.1,
+  which was checked with the copy alone, had those limits unchecked (design
+  review, R-12).
 * The clock insertion delay of the ECO top is 1.877 ns slow and 0.821 ns
   fast, as the release run printed (design review, R-11).
 
-The 16-target derivative ``geneva16`` has passed its first full sign-off
-and is not released (README).
+The 16-target derivative ``geneva16`` has passed its first full sign-off,
+on commit ``0575324`` (run record ``geneva16-01-first-pass``), and is not
+released. It is to become release 1.3, and the README gives its figures.
 
 Release 1.2
 -----------
@@ -37,7 +40,15 @@ top's base (run ``eco-02-dac-range``), and the tile is the base's. The views
 were built by ``make handoff`` from commit ``216f68d`` in a clean
 checkout, after ``make signoff`` had built the base, applied the ECO and
 signed off every level from commit ``4c3152b`` with an empty build folder
-at eight threads (run record ``release-1.2``).
+at eight threads (run record ``release-1.2``). The ECO's sign-off compares
+its layout with the base and with the changed RTL and the netlist
+synthesized from it. The project's own checks of that run passed except the
+top's utilization and the shift-mode item of the view comparison.
+
+.. figure:: layout.png
+   :width: 400
+
+   The ECO top ``geneva_top_eco`` of release 1.2, run ``release-1.2``
 
 .. list-table::
    :header-rows: 1
@@ -65,16 +76,64 @@ release 1.0 below. What changed for integration:
 * ``dac_i[0]`` and ``dac_q[0]`` are driven through five spare gates after
   the DAC register and keep 1.4 ns of the east output budget at the slow
   corner. The other DAC bits and ``dac_valid`` come straight from their
-  registers.
+  registers, all within the east output budget (interface document,
+  integration notes).
 * The top's GDS differs from the base only in Metal1 to Metal4 and Via1 to
   Via3, the masks that a metal-only respin of this change would cut. The
   base's cells, pins, pin order, outline and clock tree are kept, as are
-  Via4, Metal5, TopVia1 and TopMetal1.
+  Via4, Metal5, TopVia1 and TopMetal1, and every layer below Metal1. The
+  pins and outline are those of release 1.1.
 * Both levels carry spare cells for later ECOs (58 modules in each tile, 97
-  at the top, 18 gates and one scan flop each). The ECO used 28 gates of
-  top modules 47 and 53.
-* The block takes 41.15 mW on the workload, 1.19 mW of it in the spare
-  cells, under the goal of 43.4 mW.
+  at the top, 18 gates and one scan flop each), as the specification's
+  section on spare cells and ECOs and the floorplan document describe. The
+  ECO used 28 gates of top modules 47 and 53.
+* The block takes 41.15 mW on the workload, against 40.15 mW in release
+  1.1 and under the goal of 43.4 mW. Of the 41.15 mW, 1.19 mW is taken by
+  the spare cells, whose flops' clock pins toggle.
+
+The combiner's new range and the testbench's new model and directed cases
+are the patches ``eco/dac_range_rtl.patch`` and ``eco/dac_range_tb.patch``,
+which ``make eco`` applies to a copy of ``rtl/`` and ``tb/``, so ``rtl/``
+stays the base's RTL. The tile's settings hold its outline at that of
+release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core area (um2)
+     - Utilization
+   * - ``geneva_tile``
+     - 705.60 x 608.58
+     - 696.00 x 601.02
+     - 418,310
+     - 69.7% placed
+   * - ``geneva_top``
+     - 2517.12 x 1258.74
+     - 2497.92 x 1243.62
+     - 3,106,463
+     - 28.8% of the area that tiles, SRAMs and halos leave free
+
+Closed in release 1.2:
+
+* The DAC range is symmetric. The metal-only ECO on spare cells adds,
+  removes, resizes and moves no cell and routes only the 64 nets that it
+  touches (runs ``eco-02-dac-range`` and ``release-1.2``).
+* Both levels carry spare cells, placed by a rule over each level's
+  standard-cell area with at least two modules within 100 um of every point
+  (run ``eco-01-base``).
+* The BIST write nets are built as a trunk with one repeater per pair, and
+  the worst path through a BIST write pin went from +0.091 to +2.93 ns
+  (design review, R-5).
+* The flat timing check counts the top's port budgets from the clock
+  source, as the view comparison does (R-6).
+* Tile mutant 33 is killed by the new bench run ``prepared`` (R-7).
+* ``make test`` starts the ``power_up`` run from four random states, and all
+  of them pass (R-8).
+* The core reset synchronizer stands at a fixed place, at most 14 buffers
+  deep, with +2.99 ns of recovery slack (R-9).
 
 Open items of release 1.2:
 
@@ -104,9 +163,12 @@ On the workload run of the testbench the block takes 40.15 mW at the typical
 corner, against 48.30 mW in release 1.0, and each tile 6.72 mW against 7.64.
 Most register groups that only hold now sit behind a clock gate with their
 own load condition, each tile has one clock gate at its clock pin, and an
-SRAM's write data and mask pins move only when that SRAM is written. The
-specification's clock gating section lists the groups, and runs
-``power-01`` to ``power-06`` record each step.
+SRAM's write data and mask pins move only when that SRAM is written.
+Release 1.1 changes the RTL for power only, and each change names the power report that
+calls for it (runs ``power-01`` to ``power-05``). Runs ``power-01`` to
+``power-06`` record each step. The function is unchanged, as the locked
+testbench, the gate simulations and the sign-off's equivalence and RTL
+checks show. The specification's clock gating section lists the groups.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +189,27 @@ The contents are those of release 1.0 below. What changed for integration:
   views give the new figures. The top's insertion delay fell to 1.883 ns at
   the slow corner.
 * ``MANIFEST`` names a clean commit, and ``make handoff`` refuses a work
-  tree that differs from it.
+  tree that differs from it (design review, R-1).
+
+Closed in release 1.1:
+
+* The block's power on the locked workload fell from 48.30 to 40.15 mW
+  (runs ``power-02`` to ``power-06`` and ``release-1.1``). The BIST port,
+  the sequencer, the core port, the ring node and the feeder clock their
+  holding registers only when they load. The tiles load their prepared
+  increments, gains and load registers only when those change, and each
+  tile's tree stops outside advancing cycles. The top's share of gated
+  registers rose from 33% to 65%.
+* The port registers lie within 0.165 ns of the mean clock arrival, where
+  the ``bist_rdata`` registers stood 0.405 ns after it.
+* Gating the arithmetic of disabled scatterers was tried and removed,
+  because the workload streams samples only while every scatterer is
+  enabled (run ``power-04-idle-arithmetic``).
+* ``make path-excerpts`` quotes the worst paths of each level, and the
+  release record carries them (design review, R-2).
+* The worst SRAM read path into a pair read register meets with +0.118 ns,
+  against +0.095 ns in release 1.0 (R-3). The floorplan document explains
+  why the core reset is buffered as a string (R-4).
 
 Open items of release 1.1:
 
@@ -174,6 +256,13 @@ Release 1.0 hands Geneva-RTS to chip integration as one hard block,
 were built from commit ``1ec5eb1`` in a clean checkout with an empty build
 folder, by ``make signoff`` and ``make handoff`` at eight threads, and signed
 off by the sign-off command (run record ``release-1.0``).
+
+The RTL was frozen with five scatterers per tile, the largest size that the
+specification accepts, at commit ``0f65976``. Two later changes, each with a
+reason from a test or a review, leave the synthesized logic as it was. The
+quarter-wave tables are labelled and generated by
+``rtl/gen/quarter_wave_tables.py`` (``make check-tables``), and the
+sequencer's assertions are held off while its reset is asserted.
 
 Contents
 ~~~~~~~~
@@ -246,3 +335,110 @@ Open items
   layout at another size than S = 5 has been built.
 * The parasitics of every corner come from one nominal extraction with the
   capacitance spread of the corner.
+
+Power
+-----
+
+Power is the sign-off's figure at the typical corner with the extracted
+parasitics, on the bench run ``test=workload,seed=1`` (15,189 ns), with each
+tile counted at its own run's power. ``make power-report`` breaks it down by
+unit and class from the sign-off's power tables. The 1.0 figures come from
+run ``power-01-baseline`` on the release 1.0 layouts, the 1.1 figures from
+run ``release-1.1`` and the 1.2 figures from run ``release-1.2`` on the
+ECO's layout. Each tile's 6.73 mW in 1.2 includes 0.10 mW in its spare
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - 1.0
+     - 1.1
+     - 1.2
+   * - Four tiles, with the top's clock branch to their pins
+     - 30.74
+     - 26.98
+     - 27.09
+   * - Capture-monitor pipeline
+     - 6.58
+     - 6.99
+     - 6.82
+   * - Top's shared clock trunk
+     - 1.92
+     - 1.30
+     - 1.56
+   * - Feeder
+     - 1.32
+     - 1.02
+     - 1.03
+   * - Combiner
+     - 1.06
+     - 1.01
+     - 1.03
+   * - Four table pairs with their SRAMs
+     - 2.61
+     - 1.46
+     - 1.38
+   * - BIST port, with the write repeaters in 1.2
+     - 2.07
+     - 0.57
+     - 0.67
+   * - Sequencer
+     - 1.12
+     - 0.39
+     - 0.37
+   * - Ring node and core port
+     - 0.83
+     - 0.39
+     - 0.38
+   * - Reset synchronizers
+     - 0.06
+     - 0.05
+     - 0.04
+   * - Top's spare cells
+     -
+     -
+     - 0.78
+   * - Block
+     - 48.30
+     - 40.15
+     - 41.15
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, whole block (mW)
+     - 1.0
+     - 1.1
+   * - Clock tree
+     - 7.87
+     - 5.20
+   * - Clock gates
+     - 0.60
+     - 0.15
+   * - Registers
+     - 22.01
+     - 18.17
+   * - Combinational
+     - 16.08
+     - 16.06
+   * - SRAMs
+     - 1.74
+     - 0.59
+
+The capture-monitor pipeline is a pass-through with no valid, so its two
+160-bit stages load in every cycle and their buffers carry the bus across
+the die. Its power is reported and kept. The tiles' arithmetic works on real
+samples whenever they advance, so their combinational power stays.
+
+Rebuilding a release
+--------------------
+
+Releases 1.0 and 1.1 rebuild from their commits. A checkout of commit
+``1ec5eb1`` (release 1.0) or ``36625d7`` (release 1.1, figures committed in
+``8092b63``) with an empty ``build/`` rebuilds and signs off its release with
+``make signoff THREADS=8`` (run records ``release-1.0`` and
+``release-1.1``). The base of release 1.2 rebuilds from the sources as they
+stand, because its change lives in ``eco/`` as patches that ``make eco``
+applies to a copy. ``make eco`` refuses a base whose DEF or GDS differs from
+the hashes in run record ``eco-01-base``.
