@@ -5,6 +5,9 @@ load_stage 6_cts
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 adjust_routing_layers
+foreach hook $groute_hooks {
+  source $hook
+}
 
 global_route -verbose -congestion_report_file $reports/7_groute_congestion.rpt
 
@@ -19,6 +22,12 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_final.rpt
 check_placement
+
+# the incremental route keeps each repaired net's first route, which can
+# leave overflow that a whole route of the repaired design clears
+if {$groute_again} {
+  global_route -congestion_report_file $reports/7_groute_congestion_final.rpt
+}
 
 estimate_parasitics -global_routing
 report_stage 7_groute

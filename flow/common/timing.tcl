@@ -37,3 +37,8 @@ report_checks -path_delay min -digits 3 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 puts [format "timing: %s %s %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# a report of the level's own on the same session
+if {[info exists ::env(TIMING_REPORT)] && $::env(TIMING_REPORT) ne ""} {
+  source $::env(TIMING_REPORT)
+}

@@ -3,8 +3,9 @@
 # repairs had strung such nets with the smallest buffers. the register now
 # drives a trunk buffer, the trunk runs along the east strip to one repeater
 # per pair, and the repeater drives the pins of both banks along the strip.
-# the repeaters are set firm in a block at the east end of their pair strip
-# before global placement, which places the trunk buffers.
+# the repeaters are set firm before global placement, which places the trunk
+# buffers: in a block at the east end of their pair strip, or each beside the
+# pins that it drives, so that only the trunk runs along the strip.
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $bist_trunk_cell]
 set repeater_master [[ord::get_db] findMaster $bist_repeater_cell]
@@ -41,6 +42,33 @@ dict for {pair edges} $pair_edges {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set strip_count [dict create]
 
+# a repeater at its pins stands in the row nearest the strip's middle that is
+# free there, or the nearest free place along the strip
+set taken [dict create]
+proc pin_spot {pair rows centre width} {
+  set start [expr {($centre - $width / 2) / $::site_width * $::site_width}]
+  for {set step 0} {$step < 400} {incr step} {
+    set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $::site_width}]
+    foreach row [lrange $rows 0 [expr {$::bist_repeater_rows - 1}]] {
+      set key "$pair,[lindex $row 0]"
+      set free 1
+      if {[dict exists $::taken $key]} {
+        foreach span [dict get $::taken $key] {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+      }
+      if {$free} {
+        dict lappend ::taken $key [list $x [expr {$x + $width}]]
+        return [list $x $row]
+      }
+    }
+  }
+  error "bist repeaters: no free place near [expr {$centre / 1000.0}] um in the strip of pair $pair"
+}
+
 set trunks 0
 set repeaters 0
 foreach inst [$block getInsts] {
@@ -57,6 +85,9 @@ foreach inst [$block getInsts] {
   if {![dict size $loads]} continue
 
   set trunk [odb::dbInst_create $block $trunk_master bist_trunk_$trunks]
+  if {$bist_trunk_fenced} {
+    [$block findGroup bist_write] addInst $trunk
+  }
   set trunk_net [odb::dbNet_create $block bist_trunk_out_$trunks]
   [$trunk findITerm A] connect $net
   [$trunk findITerm X] connect $trunk_net
@@ -71,11 +102,16 @@ foreach inst [$block getInsts] {
       $iterm connect $repeater_net
     }
     set rows [dict get $strip_rows $pair]
-    dict incr strip_count $pair
-    set slot [dict get $strip_count $pair]
-    set row [lindex $rows [expr {($slot - 1) % [llength $rows]}]]
-    set column [expr {($slot - 1) / [llength $rows] + 1}]
-    set x [expr {$sram_east - $column * [$repeater_master getWidth]}]
+    if {$bist_repeater_place eq "pins"} {
+      set pin_box [[lindex $iterms 0] getBBox]
+      lassign [pin_spot $pair $rows [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$repeater_master getWidth]] x row
+    } else {
+      dict incr strip_count $pair
+      set slot [dict get $strip_count $pair]
+      set row [lindex $rows [expr {($slot - 1) % [llength $rows]}]]
+      set column [expr {($slot - 1) / [llength $rows] + 1}]
+      set x [expr {$sram_east - $column * [$repeater_master getWidth]}]
+    }
     $repeater setOrient [lindex $row 2]
     $repeater setLocation [expr {$x / $site_width * $site_width}] [lindex $row 0]
     $repeater setPlacementStatus FIRM

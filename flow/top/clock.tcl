@@ -77,3 +77,65 @@ if {[lindex $best 0] eq ""} {
   puts [format "clock: tile pins behind %s, tile registers %+.3f ns against the top's" \
     [[lindex $best 0] getName] [tile_offset]]
 }
+
+# SRAM clock pins
+# The tree gives the SRAM clock pins leaves of their own, which can arrive
+# after the pair read register behind its capture gate, and the SRAM read is
+# the top's slowest path. A pair's SRAM clock pins can hang instead on one
+# buffer fed from the capture gate's own clock input, which puts them ahead
+# of the read register by the gate and its subtree.
+if {$sram_clock_tap eq "capture_gate"} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster $sram_clock_buffer]
+  set pair_srams [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master && [regexp $sram_name_pattern [$inst getName] -> pair bank]} {
+      dict lappend pair_srams $pair $inst
+    }
+  }
+  set freed 0
+  dict for {pair srams} $pair_srams {
+    set gate [$block findInst [format $capture_gate_name $pair]]
+    if {$gate eq "NULL"} {
+      error "clock: no capture gate [format $capture_gate_name $pair]"
+    }
+    set source_net [[$gate findITerm $capture_gate_clock_pin] getNet]
+    set tap [odb::dbInst_create $block $tap_master sram_clock_$pair]
+    set tap_net [odb::dbNet_create $block sram_clock_net_$pair]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $source_net
+    [$tap findITerm X] connect $tap_net
+    set x 0
+    set y 0
+    set pins 0
+    foreach sram $srams {
+      foreach pin_name {A_CLK A_BIST_CLK} {
+        set iterm [$sram findITerm $pin_name]
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $tap_net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        incr pins
+        # a leaf buffer that drove only SRAM pins goes with them
+        set loads [lsearch -all [lmap load [$old_net getITerms] { $load isInputSignal }] 1]
+        if {![llength $loads] && ![llength [$old_net getBTerms]]} {
+          foreach driver [$old_net getITerms] {
+            if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+              odb::dbInst_destroy [$driver getInst]
+              incr freed
+            }
+          }
+          if {![llength [$old_net getITerms]]} {
+            odb::dbNet_destroy $old_net
+          }
+        }
+      }
+    }
+    $tap setLocation [expr {$x / $pins}] [expr {$y / $pins}]
+    $tap setPlacementStatus PLACED
+  }
+  set_dont_touch [get_cells sram_clock_*]
+  puts "clock: SRAM clock pins of [dict size $pair_srams] pairs behind their capture gates' clock, $freed leaf buffers freed"
+}

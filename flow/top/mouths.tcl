@@ -63,3 +63,55 @@ foreach {below above} $srams {
   puts [format "mouths: strip %.2f to %.2f um, %d nets west, %d east, %d to other strips or both ends" \
     [expr {$strip_low / $micron}] [expr {$strip_high / $micron}] $west $east $shared]
 }
+
+# global-route overflow by mouth, at its west end, along it and at its east
+# end, from the congestion reports of the first route and after the repairs
+proc read_congestion {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set cells {}
+  foreach {- overflow x0 y0 x1 y1} [regexp -all -inline \
+      {congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend cells [list $overflow [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  return $cells
+}
+
+set column_low [expr {[lindex $srams 0 1] / $micron - $sram_side_halo}]
+set column_high [expr {[lindex $srams 0 3] / $micron + $sram_side_halo}]
+set end_length 100.0
+foreach {report label} [list $::env(STAGE)_congestion.rpt "first route" $::env(STAGE)_congestion_final.rpt "after repair"] {
+  if {![file exists $reports/$report]} {
+    error "mouths: no congestion report $reports/$report"
+  }
+  set cells [read_congestion $reports/$report]
+  set counted 0
+  set line {}
+  foreach {below above} $srams {
+    set low [expr {[lindex $below 4] / $micron}]
+    set high [expr {[lindex $above 2] / $micron}]
+    set west 0
+    set along 0
+    set east 0
+    foreach cell $cells {
+      lassign $cell overflow x y
+      if {$y < $low || $y > $high || $x < $column_low || $x > $column_high} continue
+      if {$x < $column_low + $end_length} {
+        incr west $overflow
+      } elseif {$x > $column_high - $end_length} {
+        incr east $overflow
+      } else {
+        incr along $overflow
+      }
+    }
+    lappend line [format "%.0f um %d/%d/%d" $low $west $along $east]
+    incr counted [expr {$west + $along + $east}]
+  }
+  set total 0
+  foreach cell $cells {
+    incr total [lindex $cell 0]
+  }
+  puts [format "mouths: %s, overflow by mouth (west end/along/east end): %s; outside the mouths %d, in all %d" \
+    $label [join $line ", "] [expr {$total - $counted}] $total]
+}

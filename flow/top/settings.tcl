@@ -40,6 +40,7 @@ set bist_pin_span 300.0
 set bist_write_side east
 set bist_return_side west
 set bist_fence_span {0.025 0.5}
+set bist_write_span {0.0 1.0}
 set capture_inset 6.0
 
 # power grid
@@ -50,6 +51,7 @@ set strap_pitch 90.72
 set sram_strap_width 2.0
 set sram_strap_pitch 27.0
 set sram_strap_offset 5.0
+set mouth_rail_stacks all
 
 # scan
 # chains 0 to 15 belong to the tiles and are joined in the RTL
@@ -84,6 +86,9 @@ set place_hooks {flow/top/bist_repeaters.tcl}
 set bist_write_registers {^u_bist\.(address|write_data|bit_mask|memory_enable|write_enable|read_enable|select)\W}
 set bist_trunk_cell sg13g2_buf_8
 set bist_repeater_cell sg13g2_buf_4
+set bist_repeater_place block
+set bist_repeater_rows 2
+set bist_trunk_fenced 0
 
 # the core reset synchronizer stands at the middle of the logic column
 set reset_synchronizer {^u_core_reset_sync\.release_}
@@ -103,6 +108,10 @@ set cts_max_skew 0.15
 # the ring clock's port drove all 28 leaves of its tree without a bound
 set cts_max_fanout 8
 set tile_clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set sram_clock_tap leaves
+set sram_clock_buffer sg13g2_buf_8
+set capture_gate_name {g_pair\[%s\].u_table_pair.u_capture_gate.u_cell}
+set capture_gate_clock_pin CLK
 set setup_margin 0.15
 set hold_margin 0.1
 
@@ -115,6 +124,10 @@ set limit_margin 15
 # east strip. The top's cells are sparse, so all four keep most of their
 # tracks.
 set layer_adjustment {Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05}
+set groute_hooks {}
+set groute_again 0
+set groute_layer_adjustment {}
+
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 

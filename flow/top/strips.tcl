@@ -137,7 +137,10 @@ set fences [dict create \
   west [list $tile_right [expr {[$core yMin] + int(round([lindex $bist_fence_span 0] * ([$core yMax] - [$core yMin])))}] \
     [expr {$sram_left - $side_halo}] \
     [expr {[$core yMin] + int(round([lindex $bist_fence_span 1] * ([$core yMax] - [$core yMin])))}]] \
-  east [list [expr {$sram_right + $side_halo}] [$core yMin] [expr {[$core xMax] - $lane}] [$core yMax]]]
+  east [list [expr {$sram_right + $side_halo}] \
+    [expr {[$core yMin] + int(round([lindex $bist_write_span 0] * ([$core yMax] - [$core yMin])))}] \
+    [expr {[$core xMax] - $lane}] \
+    [expr {[$core yMin] + int(round([lindex $bist_write_span 1] * ([$core yMax] - [$core yMin])))}]]]
 
 set bist_return {}
 set bist_write {}

@@ -45,11 +45,11 @@ endef
 
 $(eval $(call top_stage,2_floorplan,flow/common/floorplan.tcl flow/top/floorplan.tcl,$(TOP)/1_synth.v $(TOP_TILE_VIEWS)))
 $(eval $(call top_stage,3_scan,flow/common/scan.tcl,$(TOP)/2_floorplan.odb))
-$(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl,$(TOP)/3_scan.odb))
+$(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl flow/top/mouth_stacks.tcl,$(TOP)/3_scan.odb))
 $(eval $(call top_stage,5_place,flow/common/place.tcl flow/common/spares.tcl flow/common/spare_sites.py \
 	flow/top/bist_repeaters.tcl,$(TOP)/4_pdn.odb))
 $(eval $(call top_stage,6_cts,flow/common/cts.tcl flow/top/clock.tcl,$(TOP)/5_place.odb))
-$(eval $(call top_stage,7_groute,flow/common/groute.tcl,$(TOP)/6_cts.odb))
+$(eval $(call top_stage,7_groute,flow/common/groute.tcl flow/top/mouth_capacity.tcl flow/top/mouth_stacks.tcl,$(TOP)/6_cts.odb))
 $(eval $(call top_stage,8_droute,flow/common/droute.tcl,$(TOP)/7_groute.odb))
 $(eval $(call top_stage,9_eco,flow/top/eco.tcl,$(TOP)/8_droute.odb))
 $(eval $(call top_stage,final,flow/common/finish.tcl,$(TOP)/9_eco.odb))
@@ -111,3 +111,11 @@ TOP_MOUTH_STAGE ?= 7_groute
 .PHONY: mouths-top
 mouths-top: $(TOP)/$(TOP_MOUTH_STAGE).odb
 	$(TOP_ENV) STAGE=$(TOP_MOUTH_STAGE) $(PNR_RUN) flow/top/mouths.tcl 2>&1 | grep '^mouths:'
+
+# the worst SRAM read of each pair, at both corners of a stage; a report, not a check
+.PHONY: sram-reads
+sram-reads: $(TOP)/$(TOP_TIMING_STAGE).odb
+	@for corner in slow fast; do \
+		$(TOP_ENV) STAGE=$(TOP_TIMING_STAGE) MODE=func CORNER=$$corner TIMING_REPORT=flow/top/sram_reads.tcl \
+			$(PNR_RUN) flow/common/timing.tcl 2>&1 | grep '^sram reads:\|rror' || exit 1; \
+	done
