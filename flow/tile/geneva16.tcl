@@ -1,6 +1,6 @@
 # floorplan
-# The SRAM column sets the top's core height at 327 rows, so the tile takes
-# 158 rows, which makes the 2 x 2 block exactly as high, and the width that
+# The top's outline goal allows a core of 309 rows at 2:1, so the tile takes
+# 149 rows, which makes the 2 x 2 block exactly as high, and the width that
 # the utilization gives.
 unset core_size
-set core_rows 158
+set core_rows 149
