@@ -396,8 +396,10 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--tile-module", default=MODULES["tile"])
     parser.add_argument("--top-module", default=MODULES["top"])
+    parser.add_argument("--pin-halo", type=float, default=SRAM_HALO_UM["pin"])
     arguments = parser.parse_args()
     MODULES.update(tile=arguments.tile_module, top=arguments.top_module)
+    SRAM_HALO_UM["pin"] = arguments.pin_halo
     check = "utilization" if arguments.kind == "utilization" else "floorplan-targets"
     failures = []
     try:

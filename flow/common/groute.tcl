@@ -29,6 +29,17 @@ if {$groute_again} {
   global_route -congestion_report_file $reports/7_groute_congestion_final.rpt
 }
 
+# the whole route takes no account of timing, so its wires are repaired once more
+if {$groute_again && $groute_again_repair} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_final.rpt
+  check_placement
+}
+
 estimate_parasitics -global_routing
 report_stage 7_groute
 save_stage 7_groute

@@ -11,9 +11,13 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # past both. Every net is extracted exactly, since a quick estimate left a
 # long load-word net 1% over its capacitance limit at the slow corner.
 remove_fillers
+set eco_args {}
+if {$eco_wire_share > 0.0} {
+  lappend eco_args -fill_share $eco_wire_share
+}
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -design_args [list -cap_margin $limit_margin -slew_margin $limit_margin] \
-  -extract_args [list -ext_model_file $rc_rules -exact]
+  -extract_args [list -ext_model_file $rc_rules -exact] {*}$eco_args
 
 filler_placement $fill_cells
 global_connect

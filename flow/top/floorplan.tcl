@@ -223,6 +223,20 @@ foreach sram $srams {
 create_blockage -soft -region [list [expr {$block_x + $tile_width}] $block_y $east_x [expr {$block_y + $block_height}]]
 create_blockage -soft -region [list $block_x [expr {$block_y + $tile_height}] [expr {$block_x + $block_width}] $north_y]
 
+# Each end of a mouth carries every net that leaves the pair by it, so the
+# strip keeps its cells a length away from both ends and leaves their tracks
+# to those nets.
+if {$strip_end_keepout > 0.0} {
+  foreach {below above} [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams] {
+    set low [expr {[[$below getBBox] yMax] / $micron}]
+    set high [expr {[[$above getBBox] yMin] / $micron}]
+    set west [expr {$column_x - $sram_side_halo}]
+    set east [expr {$column_x + $sram_width + $sram_side_halo}]
+    create_blockage -soft -region [list $west $low [expr {$west + $strip_end_keepout}] $high]
+    create_blockage -soft -region [list [expr {$east - $strip_end_keepout}] $low $east $high]
+  }
+}
+
 # Rows leave the SRAM halos. No cell may stand there, and their rails would
 # tie a stack of vias to every TopMetal1 strap in the halo, which takes
 # Metal3 and Metal5 tracks from the mouths of the pair strips.

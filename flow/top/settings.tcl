@@ -34,12 +34,14 @@ set east_strip 70.0
 set logic_column_min 130.0
 set pair_strip_rows 13
 set pair_strip_fill 1
+set strip_end_keepout 0.0
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 set bist_pin_span 300.0
 set bist_write_side east
 set bist_return_side west
 set bist_fence_span {0.025 0.5}
+set logic_column_units {}
 set bist_write_span {0.0 1.0}
 set capture_inset 6.0
 
@@ -88,6 +90,7 @@ set bist_trunk_cell sg13g2_buf_8
 set bist_repeater_cell sg13g2_buf_4
 set bist_repeater_place block
 set bist_repeater_rows 2
+set bist_repeater_reach 0.0
 set bist_trunk_fenced 0
 
 # the core reset synchronizer stands at the middle of the logic column
@@ -126,6 +129,7 @@ set limit_margin 15
 set layer_adjustment {Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05}
 set groute_hooks {}
 set groute_again 0
+set groute_again_repair 0
 set groute_layer_adjustment {}
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -134,6 +138,7 @@ set antenna_diode sg13g2_antennanp
 # repair on the routed design
 set eco_setup_margin 0.1
 set eco_hold_margin 0.1
+set eco_wire_share 0.0
 set routed_stage 9_eco
 
 # metal-only ECO: the patch is routed below Metal5, which carries the grid

@@ -182,6 +182,59 @@ foreach {name side} [list bist_write $bist_write_side bist_return $bist_return_s
   puts [format "strips: %d cells of %s fenced on the %s side" [llength [set $name]] $name $side]
 }
 
+# units of the logic column
+# The placer put parts of the combiner, the sequencer, the ports and the BIST
+# control into the pair strips, the only rows inside the SRAM column, where
+# their nets took the tracks at the mouths' ends. The registers of these
+# units and the logic in front of them stay in the logic column instead,
+# beside the BIST return fence, since fences that overlap stop the
+# legalizer.
+if {[llength $logic_column_units]} {
+  set unit_pattern "^([join $logic_column_units |])\\."
+  set members [dict create]
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {![regexp $unit_pattern [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    if {[$inst findITerm CLK] eq "NULL" && ![string match *_gate.u_cell [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      dict set members [$inst getName] $inst
+    }
+    lappend pending $inst
+  }
+  while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [[$input getMTerm] getName] eq "CLK"} continue
+      set net [$input getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set name [$source getName]
+        if {[dict exists $members $name] || [[$source getMaster] isBlock] || [$source findITerm CLK] ne "NULL" ||
+            [$source getGroup] ne "NULL" || [$source getPlacementStatus] in {FIRM LOCKED}} continue
+        dict set members $name $source
+        lappend pending $source
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block logic_column]
+  set column_spans [list [list [$core yMin] [$core yMax]]]
+  if {$bist_return_side eq "west"} {
+    lassign [dict get $fences west] - fence_low - fence_high
+    set column_spans [list [list [$core yMin] $fence_low] [list $fence_high [$core yMax]]]
+  }
+  foreach span $column_spans {
+    odb::dbBox_create $region $tile_right [lindex $span 0] [expr {$sram_left - $side_halo}] [lindex $span 1]
+  }
+  set group [odb::dbGroup_create $region logic_column]
+  dict for {name inst} $members {
+    $group addInst $inst
+  }
+  puts [format "strips: %d cells of %s fenced in the logic column" [dict size $members] [join $logic_column_units ", "]]
+}
+
 # core reset synchronizer
 # the core reset releases about 300 registers in every region, and the
 # buffer string that the repairs build follows the synchronizer's place. it
