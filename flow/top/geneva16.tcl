@@ -19,3 +19,8 @@ set sram_clock_tap capture_gate
 
 # routing
 set groute_hooks {flow/top/mouth_capacity.tcl}
+
+# repair on the routed design
+# the long nets across the SRAM column missed by 0.27 ns at the slow corner's
+# wire capacitance while the nominal extraction met with 0.16 ns to spare
+set eco_wire_share 0.012
