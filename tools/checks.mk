@@ -40,6 +40,8 @@ CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME).lef
 CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME).lef
 CHECK_LEVELS ?= tile top
 CHECK_PENDING ?= signoff/pending
+# the derivative's pair mouths take pin-side halos of 5 um (Top-level floorplan, The 16-target derivative)
+CHECK_PIN_HALO ?= $(if $(filter geneva16,$(CONFIG)),5.0,10.0)
 
 # module names and flow configuration
 CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_NAME) TOP_MODULE=$(CHECK_TOP_NAME)
@@ -106,7 +108,8 @@ check-floorplan:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py targets $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME)
+		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME) \
+		--pin-halo $(CHECK_PIN_HALO)
 
 # scan shift through every chain of the final netlists
 scan_shift = $(CHECK_PYTHON) flow/checks/scan_shift.py --level $(1) --tile-netlist $(CHECK_TILE_NETLIST) \
