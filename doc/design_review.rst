@@ -656,3 +656,71 @@ the addresses, the mute bits or the chain lengths.
        50 and 58 of the top's 125).
      - placement log of ``geneva16-01-first-pass``: every sample has at
        least two modules within 100 um
+
+Review of the derivative's outline
+----------------------------------
+
+The plan that brings the derivative top to its outline goal (Top-level
+floorplan, The 16-target derivative: the core of 309 rows, mouths of
+51.58 um, BIST repeaters at their pins with the write registers and trunks
+in the south of the east strip, the rails' stacks out of the mouths after
+placement, and the SRAM clock taps) was worked through against the
+requirements and the trial layouts. The reading came after the trial layouts
+of runs ``geneva16-02`` to ``geneva16-05`` had been built, which changed the
+arrangement of the BIST write trees and of the SRAM clocks, and before the
+adopted layout was signed off. It found no fault in the floorplan's sizes
+(the column of 1,163.76 um in the core of 1,168.02 um), the BIST write fence
+(53% full), the spare-cell rule, the grid's connectivity without the mouth
+stacks, or the setup and hold of the paths into the SRAM pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-5
+     - The first layout at the goal met setup on the nominal extraction,
+       +0.158 ns, and missed it by 0.290 ns at the slow corner's 1.12 times
+       the wire capacitance, at ``u_combiner.dac_i[12]``. The placer had
+       put the combiner's last stages into the strips of pairs 1 and 2, and
+       one ``xnor2_1`` drove 817 um (0.186 pF, 2.43 ns of slew) from one
+       strip to the other round the SRAMs.
+     - high
+     - The repair on the routed design takes a wire share of 0.012, which
+       puts the slow corner's spread on the wires of paths near the target.
+       A fence for the combiner in the logic column was tried and overflowed
+       the mouths' west ends.
+     - sign-off of run ``geneva16-06`` (+0.255 ns at the slow corner);
+       ``make timing-top`` and ``make sram-reads`` time at the spread
+   * - D-6
+     - The plan quoted timing at nominal wire capacitance: +0.180 and
+       +0.043 ns for the trial ``again`` read +0.071 and +0.042 ns at the
+       corners' spreads, and a trial that read +0.343 ns after the clock
+       tree fell to -0.010 ns at global route.
+     - medium
+     - Run records give the sign-off's figures, or the flow's own at the
+       spread, and say where a figure is nominal.
+     - runs ``geneva16-04`` to ``geneva16-06``
+   * - D-7
+     - The repairs removed all 138 BIST trunk buffers, since none was
+       dont_touch. The 552 repeaters then hung on 254 nets that the repairs
+       built, one of them 4,219 um and 0.758 pF with a slew of 2.366 ns at
+       the slow corner, 94% of the kit's 2.507 ns.
+     - medium
+     - Trunk buffers fenced with their registers are dont_touch, and each
+       drives its four repeaters (a ``sg13g2_buf_8`` takes 2.4 pF).
+     - placement log of run ``geneva16-06`` (138 trunk buffers), sign-off
+       electrical check
+   * - D-8
+     - The SRAM clock tap joined the capture gate's clock net without
+       counting its loads, and was dont_touch. In one trial the gates of
+       pairs 1 and 2 shared a leaf that the taps took to 7 loads; one more
+       sink would break the kit's fanout limit of 8.
+     - low
+     - The tap climbs one level up the tree where the net already has eight
+       loads, as pair 3's did in the adopted layout.
+     - ``flow/top/clock.tcl``, sign-off electrical check

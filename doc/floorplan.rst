@@ -765,15 +765,16 @@ The 16-target derivative
 
 The derivative ``geneva16`` (specification, The 16-target configuration)
 keeps the arrangement above: the 2 x 2 tile block in the west, the logic
-column, the column of four SRAM pairs with their 69.14 um mouths, the east strip,
-the same pin sides, halos and channels, and the same grid. Only the tile
-outline is derived again, from the derivative's own synthesis. ``make
-geneva16`` applies the patch ``geneva16/rtl.patch`` to a copy of the
-sources, which sets the size, the module names and the DAC range, and runs
-the same flow scripts, which read the derivative's own settings
-(``flow/tile/geneva16.tcl``) through the configuration name. The figures
-of this section are measured in run ``geneva16-01-first-pass`` unless they
-are marked planned.
+column, the column of four SRAM pairs, the east strip, the same pin sides,
+back gaps, side halos and channels, and the same grid. ``make geneva16``
+applies the patch ``geneva16/rtl.patch`` to a copy of the sources, which sets
+the size, the module names and the DAC range, and runs the same flow
+scripts, which read the derivative's own settings (``flow/tile/geneva16.tcl``,
+``flow/top/geneva16.tcl``) through the configuration name. Its first pass
+(run ``geneva16-01-first-pass``) kept the 20-target mouths of 69.14 um, which
+set a core of 327 rows and a die of 3,130,700 um2. The figures below are of
+the adopted layout (run ``geneva16-06``, commit ``58fba64``) unless they are
+marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -794,80 +795,181 @@ are marked planned.
      - 105,616 um2
      - 127,736 um2
 
-The SRAM column does not shrink with the tile. Its height of 1,234.00 um
-rests on the pair mouths of 69.14 um, which give each mouth the tracks for
-every net of its pair (SRAM column above), so the core must be at least 327
-rows (1,236.06 um) high. A tile whose block set the height of a 2:1 die at
-68% would be about 622 x 572 um, and its block of 1,170.5 um would leave the
-SRAM column 64 um too tall for the core. The tile therefore takes the height
-at which its block fills the 327 rows exactly, and the width that the
-utilization gives:
+Outline
+-------
 
-    2 (7.56 + 158 x 3.78) + 26.46 = 1,236.06 um
+The derivative's limits allow a top outline of at most 2,810,000 um2 (the
+tiles at 68%, the SRAMs with 20 um halos, the top's cells at 62% of the area
+left, and 2% for whole rows and sites). At 2:1 with margins of 7.56 um north
+and south and 9.60 um west and east, 309 rows are the most that this
+allows:
 
-    core width = 237,998 um2 / 0.68 / 597.24 um = 586.04 um, 1,221 sites
+    die height = 15.12 + 309 x 3.78 = 1,183.14 um,  die width = 2 x 1,183.14 = 2,366.28 um
+
+    area = 2,365.92 x 1,183.14 um = 2,799,215 um2 on whole sites (310 rows give 2,817,600 um2)
+
+The SRAM column must then fit 1,168.02 um. Eight SRAMs and three back gaps
+take 957.44 um, which leaves 52.6 um for each mouth, against 69.14 um in the
+20-target block. The mouth's tracks, not its rows, set its height, so the
+pin-side halos are cut to 5 um and the strips to 11 rows:
+
+    8 x 118.78 + 3 x 2.40 + 4 x (2 x 5.00 + 11 x 3.78) = 1,163.76 um
+
+A mouth of 51.58 um has 122 tracks a layer on Metal3 and on Metal5. The tile
+takes the height at which its block fills the 309 rows and the width that
+the utilization gives:
+
+    2 x (7.56 + 149 x 3.78) + 26.46 = 1,168.02 um
+
+    core width = 237,998 um2 / 0.68 / 563.22 um = 621.42 um, 1,295 sites
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - 20-target block
-     - Derivative
-   * - Tile core
-     - 696.00 x 601.02 um
-     - 586.08 x 597.24 um (158 rows)
+     - Derivative, first pass
+     - Derivative, adopted
    * - Tile die
      - 705.60 x 608.58 um
-     - 595.68 x 604.80 um (360,268 um2)
+     - 595.68 x 604.80 um
+     - 631.20 x 570.78 um (360,276 um2)
    * - Tile utilization at the floorplan
      - 67.6%
      - 68.0%
-   * - Tile block
-     - 1,440.96 x 1,243.62 um
-     - 1,221.12 x 1,236.06 um
+     - 68.0%
    * - Top core
      - 2,497.92 x 1,243.62 um
      - 2,483.04 x 1,236.06 um
+     - 2,346.72 x 1,168.02 um (309 rows)
    * - Die
-     - 2,517.12 x 1,258.74 um, 3,168,400 um2
-     - 2,502.24 x 1,251.18 um, 3,130,700 um2, aspect 2.000
+     - 2,517.12 x 1,258.74 um
+     - 2,502.24 x 1,251.18 um
+     - 2,365.92 x 1,183.14 um, 2,799,215 um2
    * - West strip, logic column, SRAM column, east strip
      - 60.48, 129.40, 794.48, 72.60 um
      - 60.48, 336.76, 794.48, 70.20 um
-   * - Pair strip
-     - 49.14 um, 12 whole rows of cells
-     - 49.14 um, 12 whole rows of cells
+     - 60.48, 126.52, 794.48, 73.08 um
+   * - Pin-side halo, strip, mouth
+     - 10.0 um, 13 rows, 69.14 um
+     - 10.0 um, 13 rows, 69.14 um
+     - 5.0 um, 11 rows, 51.58 um
 
-The die is 37,700 um2 smaller, and the 2:1 rule gives the width that the
-narrower tiles leave to the logic column, which grows from 129 to 337 um.
-The top's cells then fill 17.4% of the area that the tiles, SRAMs and halos
-leave free (127,736 over 733,618 um2 at the floorplan), against the
-specification's 62%, as in the 20-target block (see Utilization). An outline
-at both targets, with every tile at 68% and the top's cells at 62% of the
-free area, would need a core of about 2,694,000 um2 (planned: four tiles of
-360,268 um2, the SRAMs with 20 um halos as in the limits' derivation,
-1,047,287 um2, and 127,736 / 0.62 = 206,026 um2), 374,800 um2 (12%) less
-than the core built (3,069,188 um2). At 2:1 with the present margins that is
-a die of about 2,340 x 1,176 um (2.75 mm2), which cannot hold the SRAM
-column. The derivative's limits carry no outline goal yet (design review,
-D-2), and the goal that the 20-target limits give (3,170,000 um2) is not
-applied to it.
+The wider tiles leave the logic column 126.52 um, so its least width is
+125 um for the derivative. The tile's floorplan places its 17 TopMetal1
+straps symmetrically about the middle of the vertical channel (VDD offset
+62.400 um, pitch 72.96 um), and the top's floorplan finds them on its grid
+in all four orientations with a worst miss of 0.000 um. The outline goal of
+the tile (367,500 um2) is met with 360,276 um2.
 
-The vertical channel stays 29.76 um and the horizontal one 26.46 um. The
-tile's floorplan places its 16 TopMetal1 straps symmetrically about the
-middle of the vertical channel (VDD offset 26.880 um, pitch 72.96 um), and
-the top's floorplan found them on its grid in all four orientations with a
-worst miss of 0.000 um over 64 straps. Metal5 over each tile keeps 1,057 of
-its 1,440 tracks free.
+The top's cells fill 31.8% of the area that the tiles, SRAMs and halos leave
+free, or 33.9% with the channels counted as free (``make check-utilization``),
+against the specification's 62%. The die is still set by the SRAM column,
+whose height the 2:1 rule turns into the width.
 
-Spare cells follow the rule of release 1.2 at both levels. The tile carries
-50 modules (33 on the lattice, 13,427 um2) and the top 125 modules (67 on
-the lattice, 33,566 um2), more than the 20-target top's 97 because the wider
-logic column needs more of them to keep two modules within 100 um of every
-point. The BIST write trees (138 trunk buffers and 552 pair repeaters) and
-the core reset synchronizer at the middle of the logic column are built as
-in release 1.2. The tile has four chains of at most 356 flops, the top four
-of at most 348 and one ring chain of 132.
+Pair mouths
+-----------
+
+Near both ends of every mouth 206 to 243 nets cross at global route, against
+245 tracks on Metal3 and Metal5, and 110 to 180 along the middle. Three
+changes give the narrow mouths their nets' room:
+
+* Each BIST write repeater stands firm in one of the two rows nearest its
+  strip's middle, at the x of the SRAM pins that it drives, so its output
+  only crosses the strip and the trunk alone runs along it. In a block at the
+  strip's east end, every BIST net passed the end twice.
+* The BIST write registers and their 138 trunk buffers share one fence in
+  the south 30% of the east strip, beside the BIST input pins. The trunk
+  buffers are dont_touch, and each drives the repeaters of all four pairs.
+* The stacks from each strip rail to the TopMetal1 straps inside the SRAM
+  column (2,772 shapes) are taken out after placement, since each took about
+  four of the 32 tracks of a gcell edge at its strap. The rails are fed from
+  the stacks in the logic column and the east strip, 794 um apart, and the
+  static drop is worst in the middle of pair 2's strip, 0.36% on VDD and
+  0.54% on VSS. Taken out with the grid instead, they let the placer pack
+  more logic into the strips, and overflow rose.
+
+``make mouths-top`` gives the overflow of each mouth's ends and length at
+global route. Against the adjusted capacity the adopted layout keeps 124
+tracks of overflow at the first route and 261 after the repairs, most of it
+at the west ends of the two middle mouths, with every edge still holding
+free tracks. It routes with no router and no antenna violation.
+
+Outline attempts of the derivative
+----------------------------------
+
+Every attempt has the die of the goal, 2,365.92 x 1,183.14 um (2.799 mm2),
+and the tile of 631.20 x 570.78 um, and is judged at global route. Overflow
+is against the adjusted capacity, at the first route and after the repairs.
+Setup and hold are the flow's own at global route unless marked otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - Setup, hold (ns)
+   * - ``geneva16-02``
+     - pin-side halos of 5 um and strips of 11 rows
+     - 144, 261
+     - -0.009, +0.092
+   * - ``geneva16-03``
+     - BIST repeaters at their pins
+     - 120, 190
+     - +0.022, +0.100
+   * - ``geneva16-03``
+     - and the write registers with their trunks in the south of the east
+       strip
+     - 192, 233
+     - +0.188, +0.067
+   * - ``geneva16-04``
+     - and the mouths' rail stacks out after placement
+     - 106, 251
+     - +0.197, +0.092
+   * - ``geneva16-04``
+     - and a whole second global route
+     - 106, 109
+     - +0.180, +0.043 routed (nominal), +0.071 at the spread
+   * - ``geneva16-05``
+     - rail stacks out, one global route, SRAM clock taps
+     - 90, 188
+     - -0.010, +0.091; sign-off -0.271 at the slow corner
+   * - ``geneva16-06`` (adopted)
+     - and the routed repair at a wire share of 0.012, trunks kept
+     - 124, 261
+     - -0.069, +0.101; sign-off +0.255, +0.085
+
+The whole second route gave the least overflow, but it takes no account of
+timing. With the SRAM clock taps it detoured one net to 0.348 pF and left
+-2.334 ns of setup, so the adopted flow routes once. The trials of run
+``geneva16-06`` (spare ties beside their cells, no cells at the strip ends,
+no BIST repeater west of a strip's middle, the combiner fenced in the logic
+column, a repair after a whole second route, no track reserve on Metal3 and
+Metal5) each moved the overflow between the ends of the middle mouths or
+left edges without a free track. Two other arrangements were derived and
+not run: SRAMs in R90 stand 784.48 um high, and two columns of pairs need
+1,589 um of width.
+
+Clock tree
+----------
+
+Each pair's four SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of both banks)
+hang on one ``sg13g2_buf_8`` fed from the net at the clock input of the
+pair's capture gate, or from the net one level up where that net already
+has eight loads (pair 3). The SRAMs are then clocked ahead of the read
+register behind the gate (run ``geneva16-05``). The worst SRAM reads at the
+slow corner are now +0.466 to +0.773 ns, against +0.021 to +0.283 ns at the
+first pass (``make sram-reads``), and the worst functional setup path of the
+top is the combiner's saturation into ``dac_i[12]``, +0.255 ns at sign-off.
+The 20-target base keeps the tree builder's own leaves.
+
+The insertion delay of ``clk_core`` is 2.093 ns at the slow corner and
+0.895 ns at the fast one (1.716 and 0.800 ns at the first pass). The latest
+registers are the ``bist_rdata`` registers behind the BIST return gate,
+which the tree builder hung on one leaf with the capture gates of pairs 1 to
+3 and two of the taps. The skew across the tiles' registers is 0.099 and
+0.085 ns.
 
 The clock nets keep the rules that the tree builder gives them: a spacing
 rule (``CTS_NDR_0``, twice the layer's spacing or more on Metal2 to Metal5)
@@ -876,37 +978,23 @@ further spacing or shielding is added. In release 1.2 the ECO's new wires
 gave the clock net ``clknet_3_1__f_clk_core`` 7.2 fF more (310.0 to 317.2
 fF), which delayed the SRAM read of pair 0 by 0.010 ns (design review, E-5).
 ``make clock-coupling`` reads each clock net's coupled share of its
-capacitance from the final extraction:
+capacitance from the final extraction. On the first pass of the derivative
+(run ``geneva16-01-first-pass``) and on the 20-target base (run
+``eco-01-base``) the nets with the spacing rule were no less coupled than
+those without it, 46.6% and 47.5% against 35.8% and 39.0%, so most of their
+coupled capacitance lies to wires on the layers above and below, which more
+spacing on the net's own layer does not remove, and the router offers no
+shielding. Wider spacing would cost Metal3 and Metal5 tracks in the pair
+mouths for no measured gain. An ECO near a clock trunk must instead check
+the clock arrivals that it moves, as E-5 says.
 
-.. list-table::
-   :header-rows: 1
+Spare cells
+-----------
 
-   * - Clock nets
-     - 20-target top (eco-01-base)
-     - Derivative top (geneva16-01-first-pass)
-   * - Trunk and branch, spacing rule
-     - 169 nets, 4,590 fF, 47.5% coupled
-     - 144 nets, 4,458 fF, 46.6% coupled
-   * - Leaves, spacing rule
-     - 28 nets, 488 fF, 45.8% coupled
-     - 26 nets, 1,091 fF, 45.8% coupled
-   * - Leaves, default rule
-     - 374 nets, 2,995 fF, 39.0% coupled
-     - 382 nets, 2,958 fF, 35.8% coupled
-
-The nets with the spacing rule are no less coupled than those without it,
-so most of their coupled capacitance lies to wires on the layers above and
-below, which more spacing on the net's own layer does not remove, and the
-router offers no shielding. Wider spacing would cost Metal3 and Metal5
-tracks in the pair mouths for no measured gain. An ECO near a clock trunk
-must instead check the clock arrivals that it moves, as E-5 says.
-
-The worst functional setup path of the derivative top is again an SRAM read,
-now of pair 3, bank A, into ``pair_data[62]``, at +0.026 ns (slow corner;
-the 20-target top's was pair 0 at +0.046 ns). The SRAM's clock-to-output
-takes 5.467 of the 6.667 ns. Its clock pin is reached at 1.592 ns, while the
-pair read register, behind the pair's capture gate and a subtree of four
-levels, is clocked at 1.401 ns, so the path loses 0.191 ns of skew less
-0.047 ns of common path. The bank multiplexer adds 0.513 ns and the
-register's setup time 0.318 ns. The path is set by the SRAM's access time
-and the capture clock arriving before the launch clock, not by the outline.
+Spare cells follow the rule of release 1.2 at both levels. The tile carries
+50 modules (36 on the lattice, 1,250 cells, 13,427 um2) and the top 85
+modules (32 on the lattice, 2,125 cells, 22,825 um2), and every sample has
+at least two modules within 100 um. The BIST write trees (138 trunk buffers and 552 pair repeaters)
+and the core reset synchronizer at the middle of the logic column are built
+as in release 1.2. The tile has four chains of at most 356 flops, the top
+four of at most 348 and one ring chain of 132.

@@ -678,7 +678,7 @@ tile (specification, The 16-target configuration). It is delivered as
 to ``u_tile3`` and the same eight SRAMs, so both blocks can stand in one
 library. Its ports and their widths, pin sides and layers, clocks, resets,
 modes, port budgets, scan and BIST ports, and the placement and fill rules
-are those of the 20-target block. The derivative has not been released.
+are those of the 20-target block. The derivative is release 1.3.
 
 ``make handoff-geneva16``, the same as ``make handoff CONFIG=geneva16``,
 builds the views of both levels into ``build/handoff16/`` under the
@@ -732,10 +732,10 @@ cannot take that code must ignore the ports at those times.
 
 The layout figures below come from the derivative's figures files
 (``geneva16_tile.figures`` and ``geneva16_top.figures``) of ``make
-handoff-geneva16`` on the layouts of run ``geneva16-01-first-pass``, which
-the clean sign-off of commit ``0575324`` repeated bit for bit. Pin positions
-are measured along the edge as in Pins, and straps are given by their
-centres from the west edge. All supply straps are TopMetal1, 2.2 um wide.
+handoff-geneva16`` on the layouts of release 1.3 (run record
+``release-1.3``). Pin positions are measured along the edge as in Pins, and
+straps are given by their centres from the west edge. All supply straps are
+TopMetal1, 2.2 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -743,58 +743,58 @@ centres from the west edge. All supply straps are TopMetal1, 2.2 um wide.
    * - Item
      - Derivative
    * - Tile outline
-     - 595.68 x 604.80 um, 0.3603 mm2
+     - 631.20 x 570.78 um, 0.3603 mm2
    * - Tile straps, pins over the whole height
-     - ``VDD`` at 26.88 + n x 72.96 um and ``VSS`` at 63.36 + n x 72.96 um,
-       n = 0 to 7
+     - ``VDD`` at 62.40 + n x 72.96 um, n = 0 to 7, and ``VSS`` at
+       25.92 + n x 72.96 um, n = 0 to 8
    * - Top outline
-     - 2502.24 x 1251.18 um, 3.1308 mm2, origin at the south-west corner
+     - 2365.92 x 1183.14 um, 2.7992 mm2, origin at the south-west corner
    * - Top ``VDD`` straps
-     - 34, at 24.00 + n x 72.96 um for n = 0 to 33 (24.00 to 2431.68)
+     - 32, at 59.52 + n x 72.96 um for n = 0 to 31 (59.52 to 2321.28)
    * - Top ``VSS`` straps
-     - 35, at 60.48 + n x 72.96 um for n = 0 to 33 (60.48 to 2468.16), and
-       674.24 um
-   * - Straps over the tile block, pins from y = 7.56 to 1243.62 um
-     - 16 ``VDD`` from 96.96 to 1264.32 um, 16 ``VSS`` from 133.44 to
-       1227.84 um
-   * - ``VSS`` strap at 674.24 um, in the vertical channel
-     - pins from y = 6.93 to 620.55 um and from 634.41 to 1240.47 um
+     - 33, at 23.04 + n x 72.96 um for n = 0 to 31 (23.04 to 2284.80), and
+       722.12 um
+   * - Straps over the tile block, pins from y = 7.56 to 1175.58 um
+     - 16 ``VDD`` from 132.48 to 1299.84 um, 18 ``VSS`` from 96.00 to
+       1336.32 um
+   * - ``VSS`` strap at 722.12 um, in the vertical channel
+     - pins from y = 6.93 to 575.19 um and from 596.61 to 1172.43 um
    * - Other top straps, pins over the full height
-     - the ``VDD`` strap at 680.64 um between the tile columns and every
-       strap west and east of the tile block
+     - every strap west and east of the tile block
    * - Sample in (``adc_*``), west
-     - 567.42 to 683.76 um
+     - 533.40 to 649.74 um
    * - Capture monitor (``cap_in``, ``cap_out``), west and east
-     - 16.80 to 1234.38 um in six groups
+     - 18.06 to 1165.08 um in six groups
    * - DAC out (``dac_*``), east
-     - 567.84 to 683.34 um
+     - 533.82 to 649.32 um
    * - Ring in, north
-     - 1210.08 to 1405.92 um
+     - 1070.88 to 1266.72 um
    * - ``clk_ring``, ``rst_ring_n``, north
-     - 1413.12, 1423.20 um
+     - 1273.92, 1284.00 um
    * - Ring out, north
-     - 1429.92 to 1625.76 um
+     - 1290.72 to 1486.56 um
    * - Scan, tiles 0 and 2, south
      - 76.32 to 264.00 um
    * - ``scan_en``, ``clk_core``, ``scan_mode``, south
-     - 673.92, 680.64, 687.36 um
+     - 709.44, 716.16, 722.88 um
    * - Scan, tiles 1 and 3 and the top, south
-     - 1094.88 to 1287.36 um
+     - 992.64 to 1185.12 um
    * - ``bist_rdata``, with ``rst_core_n`` after ``bist_rdata[0]``, south
-     - 1293.60 to 1625.28 um, ``rst_core_n`` at 1296.00 um
+     - 1190.88 to 1486.56 um, ``rst_core_n`` at 1193.76 um
    * - BIST inputs, south
-     - 2422.56 to 2490.24 um
+     - 2283.36 to 2351.04 um
    * - ``clk_core`` latency in the views at a 0.1 ns transition
-     - 1.360 to 1.611 ns slow, 0.879 to 1.090 ns typical, 0.601 to 0.781 ns
+     - 1.001 to 1.948 ns slow, 0.686 to 1.256 ns typical, 0.497 to 0.855 ns
        fast
    * - ``clk_ring`` latency in the views at a 0.1 ns transition
-     - 0.493 to 0.529 ns slow, 0.316 to 0.349 ns typical, 0.211 to 0.241 ns
+     - 0.433 to 0.475 ns slow, 0.285 to 0.316 ns typical, 0.191 to 0.220 ns
        fast
 
-The spare cells have the module mix, names and placement rule of the
-20-target block (specification, Spare cells and ECOs), and every spare flop
-is off the chains. The top needs more modules than the 20-target top's 97,
-because its logic column is wider.
+The widest ``clk_core`` latency of the top's views belongs to the
+``bist_rdata`` registers behind the BIST return gate (Top-level floorplan,
+The 16-target derivative). The spare cells have the module mix, names and
+placement rule of the 20-target block (specification, Spare cells and ECOs),
+and every spare flop is off the chains.
 
 .. list-table::
    :header-rows: 1
@@ -804,29 +804,30 @@ because its logic column is wider.
      - ``geneva16_top``
      - Source
    * - Spare modules (on the lattice)
-     - 50 (33)
-     - 125 (67)
-     - run ``geneva16-01-first-pass``
+     - 50 (36)
+     - 85 (32)
+     - placement logs, run ``release-1.3``
    * - Spare cells and their area
      - 1,250, 13,427 um2
-     - 3,125, 33,566 um2
-     - ``make check-utilization CONFIG=geneva16``, run
-       ``geneva16-01-first-pass``
+     - 2,125, 22,825 um2
+     - ``make check-utilization CONFIG=geneva16``, run ``release-1.3``
    * - Power at the typical corner, on the workload
-     - 6.58 mW
-     - 40.67 mW, with each tile at 6.58 mW
-     - run ``geneva16-01-first-pass``
+     - 6.61 mW
+     - 40.54 mW, with each tile at 6.61 mW
+     - sign-off, run ``release-1.3``
+   * - Static IR drop, VDD and VSS
+     - 0.033% and 0.028%
+     - 0.36% and 0.54%, worst in the strip of pair 2
+     - sign-off, run ``release-1.3``
 
-The sign-off's IR drop check passed at both levels in that run, but no drop
-figure of the derivative is recorded, and the drops given in Power belong to
-the 20-target block. The kit's whole DRC deck and its antenna decks were not
-run on the derivative's GDS, so the densities given above are not its own.
+The kit's whole DRC deck and its antenna deck on the derivative's GDS are
+reported in run ``drc-03-kit-deck-geneva16``. The top has no fill, as the
+20-target block, so its density items are the chip's.
 
 ``make compare-views CONFIG=geneva16`` compares the derivative tile's views
 with the tile alone and with flat timing at the top, in the functional and
-the shift mode, as for the 20-target tile. On the layouts of run
-``geneva16-01-first-pass`` every signal pin agrees with flat timing within
-7 ps at both corners and in both modes, and against the tile alone within
-10 ps. Through the slow view the shift-mode bound on the reset paths reads
-0.941 ns optimistic, where the 20-target tile's reads 0.738 ns, so a bound
-of that kind into the derivative tile needs that margin.
+the shift mode, as for the 20-target tile. Through the slow view the
+shift-mode bound on the reset paths reads 0.583 ns optimistic on the tile of
+release 1.3, where the 20-target tile's reads 0.738 ns, so a bound of that
+kind into the derivative tile needs that margin (run
+``handoff-04-reset-arc``).

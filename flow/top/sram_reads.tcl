@@ -18,3 +18,16 @@ foreach pair {0 1 2 3} {
     [get_property $path slack] [get_full_name $launch] [get_property $launch arrival_max_rise] \
     [get_full_name $capture] [get_property $capture arrival_min_rise]]
 }
+
+# worst paths into the SRAM pins, whose capture clock the tap moves
+foreach pair {0 1 2 3} {
+  set srams [get_cells "g_pair\\\[$pair\\\].u_table_pair.g_bank*.u_sram.u_macro"]
+  foreach {kind delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -to $srams -path_delay $delay -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "sram reads: no timed path into pair $pair's SRAMs"
+    }
+    puts [format "sram inputs: %s %s pair %d, %s slack %+.3f ns at %s" $mode $corner $pair $kind \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}

@@ -117,5 +117,5 @@ mouths-top: $(TOP)/$(TOP_MOUTH_STAGE).odb
 sram-reads: $(TOP)/$(TOP_TIMING_STAGE).odb
 	@for corner in slow fast; do \
 		$(TOP_ENV) STAGE=$(TOP_TIMING_STAGE) MODE=func CORNER=$$corner TIMING_REPORT=flow/top/sram_reads.tcl \
-			$(PNR_RUN) flow/common/timing.tcl 2>&1 | grep '^sram reads:\|rror' || exit 1; \
+			$(PNR_RUN) flow/common/timing.tcl 2>&1 | grep '^sram reads:\|^sram inputs:\|rror' || exit 1; \
 	done
