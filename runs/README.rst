@@ -383,3 +383,53 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``geneva16-02-mouths``
+     - derivative top, variant ``mouths``
+     - global route
+     - -0.009
+     - -0.009
+     - +0.092
+     - 144, 261
+     - not routed
+     - 11,860
+     - not read
+   * - ``geneva16-03-bist-trees``
+     - derivative top, variants ``pins`` and ``trunks-stacks``
+     - global route
+     - +0.022, +0.188
+     - 0
+     - +0.100, +0.067
+     - 120, 190 and 192, 233
+     - not routed
+     - 11,697 and 11,943
+     - not read
+   * - ``geneva16-04-mouth-capacity``
+     - derivative top, variants ``stacks``, ``trunks``, ``capacity``, ``again``, ``reserve``
+     - routed (``again``)
+     - +0.180 (nominal)
+     - 0
+     - +0.043
+     - 106, 109 (``again``)
+     - 0
+     - 12,108
+     - not read
+   * - ``geneva16-05-sram-clock``
+     - derivative top, commit ``3737448``
+     - sign-off, working folder
+     - -0.271
+     - -2.219
+     - +0.101 (flow)
+     - 90, 188
+     - 0
+     - 11,534
+     - not read
+   * - ``geneva16-06-closure``
+     - derivative tile and top, commit ``58fba64``
+     - sign-off, working folder
+     - +0.240, +0.255
+     - 0
+     - +0.045, +0.085
+     - 1, 0 and 124, 261
+     - 0
+     - 20,313 and 11,823
+     - 267,123 and 197,944
