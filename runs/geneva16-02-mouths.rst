@@ -44,3 +44,8 @@ strip take about four tracks of each 7.2 um gcell on Metal3 and Metal5.
 Setup at global route was -0.009 ns (the combiner's saturation into
 ``dac_i[3]``) and hold +0.092 ns, the flow's own figures. The layout was not
 routed further.
+
+The attempts of runs ``geneva16-02`` to ``geneva16-06`` stay as variants of
+the derivative, each written as the settings that it changes, and rebuild
+with ``make CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top`` into a
+build folder of their own.

@@ -75,6 +75,7 @@ With the tap, the whole second global route of run ``geneva16-04`` detoured
 the BIST bank select into pair 3's read multiplexer, 0.348 pF with a slew
 of 4.4 ns, and global route read -2.334 ns of setup, so the adopted flow routes
 once and repairs incrementally (variant ``sramclk`` is the whole-route
-trial). The first layout so adopted routed clean at +0.158 ns of setup and
+trial). The first layout so adopted (commit ``3737448``, variant ``first``
+since) routed clean at +0.158 ns of setup and
 +0.101 ns of hold at nominal wire capacitance, but its sign-off failed setup
 at the slow corner (run ``geneva16-06``).

@@ -36,8 +36,8 @@ feeds it (design review, D-8).
 Trials
 ------
 
-Each trial below starts from the adopted layout of run ``geneva16-05`` and
-changes one thing. None was adopted. Overflow is against the adjusted
+Each trial below starts from the layout of run ``geneva16-05`` (variant
+``first``) and changes one thing. None was adopted. Overflow is against the adjusted
 capacity at global route, and slacks are the flow's own there.
 
 .. list-table::

@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
   }
 
   # a trunk that the repairs may take out leaves its repeaters on one long net
-  if {$bist_trunk_fenced} {
+  if {$bist_trunk_kept} {
     $trunk setDoNotTouch 1
   }
   incr trunks

@@ -12,6 +12,7 @@ set logic_column_min 125.0
 # buffers stand together beside the BIST pins in the south of the east strip.
 set bist_repeater_place pins
 set bist_trunk_fenced 1
+set bist_trunk_kept 1
 set bist_write_span {0.0 0.3}
 
 # clock tree

@@ -92,6 +92,7 @@ set bist_repeater_place block
 set bist_repeater_rows 2
 set bist_repeater_reach 0.0
 set bist_trunk_fenced 0
+set bist_trunk_kept 0
 
 # the core reset synchronizer stands at the middle of the logic column
 set reset_synchronizer {^u_core_reset_sync\.release_}

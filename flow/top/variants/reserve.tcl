@@ -1,11 +1,3 @@
-# run geneva16-04: as again.tcl, with no track reserve on Metal3 and Metal5
-# at global route
-set sram_pin_halo 5.0
-set pair_strip_rows 11
-set logic_column_min 125.0
-set bist_repeater_place pins
-set bist_trunk_fenced 1
-set bist_write_span {0.0 0.3}
-set groute_hooks {flow/top/mouth_capacity.tcl}
-set groute_again 1
+# run geneva16-04: no track reserve on Metal3 and Metal5 at global route
+source flow/top/variants/again.tcl
 set groute_layer_adjustment {Metal3 0.0 Metal5 0.0}
