@@ -15,13 +15,16 @@ global_route -verbose -congestion_report_file $reports/7_groute_congestion.rpt
 repair_antennas $antenna_diode -ratio_margin 10
 
 # timing on the global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -cap_margin $limit_margin -slew_margin $limit_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_final.rpt
-check_placement
+proc repair_global_routes {} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -cap_margin $::limit_margin -slew_margin $::limit_margin
+  repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/7_groute_congestion_final.rpt
+  check_placement
+}
+repair_global_routes
 
 # the incremental route keeps each repaired net's first route, which can
 # leave overflow that a whole route of the repaired design clears
@@ -31,13 +34,7 @@ if {$groute_again} {
 
 # the whole route takes no account of timing, so its wires are repaired once more
 if {$groute_again && $groute_again_repair} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design -cap_margin $limit_margin -slew_margin $limit_margin
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_final.rpt
-  check_placement
+  repair_global_routes
 }
 
 estimate_parasitics -global_routing
