@@ -433,3 +433,14 @@ timing of each mode with that mode's constraints.
      - 0
      - 20,313 and 11,823
      - 267,123 and 197,944
+   * - ``drc-03-kit-deck-geneva16``
+     - derivative tile and top, GDS of commit ``58fba64``
+     - the kit's whole DRC deck, density and both antenna decks, by hand
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - density fails at both levels; 8,192 off-grid SRAM pin shapes at the
+       top; 0 antenna violations
+     - unchanged
+     - unchanged
