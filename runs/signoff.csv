@@ -1,34 +1,35 @@
 name,figure,value
 geneva16_tile,bench_latency_cycles,11
 geneva16_tile,bench_throughput_pct,100
-geneva16_tile,cell_area_um2,266390
-geneva16_tile,core_area_um2,350030
-geneva16_tile,die_area_um2,360267
+geneva16_tile,cell_area_um2,267123
+geneva16_tile,core_area_um2,350098
+geneva16_tile,die_area_um2,360276
 geneva16_tile,excepted_endpoints,0
 geneva16_tile,exceptions,2
-geneva16_tile,hold_slack_ns,0.033441
+geneva16_tile,hold_slack_ns,0.044962
 geneva16_tile,period_ns,6.667
-geneva16_tile,power_mw,6.58118
-geneva16_tile,setup_slack_ns,0.277942
+geneva16_tile,power_mw,6.61296
+geneva16_tile,setup_slack_ns,0.239972
 geneva16_tile,synth_cells,17035
 geneva16_tile,timed_endpoints,7256
-geneva16_tile,wire_length_um,577130
+geneva16_tile,wire_length_um,574715
 geneva16_top,bench_latency_cycles,11
 geneva16_top,bench_throughput_pct,100
-geneva16_top,cell_area_um2,208063
-geneva16_top,core_area_um2,3.06919e+06
-geneva16_top,die_area_um2,3.13075e+06
-geneva16_top,die_aspect_ratio,1.9999
+geneva16_top,cell_area_um2,197944
+geneva16_top,core_area_um2,2.74102e+06
+geneva16_top,die_area_um2,2.79921e+06
+geneva16_top,die_aspect_ratio,1.9997
 geneva16_top,excepted_endpoints,1202
 geneva16_top,exceptions,16
-geneva16_top,hold_slack_ns,0.067563
+geneva16_top,hold_slack_ns,0.085032
 geneva16_top,max_delays_ns,31.667
+geneva16_top,outline_area_um2,2.79921e+06
 geneva16_top,period_ns,6.667
-geneva16_top,power_mw,40.6725
-geneva16_top,setup_slack_ns,0.025636
-geneva16_top,synth_cells,4908
+geneva16_top,power_mw,40.5366
+geneva16_top,setup_slack_ns,0.255262
+geneva16_top,synth_cells,4927
 geneva16_top,timed_endpoints,10580
-geneva16_top,wire_length_um,2.34578e+06
+geneva16_top,wire_length_um,2.29013e+06
 geneva_tile,bench_latency_cycles,11
 geneva_tile,bench_throughput_pct,100
 geneva_tile,cell_area_um2,317549
