@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the 16-target derivative, ``geneva16_tile`` and
+``geneva16_top``, built by ``make geneva16`` from a patched copy of the
+sources (specification, The 16-target configuration). Its RTL is that of
+its first pass (run ``geneva16-01-first-pass``), and its outline is new:
+
+* The top's die is 2,365.92 x 1,183.14 um (2,799,215 um2), under the goal of
+  2,810,000 um2, where the first pass took 3,130,700 um2. Each pair mouth is
+  51.58 um high, with pin-side halos of 5 um and strips of 11 rows, against
+  69.14 um (runs ``geneva16-02`` to ``geneva16-06``).
+* The tile takes the top's height at 68%, 631.20 x 570.78 um (360,276 um2,
+  goal 367,500), with its TopMetal1 straps on the top's grid in all four
+  orientations.
+* Each BIST write repeater stands at the SRAM pins that it drives, and the
+  BIST write registers and their kept trunk buffers stand beside the BIST
+  pins in the south of the east strip.
+* The rails' stacks inside the SRAM column are taken out before global
+  routing. The static drop of the top is 0.54% at most.
+* Each pair's SRAM clock pins hang on one buffer fed from its capture
+  gate's clock, so the SRAMs are clocked ahead of the read registers. The
+  worst SRAM read went from +0.021 to +0.466 ns at the slow corner (design
+  review, R-14, run ``geneva16-05``).
+* The repair on the routed design aims past the slow corner's wire
+  capacitance (design review, D-5).
+
+The sign-off of ``make signoff`` on commit ``00621a1`` and the release runs
+of both derivative levels gave SIGNOFF PASS (run record ``release-1.3``).
+``make handoff-geneva16`` writes its views into ``build/handoff16/``, and
+the integration notes give what differs from the 20-target block. The
+kit's whole DRC deck and its antenna deck ran on its GDS (run
+``drc-03-kit-deck-geneva16``).
+
+Findings of the review of the first pass were settled for this release:
+the derivative tile's lower power comes from its run of the workload, which
+advances more often (design review, R-13, run ``power-07-derivative``), and
+the tile view's shift-mode reset arc is right at both sizes (design review,
+R-15, run ``handoff-04-reset-arc``). Releases 1.0 to 1.2 stay buildable, and
+the 20-target base keeps the hashes of run ``eco-01-base``.
+
 After release 1.2
 -----------------
 
@@ -24,9 +65,9 @@ items have since been worked on without a change to its RTL or layout:
 * The clock insertion delay of the ECO top is 1.877 ns slow and 0.821 ns
   fast, as the release run printed (design review, R-11).
 
-The 16-target derivative ``geneva16`` has passed its first full sign-off,
-on commit ``0575324`` (run record ``geneva16-01-first-pass``), and is not
-released. It is to become release 1.3, and the README gives its figures.
+The 16-target derivative ``geneva16`` then passed its first full sign-off,
+on commit ``0575324`` (run record ``geneva16-01-first-pass``), and became
+release 1.3.
 
 Release 1.2
 -----------
@@ -442,3 +483,7 @@ Releases 1.0 and 1.1 rebuild from their commits. A checkout of commit
 stand, because its change lives in ``eco/`` as patches that ``make eco``
 applies to a copy. ``make eco`` refuses a base whose DEF or GDS differs from
 the hashes in run record ``eco-01-base``.
+
+Release 1.3 rebuilds from commit ``00621a1`` with ``make geneva16`` and signs
+off with ``make signoff THREADS=8``, which signs off the 20-target levels too
+(run record ``release-1.3``).

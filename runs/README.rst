@@ -444,3 +444,13 @@ timing of each mode with that mode's constraints.
        top; 0 antenna violations
      - unchanged
      - unchanged
+   * - ``release-1.3``
+     - derivative tile and top, commit ``00621a1``, clean checkout
+     - sign-off and release runs
+     - +0.240, +0.255
+     - 0
+     - +0.045, +0.085
+     - 1, 0 and 124, 261
+     - 0
+     - 20,313 and 11,811
+     - 267,123 and 197,944

@@ -78,7 +78,11 @@ column, all its nets met the west ends of the mouths, and the first route
 had edges without a free track. A trial that put each SRAM clock tap beside
 its capture gate instead of at the SRAM pins routed at +0.010 ns of setup
 and +0.032 ns of hold at the corners' spreads, so the tap stays at the pins.
-That trial changed the flow script and is not kept.
+A trial that fenced the saturation logic in front of the DAC registers
+(437 cells) in the east strip, north of the BIST write fence, routed first
+with 84 tracks of overflow but kept 250 after the repairs, and global route
+read -1.349 ns of setup on the sums that then crossed the SRAM column. Both
+trials changed the flow scripts and are not kept.
 
 Adopted layout
 --------------
