@@ -234,7 +234,7 @@ prove-mutants:
 	echo "prove-mutants: prove_100 refuted as it must be: $$(grep -m 1 -o 'failed assertion.*step [0-9]*' prove_100.log)"; \
 	echo "prove-mutants: PASS, mutants 106 and 110 change no output of the scatterer"
 
-# the README's layout picture, scaled down from the top's own
+# the release 1.2 layout picture of the release note, scaled down from the ECO top's own
 doc/layout.png: $(ECO)/final.png
 	convert $< -resize 600x -colors 64 $@
 

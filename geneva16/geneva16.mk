@@ -30,6 +30,6 @@ signoff-geneva16: geneva16
 	signoff run signoff/geneva16_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_tile
 	signoff run signoff/geneva16_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_top
 
-# the derivative top's layout picture for the documents, scaled down from its own
+# the README's layout picture, the derivative top's, scaled down from its own
 doc/geneva16_layout.png: build/geneva16_top/final.png
 	convert $< -resize 600x -colors 64 $@
