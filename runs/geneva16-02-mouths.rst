@@ -48,4 +48,6 @@ routed further.
 The attempts of runs ``geneva16-02`` to ``geneva16-06`` stay as variants of
 the derivative, each written as the settings that it changes, and rebuild
 with ``make CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top`` into a
-build folder of their own.
+build folder of their own. The layouts repeat only at the thread count of
+their run: ``THREADS=8`` for all but ``pins`` and ``stacks`` (4) and
+``reserve0`` (6).
