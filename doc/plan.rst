@@ -759,3 +759,44 @@ block, and the floorplan document derives the derivative's outline.
 The configuration is a patch applied to a copy of the sources by the build,
 which sets S, renames the two modules and sets the combiner's lower limit.
 The sources themselves stay those of release 1.2.
+
+The 165 MHz grade
+-----------------
+
+A faster converter runs the simulator at 165 MHz. The grade ``geneva16_165``
+is the 16-target configuration with ``clk_core`` at 6.06 ns in functional
+mode. Its function at the ports, latency, throughput, ring clock, shift
+mode, ports and I/O budgets in ns are those of the 16-target configuration,
+and the derivative's testbench runs on it unchanged. The grade replaces the
+derivative on the chip, so it keeps the module and macro names
+``geneva16_tile`` and ``geneva16_top``, the die of 2,365.92 x 1,183.14 um,
+the pin order and pin positions, and the TopMetal1 straps. Its levels are
+built, signed off and handed off as ``geneva16_165_tile`` and
+``geneva16_165_top``. The tile's outline may change inside the top, at 68%
+utilization.
+
+The constraint files are those of the derivative, timed at the grade's
+period. The bounds of the two clock crossings and of the reset ports are one
+functional ``clk_core`` period, so they follow it to 6.06 ns in both modes.
+
+The pipeline keeps its stages, since one more stage would change the
+latency and the earliest strobe after a table load. Timing is closed in the
+same cycles:
+
+* Each SRAM read stays a one-cycle path from the SRAM clock to the pair read
+  register. The kit's SRAM needs 5.46 ns from its clock to its data at the
+  slow corner, and the read register 0.33 ns of setup, so with 0.2 ns of
+  uncertainty the SRAM clocks run ahead of the pair registers by the bank
+  multiplexer and the wire, as in release 1.3 but further.
+* The paths into the SRAM pins (address, data, mask and enables) lose what
+  the SRAM clock gains. Their selects come from the sequencer and the BIST
+  controller in the logic column, so the selects that steer a pair's SRAM
+  inputs and its read multiplexer are kept as copies in the pair's own
+  strip, each loaded with the same value in the same cycle as the original.
+* Tile arithmetic (accumulators, the phase-to-amplitude step, tone and mixer
+  products and sums) and the combiner's round and saturation are synthesized
+  and repaired at 6.06 ns. Where a stage is still short, its logic is
+  restructured inside the stage.
+* The advance enable and the strobe keep their stage 2 copies at each
+  tile's pin edge, and still reach every register and clock gate of the four
+  tiles in one cycle.
