@@ -2,11 +2,20 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := tile
 
-# configuration: the released 20-target block, or the 16-target derivative,
-# which builds from a patched copy of the sources
+# configuration: the released 20-target block, the 16-target derivative or
+# its 165 MHz grade, both of which build from a patched copy of the sources
 CONFIG ?=
 CONFIG_NAME = $(or $(CONFIG),geneva)
 CONFIG_SRC = $(if $(CONFIG),build/$(CONFIG)/src/)
+
+# The grade keeps the derivative's module names, so that it drops into the
+# derivative's place, and its levels and folders keep the grade's name.
+CONFIG_MODULES = $(if $(filter geneva16_165,$(CONFIG)),geneva16,$(CONFIG_NAME))
+
+# The constraints read the functional period from the environment. It is set
+# on every make, so that a sub-make of another configuration never inherits it.
+CORE_PERIOD_geneva16_165 = 6.06
+export CORE_PERIOD := $(CORE_PERIOD_$(CONFIG_NAME))
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -14,6 +23,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include eco/eco.mk
 -include geneva16/geneva16.mk
+-include geneva16_165/geneva16_165.mk
 include tools/checks.mk
 
 PYTHON ?= python3
@@ -45,29 +55,33 @@ FORCE:
 # into a folder of the configuration's own
 HANDOFF_geneva = build/handoff
 HANDOFF_geneva16 = build/handoff16
+HANDOFF_geneva16_165 = build/handoff165
 HANDOFF = $(or $(HANDOFF_$(CONFIG_NAME)),build/handoff-$(CONFIG_NAME))
 HANDOFF_TITLE_geneva = Geneva-RTS hand-off
 HANDOFF_TITLE_geneva16 = Geneva-RTS 16-target hand-off
+HANDOFF_TITLE_geneva16_165 = Geneva-RTS 16-target hand-off, 165 MHz grade
 HANDOFF_LEVELS = $(TILE_NAME) $(TOP_NAME)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SPREAD_slow = 1.12
 HANDOFF_SPREAD_typical = 1.0
 HANDOFF_SPREAD_fast = 0.88
-# the released top is handed off as the ECO on its base, the derivative's as built
+# the released top is handed off as the ECO on its base, the derivative's and the grade's as built
 HANDOFF_SOURCE_$(TILE_NAME) = $(TILE)
 HANDOFF_SOURCE_geneva_top = $(ECO)
 HANDOFF_SOURCE_geneva16_top = $(TOP)
-.PHONY: handoff handoff-geneva16
+HANDOFF_SOURCE_geneva16_165_top = $(TOP)
+.PHONY: handoff handoff-geneva16 handoff-geneva16_165
 
-# tile or top, from the level's name
+# tile or top, from the level's name, and the module that the level builds
 handoff_kind = $(lastword $(subst _, ,$(1)))
+handoff_module = $(CONFIG_MODULES)_$(call handoff_kind,$(1))
 
 # The manifest must name a commit that holds every input, so a work tree that
 # differs from HEAD (untracked files too) is refused before anything is built;
 # HANDOFF_DIRTY=1 builds from it on purpose, "with uncommitted changes".
 HANDOFF_DIRTY ?=
 handoff_changes = $(shell git status --porcelain --untracked-files=all 2>&1 || echo "git status failed")
-ifneq ($(filter handoff handoff-geneva16,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-geneva16 handoff-geneva16_165,$(MAKECMDGOALS)),)
 ifneq ($(HANDOFF_DIRTY),1)
 ifneq ($(handoff_changes),)
 $(error handoff: the work tree differs from HEAD (see git status); commit everything first, or set HANDOFF_DIRTY=1 to build the views from it on purpose)
@@ -86,32 +100,32 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_SOURCE_$(1))/final.gds
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_SOURCE_$(1))/final.v
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_SOURCE_$(1))/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1)).lef
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE_$(1))/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1))_%.lib
 	@mkdir -p $$(@D) && cp $$< $$@
 
 # The session that writes a corner's timing view also writes the extraction
 # it timed, with that corner's capacitance spread. The copy is refused if the
 # spread is missing, since the scaling would otherwise fail without a word.
-$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE_$(1))/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1))_%.lib
 	@mkdir -p $$(@D)
-	@head -20 $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef | grep -q -x -F "*C_UNIT $$(HANDOFF_SPREAD_$$*) PF" \
-		|| { echo "handoff: $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef lacks *C_UNIT $$(HANDOFF_SPREAD_$$*) PF"; exit 1; }
-	cp $(HANDOFF_SOURCE_$(1))/views/$(1)_$$*.spef $$@
+	@head -20 $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1))_$$*.spef | grep -q -x -F "*C_UNIT $$(HANDOFF_SPREAD_$$*) PF" \
+		|| { echo "handoff: $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1))_$$*.spef lacks *C_UNIT $$(HANDOFF_SPREAD_$$*) PF"; exit 1; }
+	cp $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1))_$$*.spef $$@
 
 # Written back from the final database, and read again to see the same worst
 # slacks as the source. The derivative is timed with the 20-target block's
 # constraint files as they are, as its flow and checks read them.
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SOURCE_$(1))/views/$(1)_slow.lib \
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1))_slow.lib \
 		constraints/geneva_$(call handoff_kind,$(1)).%.sdc flow/common/handoff_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SOURCE_$(1))/logs
-	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
+	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_MODULES=$(CONFIG_MODULES) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
 		SDC_SOURCE=constraints/geneva_$(call handoff_kind,$(1)).$$*.sdc SDC_WRITE=$$@.new \
 		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log; exit 1; }
-	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
+	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_MODULES=$(CONFIG_MODULES) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
 		SDC_SOURCE=$$@.new \
 		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log; exit 1; }
@@ -127,7 +141,7 @@ $(HANDOFF)/$(1)/$(1).pins: $(HANDOFF_SOURCE_$(1))/final.def flow/common/pin_orde
 $(HANDOFF)/$(1)/$(1).straps $(HANDOFF)/$(1)/$(1).figures &: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
 		$(HANDOFF)/$(1)/$(1).gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
 		flow/common/handoff_facts.py flow/common/timing_view.py
-	$(PYTHON_EXE) flow/common/handoff_facts.py $(1) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
+	$(PYTHON_EXE) flow/common/handoff_facts.py $(call handoff_module,$(1)) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pins \
 		--views $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
 		--gds $(HANDOFF)/$(1)/$(1).gds --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		--straps $(HANDOFF)/$(1)/$(1).straps > $(HANDOFF)/$(1)/$(1).figures
@@ -153,6 +167,10 @@ handoff: $(HANDOFF_FILES)
 handoff-geneva16: geneva16-sources
 	$(MAKE) --no-print-directory CONFIG=geneva16 handoff
 
+# the 165 MHz grade's views, into build/handoff165
+handoff-geneva16_165: geneva16_165-sources
+	$(MAKE) --no-print-directory CONFIG=geneva16_165 handoff
+
 # sign-off of every level from RTL, then the project's own checks
 .PHONY: signoff
 
@@ -163,15 +181,16 @@ ECO_CHECKS = CHECK_TOP=$(ECO) CHECK_DATABASE_top=$(TOP)/5_place.odb CHECK_TOP_ST
 
 # Every level and both configurations' checks run even where one fails, so
 # that one run gives every miss; the target fails at the end if any did.
-SIGNOFF_LEVELS = geneva_tile geneva_top geneva_top_eco geneva16_tile geneva16_top
+SIGNOFF_LEVELS = geneva_tile geneva_top geneva_top_eco geneva16_tile geneva16_top geneva16_165_tile geneva16_165_top
 
-signoff: tile top eco geneva16
+signoff: tile top eco geneva16 geneva16_165
 	@failed=; \
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks xcheck $(ECO_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16 || failed="$$failed geneva16-checks"; \
+	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16_165 || failed="$$failed geneva16_165-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
 # the quarter-wave tables against their formula
@@ -181,8 +200,9 @@ QUARTER_WAVE ?= rtl/geneva_quarter_wave.sv
 check-tables:
 	$(PYTHON) rtl/gen/quarter_wave_tables.py | diff - $(QUARTER_WAVE)
 
-# Continuous integration. The derivative's views are built into the CI folder
-# from whatever the work tree holds, and their manifest says so.
+# Continuous integration. The views of the derivative and of its grade are
+# built into the CI folder from whatever the work tree holds, and their
+# manifests say so.
 CI = build/ci
 .PHONY: ci
 
@@ -205,6 +225,12 @@ ci:
 	$(MAKE) geneva16
 	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate
 	$(MAKE) handoff-geneva16 HANDOFF_DIRTY=1 HANDOFF_geneva16=$(CI)/handoff16
+	$(MAKE) geneva16_165-sources
+	signoff run signoff/geneva16_165_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function165-top
+	signoff run signoff/geneva16_165_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function165-tile
+	$(MAKE) geneva16_165
+	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in
+	$(MAKE) handoff-geneva16_165 HANDOFF_DIRTY=1 HANDOFF_geneva16_165=$(CI)/handoff165
 
 # the early sign-off on each level's placed design, into the CI folder
 .PHONY: early-ci

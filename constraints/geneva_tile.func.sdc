@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk_core -period 6.667 [get_ports clk_core]
+# the 165 MHz grade times the same constraints at its own period
+set core_period 6.667
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

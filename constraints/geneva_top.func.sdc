@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk_core -period 6.667 [get_ports clk_core]
+# the 165 MHz grade times the same constraints at its own period
+set core_period 6.667
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -85,13 +90,13 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[20]}]
 # reaches the first flop at the earliest. one clk_core period bounds word and
 # toggle alike to keep that order, and hold means nothing between unrelated
 # clocks.
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # core to ring crossing
 # the status snapshot crosses the same way behind three clk_ring flops, so
 # the same bound holds with more room
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # asynchronous resets
@@ -99,5 +104,5 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # synchronizers and the other domain's in-reset flags, which release on their
 # own clock. one clk_core period bounds the skew of the assertion, and hold
 # has no reference clock.
-set_max_delay 6.667 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

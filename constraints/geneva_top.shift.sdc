@@ -1,5 +1,11 @@
 source /opt/signoff/sdc.tcl
 
+# the functional period, which bounds the crossings
+set core_period 6.667
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # core clock
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
@@ -84,13 +90,13 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[20]}]
 # crossing remains. the layout is the functional one, so its bound of one
 # functional clk_core period is kept, and hold means nothing between
 # unrelated clocks.
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # core to ring crossing
 # the status snapshot crosses the same way behind three clk_ring flops, so
 # the same bound holds with more room
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # asynchronous resets

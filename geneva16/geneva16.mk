@@ -1,26 +1,33 @@
-GENEVA16 = build/geneva16
-GENEVA16_SRC = $(GENEVA16)/src
 GENEVA16_PATCHES = geneva16/rtl.patch eco/dac_range_tb.patch geneva16/tb.patch
 GENEVA16_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*/*.v tb/*/*.sv) design.json designs/geneva_tile.json
-CLEAN_DIRS += $(GENEVA16) build/geneva16_tile build/geneva16_top
 
-.PHONY: geneva16 geneva16-sources signoff-geneva16
+.PHONY: geneva16 signoff-geneva16
 
-# the sources with the size, the names and the DAC range changed, in a copy;
-# the bench takes the DAC cases and model of release 1.2 as they are
-$(GENEVA16)/stamps/sources: $(GENEVA16_INPUTS) $(GENEVA16_PATCHES) geneva16/design.py FORCE
-	@$(stamp)
+# The sources of a configuration in a copy of its own, with its patches
+# applied in order, and its design descriptions.
+# $(call patched_sources,CONFIG,PATCHES)
+define patched_sources
+CLEAN_DIRS += build/$(1) build/$(1)_tile build/$(1)_top
+.PHONY: $(1)-sources
 
-$(GENEVA16)/design.json: $(GENEVA16)/stamps/sources
-	rm -rf $(GENEVA16_SRC) && mkdir -p $(GENEVA16_SRC)
-	cp -r rtl tb $(GENEVA16_SRC)/
-	for patch in $(GENEVA16_PATCHES); do patch -s -p1 -d $(GENEVA16_SRC) < $$patch || exit 1; done
-	$(PYTHON) geneva16/design.py --source $(GENEVA16_SRC)/ --top $@ --tile $(GENEVA16)/tile.json
+build/$(1)/stamps/sources: $$(GENEVA16_INPUTS) $(2) geneva16/design.py FORCE
+	@$$(stamp)
 
-$(GENEVA16)/tile.json: $(GENEVA16)/design.json ;
-$(GENEVA16_SRC)/%: $(GENEVA16)/design.json ;
+build/$(1)/design.json: build/$(1)/stamps/sources
+	rm -rf build/$(1)/src && mkdir -p build/$(1)/src
+	cp -r rtl tb build/$(1)/src/
+	for patch in $(2); do patch -s -p1 -d build/$(1)/src < $$$$patch || exit 1; done
+	$$(PYTHON) geneva16/design.py --source build/$(1)/src/ --top $$@ --tile build/$(1)/tile.json
 
-geneva16-sources: $(GENEVA16)/design.json
+build/$(1)/tile.json: build/$(1)/design.json ;
+build/$(1)/src/%: build/$(1)/design.json ;
+
+$(1)-sources: build/$(1)/design.json
+endef
+
+# the sources with the size, the names and the DAC range changed; the bench
+# takes the DAC cases and model of release 1.2 as they are
+$(eval $(call patched_sources,geneva16,$(GENEVA16_PATCHES)))
 
 # both levels through the same flow, in build folders of their own
 geneva16: geneva16-sources

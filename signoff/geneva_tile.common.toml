@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/geneva_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/geneva_tile.shift.sdc"]
-
 # the tile's own port budgets, as its constraints give them. In the top's
 # signed-off layout (top run 05, slow corner) the pins are reached at most
 # 0.86 ns (advance), 0.40 ns (strobe), 2.25 ns (sample), 1.93 ns (load word)

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/geneva_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/geneva_top.shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -108,7 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tables", required=True, help="folder of the timing tables")
     parser.add_argument("--views", nargs=4, action="append", required=True,
-                        metavar=("LEVEL", "SLOW", "TYPICAL", "FAST"))
+                        metavar=("LEVEL[=CELL]", "SLOW", "TYPICAL", "FAST"))
     parser.add_argument("--tile-level", default="geneva_tile")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", default="signoff/pending")
@@ -122,8 +122,9 @@ def main():
     rows = []
     views = {}
     try:
-        for level, *paths in arguments.views:
-            views[level] = {corner: View(level, corner, path) for corner, path in zip(CORNERS, paths)}
+        for name, *paths in arguments.views:
+            level, _, cell = name.partition("=")
+            views[level] = {corner: View(cell or level, corner, path) for corner, path in zip(CORNERS, paths)}
             failures += check_order(level, views[level])
         tile = views.get(arguments.tile_level)
         if tile is None:

@@ -1,0 +1,14 @@
+GRADE_PATCHES = $(GENEVA16_PATCHES) $(wildcard geneva16_165/rtl.patch)
+
+.PHONY: geneva16_165 signoff-geneva16_165
+
+# the derivative's sources, with the grade's own timing changes on top
+$(eval $(call patched_sources,geneva16_165,$(GRADE_PATCHES)))
+
+# both levels through the derivative's flow at the grade's period
+geneva16_165: geneva16_165-sources
+	$(MAKE) --no-print-directory CONFIG=geneva16_165 tile top
+
+signoff-geneva16_165: geneva16_165
+	signoff run signoff/geneva16_165_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_165_tile
+	signoff run signoff/geneva16_165_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_165_top

@@ -1,0 +1,18 @@
+include = ["signoff/geneva16_165_tile.limits.toml", "signoff/geneva_tile.common.toml"]
+design = "build/geneva16_165/tile.json"
+
+# the derivative's constraints at the grade's functional period
+[[mode]]
+name = "func"
+sdc = ["constraints/geneva_tile.func.sdc"]
+vars = { CORE_PERIOD = "6.06" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/geneva_tile.shift.sdc"]
+vars = { CORE_PERIOD = "6.06" }
+
+[files]
+synth = "build/geneva16_165_tile/1_synth.v"
+def = "build/geneva16_165_tile/final.def"
+gds = "build/geneva16_165_tile/final.gds"
