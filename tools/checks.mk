@@ -7,6 +7,8 @@ CHECK_PYTHON ?= python3
 CHECKS ?= build/checks
 CHECK_TILE_NAME ?= $(or $(TILE_NAME),geneva_tile)
 CHECK_TOP_NAME ?= $(or $(TOP_NAME),geneva_top)
+CHECK_TILE_MODULE ?= $(or $(TILE_MODULE),$(CHECK_TILE_NAME))
+CHECK_TOP_MODULE ?= $(or $(TOP_MODULE),$(CHECK_TOP_NAME))
 CHECK_TILE ?= build/$(CHECK_TILE_NAME)
 CHECK_TOP ?= build/$(CHECK_TOP_NAME)
 CHECK_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
@@ -23,35 +25,35 @@ CHECK_TOP_SPEF_slow ?= $(CHECK_TOP)/final.spef
 CHECK_TOP_SPEF_fast ?= $(CHECK_TOP)/final.spef
 CHECK_TOP_SDC ?=
 CHECK_CAP_SCALE ?=
-CHECK_TILE_LEF ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME).lef
+CHECK_TILE_LEF ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE).lef
 CHECK_TILE_SPEF_typical ?= $(CHECK_TILE)/final.spef
 CHECK_TILE_SDC ?= constraints/geneva_tile.func.sdc
-CHECK_TILE_VIEW_slow ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_slow.lib
-CHECK_TILE_VIEW_typical ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_typical.lib
-CHECK_TILE_VIEW_fast ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_fast.lib
-CHECK_TOP_VIEW_slow ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME)_slow.lib
-CHECK_TOP_VIEW_typical ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME)_typical.lib
-CHECK_TOP_VIEW_fast ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME)_fast.lib
+CHECK_TILE_VIEW_slow ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE)_slow.lib
+CHECK_TILE_VIEW_typical ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE)_typical.lib
+CHECK_TILE_VIEW_fast ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE)_fast.lib
+CHECK_TOP_VIEW_slow ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE)_slow.lib
+CHECK_TOP_VIEW_typical ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE)_typical.lib
+CHECK_TOP_VIEW_fast ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE)_fast.lib
 CHECK_DATABASE_tile ?= $(CHECK_TILE)/5_place.odb
 CHECK_DATABASE_top ?= $(CHECK_TOP)/5_place.odb
 CHECK_FINAL_tile ?= $(CHECK_TILE)/final.odb
 CHECK_FINAL_top ?= $(CHECK_TOP)/final.odb
-CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME).lef
-CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/$(CHECK_TOP_NAME).lef
+CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE).lef
+CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE).lef
 CHECK_LEVELS ?= tile top
 CHECK_PENDING ?= signoff/pending
 # the derivative's pair mouths take pin-side halos of 5 um (Top-level floorplan, The 16-target derivative)
-CHECK_PIN_HALO ?= $(if $(filter geneva16,$(CONFIG)),5.0,10.0)
+CHECK_PIN_HALO ?= $(if $(filter geneva16 geneva16_165,$(CONFIG)),5.0,10.0)
 
 # module names and flow configuration
-CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_NAME) TOP_MODULE=$(CHECK_TOP_NAME)
+CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_MODULE) TOP_MODULE=$(CHECK_TOP_MODULE)
 CHECK_CONFIG ?= $(CONFIG)
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
-	check-ci-gate check-abstract-antennas compare-views test-checks
+	check-ci-gate check-abstract-antennas compare-views check-drop-in test-checks
 
 checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate \
-	check-abstract-antennas compare-views
+	check-abstract-antennas compare-views $(if $(filter geneva16_165,$(CONFIG)),check-drop-in)
 
 # flat timing: both netlists linked, each tile's parasitics under its instance, one session a mode and corner
 flat_session = echo "$(3): $(1) mode, $(2) corner" && \
@@ -88,8 +90,8 @@ compare-views:
 	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner))))
 	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner),shift)))
 	@$(CHECK_PYTHON) flow/checks/view_compare.py --tables $(CHECKS)/compare_views \
-		--tile-level $(CHECK_TILE_NAME) --views $(CHECK_TILE_NAME) $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
-		$(if $(CHECK_TOP_VIEW_slow),--views $(CHECK_TOP_NAME) $(foreach corner,slow typical fast,$(CHECK_TOP_VIEW_$(corner)))) \
+		--tile-level $(CHECK_TILE_NAME) --views $(CHECK_TILE_NAME)=$(CHECK_TILE_MODULE) $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
+		$(if $(CHECK_TOP_VIEW_slow),--views $(CHECK_TOP_NAME)=$(CHECK_TOP_MODULE) $(foreach corner,slow typical fast,$(CHECK_TOP_VIEW_$(corner)))) \
 		--out $(CHECKS)/compare_views/differences.tsv
 
 # floorplan facts of each level's placed database
@@ -102,19 +104,19 @@ check-utilization:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py utilization $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME)
+		--tile-module $(CHECK_TILE_MODULE) --top-module $(CHECK_TOP_MODULE)
 
 check-floorplan:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py targets $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME) \
+		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_MODULE) --top-module $(CHECK_TOP_MODULE) \
 		--pin-halo $(CHECK_PIN_HALO)
 
 # scan shift through every chain of the final netlists
 scan_shift = $(CHECK_PYTHON) flow/checks/scan_shift.py --level $(1) --tile-netlist $(CHECK_TILE_NETLIST) \
 	--top-netlist $(CHECK_TOP_NETLIST) --tile-stitch=$(CHECK_TILE_STITCH) --top-stitch=$(CHECK_TOP_STITCH) \
-	--liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_NAME) --out $(CHECKS)/scan_shift/$(1) \
+	--liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_MODULE) --top-module $(CHECK_TOP_MODULE) --out $(CHECKS)/scan_shift/$(1) \
 	&& { $(CHECK_SIM) -f $(CHECKS)/scan_shift/$(1)/files.f --top scan_shift_tb > $(CHECKS)/scan_shift/$(1)/sim.log 2>&1; \
 	status=$$?; grep -h "^scan shift\|ERROR\|Error" $(CHECKS)/scan_shift/$(1)/sim.log | head -n 40; \
 	test $$status -eq 0 && grep -q "scan shift: PASS" $(CHECKS)/scan_shift/$(1)/sim.log; } \
@@ -127,6 +129,14 @@ check-scan-shift:
 check-ci-gate:
 	@$(CHECK_PYTHON) flow/checks/ci_gate.py $(CHECK_TILE_NAME)=$(CHECK_TILE)/reports $(CHECK_TOP_NAME)=$(CHECK_TOP)/reports \
 		--pending $(CHECK_PENDING)
+
+# The grade takes the derivative's place on the chip, so its top's pins and
+# TopMetal1 straps must equal those of the derivative's abstract.
+CHECK_DROP_IN_REFERENCE ?= build/geneva16_top/views/geneva16_top.lef
+CHECK_DROP_IN_MACRO ?= geneva16_top
+
+check-drop-in:
+	@$(CHECK_PYTHON) flow/checks/pin_compare.py $(CHECK_DROP_IN_REFERENCE) $(CHECK_ABSTRACT_top) --macro $(CHECK_DROP_IN_MACRO)
 
 # antenna figures of each level's abstract against the cells behind its pins
 abstract_antennas = CHECK_LEVEL=$(1) CHECK_DATABASE=$(CHECK_FINAL_$(1)) CHECK_ABSTRACT=$(CHECK_ABSTRACT_$(1)) \
@@ -198,4 +208,6 @@ test-checks:
 		CHECK_TOP_SDC=$(CHECK_CASES)/compare_views/geneva_top_mean.sdc,cannot be moved to the clock source)
 	$(call expect_failure,floorplan-halo,check-floorplan,CHECK_LEVELS=top \
 		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/top_wide_halo.tcl,cells lie in the halo)
+	$(call expect_failure,drop-in-moved-pin,check-drop-in,CHECK_DROP_IN_REFERENCE=$(CHECK_CASES)/pin_compare/reference.lef \
+		CHECK_ABSTRACT_top=$(CHECK_CASES)/pin_compare/moved.lef,pin dac_i[0] is at Metal3)
 	@echo "test-checks: every bad input was caught"
