@@ -8,9 +8,9 @@ CONFIG ?=
 CONFIG_NAME = $(or $(CONFIG),geneva)
 CONFIG_SRC = $(if $(CONFIG),build/$(CONFIG)/src/)
 
-# The grade keeps the derivative's module names, so that it drops into the
-# derivative's place, and its levels and folders keep the grade's name.
-CONFIG_MODULES = $(if $(filter geneva16_165,$(CONFIG)),geneva16,$(CONFIG_NAME))
+# The grade keeps the derivative's top module, so that it drops into the
+# derivative's place, while its tile and its folders carry the grade's name.
+CONFIG_TOP_MODULE = $(if $(filter geneva16_165,$(CONFIG)),geneva16_top,$(CONFIG_NAME)_top)
 
 # The constraints read the functional period from the environment. It is set
 # on every make, so that a sub-make of another configuration never inherits it.
@@ -74,7 +74,7 @@ HANDOFF_SOURCE_geneva16_165_top = $(TOP)
 
 # tile or top, from the level's name, and the module that the level builds
 handoff_kind = $(lastword $(subst _, ,$(1)))
-handoff_module = $(CONFIG_MODULES)_$(call handoff_kind,$(1))
+handoff_module = $(if $(filter top,$(call handoff_kind,$(1))),$(TOP_MODULE),$(1))
 
 # The manifest must name a commit that holds every input, so a work tree that
 # differs from HEAD (untracked files too) is refused before anything is built;
@@ -121,11 +121,11 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,
 $(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SOURCE_$(1))/views/$(call handoff_module,$(1))_slow.lib \
 		constraints/geneva_$(call handoff_kind,$(1)).%.sdc flow/common/handoff_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SOURCE_$(1))/logs
-	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_MODULES=$(CONFIG_MODULES) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
+	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_TOP_MODULE=$(TOP_MODULE) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
 		SDC_SOURCE=constraints/geneva_$(call handoff_kind,$(1)).$$*.sdc SDC_WRITE=$$@.new \
 		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*.log; exit 1; }
-	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_MODULES=$(CONFIG_MODULES) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
+	FLOW_LEVEL=$(call handoff_kind,$(1)) FLOW_CONFIG=$(CONFIG) FLOW_TOP_MODULE=$(TOP_MODULE) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) TILE_RESULTS=$(TILE) \
 		SDC_SOURCE=$$@.new \
 		$(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SOURCE_$(1))/logs/handoff_$$*_read.log; exit 1; }

@@ -768,16 +768,35 @@ is the 16-target configuration with ``clk_core`` at 6.06 ns in functional
 mode. Its function at the ports, latency, throughput, ring clock, shift
 mode, ports and I/O budgets in ns are those of the 16-target configuration,
 and the derivative's testbench runs on it unchanged. The grade replaces the
-derivative on the chip, so it keeps the module and macro names
-``geneva16_tile`` and ``geneva16_top``, the die of 2,365.92 x 1,183.14 um,
-the pin order and pin positions, and the TopMetal1 straps. Its levels are
-built, signed off and handed off as ``geneva16_165_tile`` and
-``geneva16_165_top``. The tile's outline may change inside the top, at 68%
-utilization.
+derivative on the chip, so its top keeps the module and macro name
+``geneva16_top``, the die of 2,365.92 x 1,183.14 um, the pin order and pin
+positions, and the TopMetal1 straps. The tile is the module and macro
+``geneva16_165_tile``, so that no cell of the grade's hand-off shares a name
+with a different cell of release 1.3. The levels are built, signed off and
+handed off as ``geneva16_165_tile`` and ``geneva16_165_top``.
+
+The die leaves the tile 1.5 um of width to grow before the logic column
+falls below its least width, since a wider tile grows about the vertical
+channel to keep its straps on the top's grid. The grade's tile therefore
+keeps the derivative's core of 621.60 x 563.22 um, and closure must not add
+more than the few hundred square micrometres of cells that the 68% target's
+tolerance allows.
 
 The constraint files are those of the derivative, timed at the grade's
-period. The bounds of the two clock crossings and of the reset ports are one
-functional ``clk_core`` period, so they follow it to 6.06 ns in both modes.
+period. The bounds of the two clock crossings are one functional ``clk_core``
+period in both modes, and so are those of the reset ports in functional
+mode, so they follow it to 6.06 ns. Shift mode keeps its reset bound of half
+the shift period.
+
+The strobe and the core reset reach the tile's longest paths, the strobe
+through the retune multiplexer and carry chain of every accumulator and the
+reset to the tile's root clock gate, which stands about 1.2 ns ahead of the
+registers in the tile's tree. The tile's budgets for these two inputs are
+therefore cut by the 0.607 ns by which the period shrinks, to 0.893 ns and
+1.893 ns, and the tile keeps the time inside that it has at 150 MHz. The top
+delivers both well within these budgets (about 0.54 ns and 1.23 ns in
+release 1.3's layout). The advance enable, the sample and the load bus keep
+their budgets.
 
 The pipeline keeps its stages, since one more stage would change the
 latency and the earliest strobe after a table load. Timing is closed in the
@@ -793,10 +812,16 @@ same cycles:
   controller in the logic column, so the selects that steer a pair's SRAM
   inputs and its read multiplexer are kept as copies in the pair's own
   strip, each loaded with the same value in the same cycle as the original.
-* Tile arithmetic (accumulators, the phase-to-amplitude step, tone and mixer
-  products and sums) and the combiner's round and saturation are synthesized
-  and repaired at 6.06 ns. Where a stage is still short, its logic is
-  restructured inside the stage.
+  The SRAM clock is moved, never the read register's, because the load bus
+  from the read register to the tiles has little room left.
+* Tile arithmetic (the phase-to-amplitude step, tone and mixer products and
+  sums) is synthesized and repaired at 6.06 ns. Where a stage is still short,
+  its logic is restructured inside the stage.
+* The combiner's stage 10 adds the tile outputs beside the tiles, and stage
+  11 crosses the SRAM column to the DAC register in the east strip. The sums,
+  the rounding and the saturation are placed in the logic column, so that the
+  crossing is a buffered bus on the upper layers and not a chain of gates in
+  the pair strips.
 * The advance enable and the strobe keep their stage 2 copies at each
   tile's pin edge, and still reach every register and clock gate of the four
   tiles in one cycle.

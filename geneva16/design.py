@@ -9,9 +9,9 @@ def moved(path, source):
     return source + path if path.startswith(("rtl/", "tb/")) else path
 
 
-def derive(design, source):
-    design["top"] = NAMES.get(design["top"], design["top"])
-    design["macros"] = [NAMES.get(name, name) for name in design["macros"]]
+def derive(design, source, names):
+    design["top"] = names.get(design["top"], design["top"])
+    design["macros"] = [names.get(name, name) for name in design["macros"]]
     design["files"] = [moved(path, source) for path in design["files"]]
     design["bench"]["files"] = [moved(path, source) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], source)
@@ -23,10 +23,12 @@ def main():
     parser.add_argument("--source", required=True, help="folder of the patched copy, ending in /")
     parser.add_argument("--top", required=True, help="design description of the top to write")
     parser.add_argument("--tile", required=True, help="design description of the tile to write")
+    parser.add_argument("--tile-module", default=NAMES["geneva_tile"], help="the tile's module in the copy")
     arguments = parser.parse_args()
+    names = dict(NAMES, geneva_tile=arguments.tile_module)
 
     for original, target in (("design.json", arguments.top), ("designs/geneva_tile.json", arguments.tile)):
-        design = derive(json.load(open(original)), arguments.source)
+        design = derive(json.load(open(original)), arguments.source, names)
         pathlib.Path(target).write_text(json.dumps(design, indent=2) + "\n")
 
     bench_list = pathlib.Path(arguments.source + "tb/geneva_tb.f")

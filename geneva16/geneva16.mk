@@ -5,7 +5,7 @@ GENEVA16_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*/*.v tb/*/*.sv) design
 
 # The sources of a configuration in a copy of its own, with its patches
 # applied in order, and its design descriptions.
-# $(call patched_sources,CONFIG,PATCHES)
+# $(call patched_sources,CONFIG,PATCHES,DESIGN_OPTIONS)
 define patched_sources
 CLEAN_DIRS += build/$(1) build/$(1)_tile build/$(1)_top
 .PHONY: $(1)-sources
@@ -17,7 +17,7 @@ build/$(1)/design.json: build/$(1)/stamps/sources
 	rm -rf build/$(1)/src && mkdir -p build/$(1)/src
 	cp -r rtl tb build/$(1)/src/
 	for patch in $(2); do patch -s -p1 -d build/$(1)/src < $$$$patch || exit 1; done
-	$$(PYTHON) geneva16/design.py --source build/$(1)/src/ --top $$@ --tile build/$(1)/tile.json
+	$$(PYTHON) geneva16/design.py --source build/$(1)/src/ --top $$@ --tile build/$(1)/tile.json $(3)
 
 build/$(1)/tile.json: build/$(1)/design.json ;
 build/$(1)/src/%: build/$(1)/design.json ;

@@ -1,9 +1,9 @@
-GRADE_PATCHES = $(GENEVA16_PATCHES) $(wildcard geneva16_165/rtl.patch)
+GRADE_PATCHES = $(GENEVA16_PATCHES) geneva16_165/rtl.patch
 
 .PHONY: geneva16_165 signoff-geneva16_165
 
-# the derivative's sources, with the grade's own timing changes on top
-$(eval $(call patched_sources,geneva16_165,$(GRADE_PATCHES)))
+# the derivative's sources with the grade's tile name and timing changes on top
+$(eval $(call patched_sources,geneva16_165,$(GRADE_PATCHES),--tile-module geneva16_165_tile))
 
 # both levels through the derivative's flow at the grade's period
 geneva16_165: geneva16_165-sources

@@ -12,6 +12,16 @@ name = "shift"
 sdc = ["constraints/geneva_tile.shift.sdc"]
 vars = { CORE_PERIOD = "6.06" }
 
+# the strobe and the reset leave the tile the time that it has at 150 MHz,
+# 0.607 ns less outside it than the derivative's budgets
+[[timing.port]]
+name = ["strobe"]
+input_ns = [0.0, 0.893]
+
+[[timing.port]]
+name = ["rst_core_n"]
+input_ns = [0.0, 1.893]
+
 [files]
 synth = "build/geneva16_165_tile/1_synth.v"
 def = "build/geneva16_165_tile/final.def"

@@ -21,11 +21,10 @@ synth = "build/geneva16_165_top/1_synth.v"
 def = "$layout.def"
 gds = "build/geneva16_165_top/final.gds"
 
-# the grade's tile keeps the derivative's macro name; its own sign-off, as
-# make signoff-geneva16_165 writes it, vouches for its GDS
+# the tile's own sign-off, as make signoff-geneva16_165 writes it, vouches for its GDS
 [[macro]]
-name = "geneva16_tile"
-lef = "build/geneva16_165_tile/views/geneva16_tile.lef"
+name = "geneva16_165_tile"
+lef = "build/geneva16_165_tile/views/geneva16_165_tile.lef"
 gds = "build/geneva16_165_tile/final.gds"
 report = "build/signoff-run/geneva16_165_tile/report.json"
-lib = { slow = "build/geneva16_165_tile/views/geneva16_tile_slow.lib", typical = "build/geneva16_165_tile/views/geneva16_tile_typical.lib", fast = "build/geneva16_165_tile/views/geneva16_tile_fast.lib" }
+lib = { slow = "build/geneva16_165_tile/views/geneva16_165_tile_slow.lib", typical = "build/geneva16_165_tile/views/geneva16_165_tile_typical.lib", fast = "build/geneva16_165_tile/views/geneva16_165_tile_fast.lib" }

@@ -1,4 +1,4 @@
-include = ["signoff/geneva16_tile.limits.toml", "signoff/geneva_tile.common.toml", "signoff/geneva_tile.modes.toml"]
+include = ["signoff/geneva16_tile.limits.toml", "signoff/geneva_tile.common.toml", "signoff/geneva_tile.constraints.toml"]
 design = "build/geneva16/tile.json"
 
 [files]

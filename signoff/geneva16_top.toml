@@ -1,4 +1,4 @@
-include = ["signoff/geneva16_top.limits.toml", "signoff/geneva_top.common.toml", "signoff/geneva_top.modes.toml"]
+include = ["signoff/geneva16_top.limits.toml", "signoff/geneva_top.common.toml", "signoff/geneva_top.constraints.toml"]
 design = "build/geneva16/design.json"
 
 [vars]

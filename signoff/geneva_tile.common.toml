@@ -3,7 +3,7 @@
 # 0.86 ns (advance), 0.40 ns (strobe), 2.25 ns (sample), 1.93 ns (load word)
 # and 0.67 ns (reset) after the mean clock arrival at the tile's registers.
 [[timing.port]]
-name = ["advance", "strobe"]
+name = ["advance"]
 input_ns = [0.0, 1.5]
 
 [[timing.port]]
@@ -12,10 +12,6 @@ input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["load_*"]
-input_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = ["rst_core_n"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]

@@ -1,4 +1,4 @@
-include = ["signoff/geneva_tile.limits.toml", "signoff/geneva_tile.common.toml", "signoff/geneva_tile.modes.toml"]
+include = ["signoff/geneva_tile.limits.toml", "signoff/geneva_tile.common.toml", "signoff/geneva_tile.constraints.toml"]
 design = "designs/geneva_tile.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/geneva_top.limits.toml", "signoff/geneva_top.common.toml", "signoff/geneva_top.modes.toml"]
+include = ["signoff/geneva_top.limits.toml", "signoff/geneva_top.common.toml", "signoff/geneva_top.constraints.toml"]
 design = "build/geneva_top_eco/design.json"
 
 [vars]

@@ -3,11 +3,7 @@ set config geneva
 if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
   set config $::env(FLOW_CONFIG)
 }
-set modules $config
-if {[info exists ::env(FLOW_MODULES)] && $::env(FLOW_MODULES) ne ""} {
-  set modules $::env(FLOW_MODULES)
-}
-set design ${modules}_tile
+set design ${config}_tile
 set sdc constraints/geneva_tile.func.sdc
 
 # floorplan

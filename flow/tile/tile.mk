@@ -1,13 +1,12 @@
 TILE_VARIANT ?=
 TILE_NAME = $(CONFIG_NAME)_tile
-TILE_MODULE = $(CONFIG_MODULES)_tile
 TILE = build/$(TILE_NAME)$(if $(TILE_VARIANT),-$(TILE_VARIANT))
 TILE_RTL := $(addprefix $(CONFIG_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/geneva_tile.json"))["files"]))'))
 TILE_COMMON = flow/common/setup.tcl flow/tile/settings.tcl constraints/geneva_tile.func.sdc tools/tools.mk \
 	$(if $(CONFIG),flow/tile/$(CONFIG).tcl) $(if $(filter geneva16_165,$(CONFIG)),flow/tile/geneva16.tcl) $(if $(TILE_VARIANT),flow/tile/variants/$(TILE_VARIANT).tcl)
-TILE_ENV = FLOW_LEVEL=tile FLOW_RESULTS=$(TILE) FLOW_CONFIG=$(CONFIG) FLOW_MODULES=$(CONFIG_MODULES) TILE_VARIANT=$(TILE_VARIANT)
-TILE_VIEWS = $(TILE)/views/$(TILE_MODULE).lef \
-	$(TILE)/views/$(TILE_MODULE)_slow.lib $(TILE)/views/$(TILE_MODULE)_typical.lib $(TILE)/views/$(TILE_MODULE)_fast.lib
+TILE_ENV = FLOW_LEVEL=tile FLOW_RESULTS=$(TILE) FLOW_CONFIG=$(CONFIG) TILE_VARIANT=$(TILE_VARIANT)
+TILE_VIEWS = $(TILE)/views/$(TILE_NAME).lef \
+	$(TILE)/views/$(TILE_NAME)_slow.lib $(TILE)/views/$(TILE_NAME)_typical.lib $(TILE)/views/$(TILE_NAME)_fast.lib
 CLEAN_DIRS += $(TILE)
 
 tile: $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_VIEWS) $(TILE)/final.png
@@ -18,7 +17,7 @@ $(TILE)/stamps/1_synth: $(TILE_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/g
 
 $(TILE)/1_synth.v: $(TILE)/stamps/1_synth
 	@mkdir -p $(TILE)/logs
-	SYNTH_TOP=$(TILE_MODULE) SYNTH_FILES="$(TILE_RTL)" SYNTH_BLACKBOXES= SYNTH_BLOCK_LIBERTY= \
+	SYNTH_TOP=$(TILE_NAME) SYNTH_FILES="$(TILE_RTL)" SYNTH_BLACKBOXES= SYNTH_BLOCK_LIBERTY= \
 	SYNTH_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*" \
@@ -56,22 +55,22 @@ $(TILE)/final.gds: $(TILE)/final.def flow/common/gds.py
 		|| { tail -20 $(TILE)/logs/gds.log; exit 1; }
 
 # hand-off views: the abstract, and one timing model per corner, each in a session of its own
-$(TILE)/views/$(TILE_MODULE).sdc: constraints/geneva_tile.func.sdc
+$(TILE)/views/$(TILE_NAME).sdc: constraints/geneva_tile.func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TILE)/views/$(TILE_MODULE).lef: $(TILE)/final.odb flow/common/views.tcl flow/common/pin_antennas.tcl $(TILE_COMMON)
+$(TILE)/views/$(TILE_NAME).lef: $(TILE)/final.odb flow/common/views.tcl flow/common/pin_antennas.tcl $(TILE_COMMON)
 	$(TILE_ENV) VIEW=abstract $(PNR_RUN) flow/common/views.tcl > $(TILE)/logs/views_abstract.log 2>&1 \
 		|| { tail -20 $(TILE)/logs/views_abstract.log; exit 1; }
 
-$(TILE)/views/$(TILE_MODULE)_%.lib: $(TILE)/final.odb $(TILE)/views/$(TILE_MODULE).sdc flow/common/views.tcl $(TILE_COMMON)
+$(TILE)/views/$(TILE_NAME)_%.lib: $(TILE)/final.odb $(TILE)/views/$(TILE_NAME).sdc flow/common/views.tcl $(TILE_COMMON)
 	$(TILE_ENV) VIEW=$* $(PNR_RUN) flow/common/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
 		|| { tail -20 $(TILE)/logs/views_$*.log; exit 1; }
 
 # the routed netlist against the RTL
 .PHONY: equiv-tile
 equiv-tile: $(TILE)/final.v
-	$(call equiv_check,$(TILE_MODULE),$(TILE_RTL),$(TILE)/final.v,$(TILE)/equiv,clk_core,scan_en,scan_out)
+	$(call equiv_check,$(TILE_NAME),$(TILE_RTL),$(TILE)/final.v,$(TILE)/equiv,clk_core,scan_en,scan_out)
 
 # layout picture
 $(TILE)/final.png: $(TILE)/final.def flow/common/picture.tcl

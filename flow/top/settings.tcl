@@ -3,17 +3,16 @@ set config geneva
 if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
   set config $::env(FLOW_CONFIG)
 }
-set modules $config
-if {[info exists ::env(FLOW_MODULES)] && $::env(FLOW_MODULES) ne ""} {
-  set modules $::env(FLOW_MODULES)
+set design ${config}_top
+if {[info exists ::env(FLOW_TOP_MODULE)] && $::env(FLOW_TOP_MODULE) ne ""} {
+  set design $::env(FLOW_TOP_MODULE)
 }
-set design ${modules}_top
 set sdc constraints/geneva_top.func.sdc
 
 # macros
-set tile_master ${modules}_tile
+set tile_master ${config}_tile
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set tile_results build/${config}_tile
+set tile_results build/$tile_master
 if {[info exists ::env(TILE_RESULTS)]} {
   set tile_results $::env(TILE_RESULTS)
 }

@@ -1,11 +1,11 @@
 FLOW_VARIANT ?=
 TOP_NAME = $(CONFIG_NAME)_top
-TOP_MODULE = $(CONFIG_MODULES)_top
+TOP_MODULE = $(CONFIG_TOP_MODULE)
 TOP = build/$(TOP_NAME)$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
 TOP_RTL := $(addprefix $(CONFIG_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc \
 	$(if $(CONFIG),$(wildcard flow/top/$(CONFIG).tcl)) $(if $(filter geneva16_165,$(CONFIG)),flow/top/geneva16.tcl) $(if $(FLOW_VARIANT),$(wildcard flow/top/variants/*.tcl))
-TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_CONFIG=$(CONFIG) FLOW_MODULES=$(CONFIG_MODULES) FLOW_VARIANT=$(FLOW_VARIANT) TILE_RESULTS=$(TILE)
+TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_CONFIG=$(CONFIG) FLOW_TOP_MODULE=$(TOP_MODULE) FLOW_VARIANT=$(FLOW_VARIANT) TILE_RESULTS=$(TILE)
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(TOP_SRAM).gds
@@ -20,14 +20,14 @@ top: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_VIEWS) $(TOP)/final
 
 # synthesis, with the tile a black box timed by its own slow view
 $(TOP)/stamps/1_synth: $(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/geneva_top.func.sdc \
-		$(TILE)/views/$(TILE_MODULE)_slow.lib FORCE
+		$(TILE)/views/$(TILE_NAME)_slow.lib FORCE
 	@$(stamp)
 
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 	@mkdir -p $(TOP)/logs
-	SYNTH_TOP=$(TOP_MODULE) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=$(TILE_MODULE) \
+	SYNTH_TOP=$(TOP_MODULE) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=$(TILE_NAME) \
 	SYNTH_LIBERTY=$(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	SYNTH_BLOCK_LIBERTY="$(TOP_KIT)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(TILE)/views/$(TILE_MODULE)_slow.lib" \
+	SYNTH_BLOCK_LIBERTY="$(TOP_KIT)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(TILE)/views/$(TILE_NAME)_slow.lib" \
 	SYNTH_TECH_LEF=$(TOP_KIT)/lef/sg13g2_tech.lef \
 	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*" \
 	SYNTH_SDC=constraints/geneva_top.func.sdc SYNTH_STAGES=$(TOP)/synth_stages \
@@ -61,9 +61,9 @@ $(TOP)/5_place.def: $(TOP)/5_place.odb ;
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # layout merged with the cells, the SRAMs and the tile
-$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE)/views/$(TILE_MODULE).lef flow/common/gds.py
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE)/views/$(TILE_NAME).lef flow/common/gds.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/gds.py $(TOP)/final.def $@ \
-		$(TOP_KIT)/lef/$(TOP_SRAM).lef $(TILE)/views/$(TILE_MODULE).lef $(TOP_SRAM_GDS) $(TILE)/final.gds \
+		$(TOP_KIT)/lef/$(TOP_SRAM).lef $(TILE)/views/$(TILE_NAME).lef $(TOP_SRAM_GDS) $(TILE)/final.gds \
 		> $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 
 # hand-off views: the abstract, and one timing model per corner, each in a session of its own
@@ -90,8 +90,8 @@ timing-top: $(TOP)/$(TOP_TIMING_STAGE).odb
 	done; done
 
 # layout picture
-$(TOP)/final.png: $(TOP)/final.def $(TILE)/views/$(TILE_MODULE).lef flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_LEFS="$(TOP_KIT)/lef/$(TOP_SRAM).lef $(TILE)/views/$(TILE_MODULE).lef" \
+$(TOP)/final.png: $(TOP)/final.def $(TILE)/views/$(TILE_NAME).lef flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_LEFS="$(TOP_KIT)/lef/$(TOP_SRAM).lef $(TILE)/views/$(TILE_NAME).lef" \
 		$(OPENROAD) flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
 		|| { tail -5 $(TOP)/logs/picture.log; exit 1; }
 
@@ -105,7 +105,7 @@ early-top: $(TOP)/5_place.def
 # the routed netlist against the RTL, tiles and SRAMs compared at their pins
 .PHONY: equiv-top
 equiv-top: $(TOP)/final.v
-	$(call equiv_check,$(TOP_MODULE),$(TOP_RTL),$(TOP)/final.v,$(TOP)/equiv,clk_core clk_ring,scan_en scan_mode,scan_out,$(TILE_MODULE),$(TOP_KIT)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib)
+	$(call equiv_check,$(TOP_MODULE),$(TOP_RTL),$(TOP)/final.v,$(TOP)/equiv,clk_core clk_ring,scan_en scan_mode,scan_out,$(TILE_NAME),$(TOP_KIT)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib)
 
 # nets at the mouths of the pair strips, at a stage of the layout
 TOP_MOUTH_STAGE ?= 7_groute
