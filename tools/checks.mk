@@ -7,7 +7,6 @@ CHECK_PYTHON ?= python3
 CHECKS ?= build/checks
 CHECK_TILE_NAME ?= $(or $(TILE_NAME),geneva_tile)
 CHECK_TOP_NAME ?= $(or $(TOP_NAME),geneva_top)
-CHECK_TILE_MODULE ?= $(or $(TILE_MODULE),$(CHECK_TILE_NAME))
 CHECK_TOP_MODULE ?= $(or $(TOP_MODULE),$(CHECK_TOP_NAME))
 CHECK_TILE ?= build/$(CHECK_TILE_NAME)
 CHECK_TOP ?= build/$(CHECK_TOP_NAME)
@@ -25,12 +24,12 @@ CHECK_TOP_SPEF_slow ?= $(CHECK_TOP)/final.spef
 CHECK_TOP_SPEF_fast ?= $(CHECK_TOP)/final.spef
 CHECK_TOP_SDC ?=
 CHECK_CAP_SCALE ?=
-CHECK_TILE_LEF ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE).lef
+CHECK_TILE_LEF ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME).lef
 CHECK_TILE_SPEF_typical ?= $(CHECK_TILE)/final.spef
 CHECK_TILE_SDC ?= constraints/geneva_tile.func.sdc
-CHECK_TILE_VIEW_slow ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE)_slow.lib
-CHECK_TILE_VIEW_typical ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE)_typical.lib
-CHECK_TILE_VIEW_fast ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE)_fast.lib
+CHECK_TILE_VIEW_slow ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_slow.lib
+CHECK_TILE_VIEW_typical ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_typical.lib
+CHECK_TILE_VIEW_fast ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME)_fast.lib
 CHECK_TOP_VIEW_slow ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE)_slow.lib
 CHECK_TOP_VIEW_typical ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE)_typical.lib
 CHECK_TOP_VIEW_fast ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE)_fast.lib
@@ -38,7 +37,7 @@ CHECK_DATABASE_tile ?= $(CHECK_TILE)/5_place.odb
 CHECK_DATABASE_top ?= $(CHECK_TOP)/5_place.odb
 CHECK_FINAL_tile ?= $(CHECK_TILE)/final.odb
 CHECK_FINAL_top ?= $(CHECK_TOP)/final.odb
-CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/$(CHECK_TILE_MODULE).lef
+CHECK_ABSTRACT_tile ?= $(CHECK_TILE)/views/$(CHECK_TILE_NAME).lef
 CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE).lef
 CHECK_LEVELS ?= tile top
 CHECK_PENDING ?= signoff/pending
@@ -46,7 +45,7 @@ CHECK_PENDING ?= signoff/pending
 CHECK_PIN_HALO ?= $(if $(filter geneva16 geneva16_165,$(CONFIG)),5.0,10.0)
 
 # module names and flow configuration
-CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_MODULE) TOP_MODULE=$(CHECK_TOP_MODULE)
+CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_NAME) TOP_MODULE=$(CHECK_TOP_MODULE)
 CHECK_CONFIG ?= $(CONFIG)
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
@@ -90,7 +89,7 @@ compare-views:
 	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner))))
 	@$(foreach corner,slow fast,$(foreach context,flat top,$(call view_session,$(context),$(corner),shift)))
 	@$(CHECK_PYTHON) flow/checks/view_compare.py --tables $(CHECKS)/compare_views \
-		--tile-level $(CHECK_TILE_NAME) --views $(CHECK_TILE_NAME)=$(CHECK_TILE_MODULE) $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
+		--tile-level $(CHECK_TILE_NAME) --views $(CHECK_TILE_NAME)=$(CHECK_TILE_NAME) $(foreach corner,slow typical fast,$(CHECK_TILE_VIEW_$(corner))) \
 		$(if $(CHECK_TOP_VIEW_slow),--views $(CHECK_TOP_NAME)=$(CHECK_TOP_MODULE) $(foreach corner,slow typical fast,$(CHECK_TOP_VIEW_$(corner)))) \
 		--out $(CHECKS)/compare_views/differences.tsv
 
@@ -104,19 +103,19 @@ check-utilization:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py utilization $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--tile-module $(CHECK_TILE_MODULE) --top-module $(CHECK_TOP_MODULE)
+		--tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_MODULE)
 
 check-floorplan:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py targets $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_MODULE) --top-module $(CHECK_TOP_MODULE) \
+		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_MODULE) \
 		--pin-halo $(CHECK_PIN_HALO)
 
 # scan shift through every chain of the final netlists
 scan_shift = $(CHECK_PYTHON) flow/checks/scan_shift.py --level $(1) --tile-netlist $(CHECK_TILE_NETLIST) \
 	--top-netlist $(CHECK_TOP_NETLIST) --tile-stitch=$(CHECK_TILE_STITCH) --top-stitch=$(CHECK_TOP_STITCH) \
-	--liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_MODULE) --top-module $(CHECK_TOP_MODULE) --out $(CHECKS)/scan_shift/$(1) \
+	--liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_MODULE) --out $(CHECKS)/scan_shift/$(1) \
 	&& { $(CHECK_SIM) -f $(CHECKS)/scan_shift/$(1)/files.f --top scan_shift_tb > $(CHECKS)/scan_shift/$(1)/sim.log 2>&1; \
 	status=$$?; grep -h "^scan shift\|ERROR\|Error" $(CHECKS)/scan_shift/$(1)/sim.log | head -n 40; \
 	test $$status -eq 0 && grep -q "scan shift: PASS" $(CHECKS)/scan_shift/$(1)/sim.log; } \
