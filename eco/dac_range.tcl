@@ -173,7 +173,6 @@ puts "eco: [llength $touched] nets touched"
 # every other routed net is held: its wiring becomes special wiring, which
 # the router treats as fixed, so that only the touched nets are routed
 set held {}
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
@@ -182,9 +181,7 @@ foreach net [$block getNets] {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
+  foreach_wire_shape shape $wire {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {

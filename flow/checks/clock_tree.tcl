@@ -7,7 +7,7 @@ source flow/checks/flat_design.tcl
 set registers 0
 set tile_registers 0
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  set instance [get_property $pin instance]
+  set instance [pin_instance $pin]
   if {[get_property $instance is_macro] || [get_property $instance is_memory]} continue
   set arrival [get_property $pin arrival_max_rise]
   set name [get_full_name $pin]

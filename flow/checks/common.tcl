@@ -1,3 +1,5 @@
+source tools/layout.tcl
+
 proc input {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)

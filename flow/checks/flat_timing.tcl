@@ -45,7 +45,7 @@ foreach {group index sources prefix} $groups {
   set worst_pin "-"
   foreach end [ends_from $sources $side $prefix] {
     lassign $end pin slack
-    if {[get_property [get_property $pin instance] is_clock_gate]} {
+    if {[get_property [pin_instance $pin] is_clock_gate]} {
       incr gates
     } else {
       incr registers

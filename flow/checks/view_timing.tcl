@@ -132,7 +132,7 @@ proc registers {prefix} {
   set early {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     if {![string match $prefix* [get_full_name $pin]]} continue
-    set instance [get_property $pin instance]
+    set instance [pin_instance $pin]
     if {[get_property $instance is_macro] || [get_property $instance is_memory]} continue
     lappend late [get_property $pin arrival_max_rise]
     lappend early [get_property $pin arrival_min_rise]

@@ -8,8 +8,7 @@ set_dont_use $dont_use
 if {$cts_max_fanout} {
   set_max_fanout $cts_max_fanout [current_design]
 }
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+build_clock_trees $cts_cluster_size $cts_cluster_diameter $cts_max_skew
 
 # the SDC again, so that port budgets follow the built tree
 set ::clock_tree_built 1

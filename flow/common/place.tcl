@@ -7,7 +7,7 @@ adjust_routing_layers
 
 # a level may hold every port behind a buffer of its own, which later repairs keep
 if {$keep_port_buffers} {
-  set_opt_config -keep_port_buffers 1
+  protect_port_buffers
 }
 
 foreach hook $place_hooks {

@@ -1,3 +1,5 @@
+source tools/layout.tcl
+
 set level $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
@@ -94,7 +96,7 @@ proc read_constraints {} {
 # the top 649 ohm against the sign-off's 1831). The LEF's values are set again.
 proc set_kit_rc {} {
   source $::platform/setRC.tcl
-  set_extraction_rules_file $::rc_rules
+  use_extraction_rules $::rc_rules
   set channel [open $::tech_lef]
   set text [read $channel]
   close $channel

@@ -31,7 +31,7 @@ proc tile_offset {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    set inst [get_property $pin instance]
+    set inst [pin_instance $pin]
     if {[get_property $inst is_macro] || [get_property $inst is_memory]} continue
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
@@ -51,8 +51,7 @@ puts [format "clock: tile registers %+.3f ns against the top's on their leaves" 
 
 set buffers {}
 foreach tile $tiles {
-  lappend buffers [insert_buffer -buffer_cell [lindex $tile_clock_buffers 0] -load_pins [get_pins $tile/clk_core] \
-    -buffer_name tile_clock -net_name tile_clock]
+  lappend buffers [buffer_loads [lindex $tile_clock_buffers 0] [get_pins $tile/clk_core] tile_clock]
 }
 foreach cell $tile_clock_buffers {
   set master [[ord::get_db] findMaster $cell]

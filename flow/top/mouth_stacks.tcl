@@ -24,8 +24,7 @@ proc remove_mouth_stacks {} {
       foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
           if {![$box isVia] && [[$box getTechLayer] getName] in {Metal1 TopMetal1}} continue
-          set x [$box xCenter]
-          set y [$box yCenter]
+          lassign [box_centre $box] x y
           if {$x < $mouth_west || $x > $mouth_east || $y <= $mouth_low || $y >= $mouth_high} continue
           set offset [expr {($y - [$core yMin]) % $row_step}]
           if {min($offset, $row_step - $offset) > $rail_band} continue

@@ -2,7 +2,7 @@ FLOW_VARIANT ?=
 TOP_NAME = $(CONFIG_NAME)_top
 TOP = build/$(TOP_NAME)$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
 TOP_RTL := $(addprefix $(CONFIG_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc \
+TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc tools/layout.tcl \
 	$(if $(CONFIG),$(wildcard flow/top/$(CONFIG).tcl)) $(if $(FLOW_VARIANT),$(wildcard flow/top/variants/*.tcl))
 TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_CONFIG=$(CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) TILE_RESULTS=$(TILE)
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
