@@ -454,3 +454,13 @@ timing of each mode with that mode's constraints.
      - 0
      - 20,313 and 11,811
      - 267,123 and 197,944
+   * - ``flow-01-tool-commands``
+     - all five levels, commit ``d92b495``
+     - every layout stage rebuilt, DEF and GDS hashes against the release
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
