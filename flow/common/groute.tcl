@@ -15,27 +15,13 @@ global_route -verbose -congestion_report_file $reports/7_groute_congestion.rpt
 repair_antennas $antenna_diode -ratio_margin 10
 
 # timing on the global routes
-proc repair_global_routes {} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design -cap_margin $::limit_margin -slew_margin $::limit_margin
-  repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::reports/7_groute_congestion_final.rpt
-  check_placement
-}
-repair_global_routes
-
-# the incremental route keeps each repaired net's first route, which can
-# leave overflow that a whole route of the repaired design clears
-if {$groute_again} {
-  global_route -congestion_report_file $reports/7_groute_congestion_final.rpt
-}
-
-# the whole route takes no account of timing, so its wires are repaired once more
-if {$groute_again && $groute_again_repair} {
-  repair_global_routes
-}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_final.rpt
+check_placement
 
 estimate_parasitics -global_routing
 report_stage 7_groute

@@ -49,7 +49,6 @@ set spare_cells {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_tie_fanout 8
-set spare_tie_place end
 set spare_clock_port clk_core
 set spare_pitch 110.0
 set spare_reach 100.0

@@ -112,7 +112,6 @@ foreach site $sites {
   }
   set tie_master [[ord::get_db] findMaster $spare_tie_cell]
   set ties 0
-  set tie_before [dict create]
   set tail {}
   for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
     set tie [odb::dbInst_create $block $tie_master spare_${module}_tie_$ties]
@@ -121,24 +120,12 @@ foreach site $sites {
     foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
       $iterm connect $net
     }
-    if {$spare_tie_place eq "beside"} {
-      dict lappend tie_before [[[lindex $inputs $first] getInst] getName] $tie
-    } else {
-      lappend tail $tie
-    }
+    lappend tail $tie
     incr ties
   }
 
-  # each tie cell stands at the end of the module, or just ahead of the
-  # cells that it ties, which keeps its net short
-  set ordered {}
-  foreach inst $cells {
-    if {[dict exists $tie_before [$inst getName]]} {
-      lappend ordered {*}[dict get $tie_before [$inst getName]]
-    }
-    lappend ordered $inst
-  }
-  set cells [concat $ordered $tail]
+  # tie cells at the end of the module
+  set cells [concat $cells $tail]
 
   foreach inst $cells {
     set clock [$inst findITerm CLK]

@@ -11,21 +11,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
 }
 
-# core at the tile's utilization, on whole sites and rows, at a held height, or a held outline
+# core on whole sites and rows, a held outline or a held height at the tile's utilization
 set site_width 0.48
 set row_height 3.78
 if {[info exists core_size]} {
   lassign $core_size core_width core_height
-} elseif {[info exists core_rows]} {
+} else {
   set core_height [expr {$core_rows * $row_height}]
   set sites [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
   set core_width [expr {$sites * $site_width}]
-} else {
-  set core_area [expr {$cell_area / $utilization}]
-  set sites [expr {int(ceil(sqrt($core_area / $core_aspect) / $site_width))}]
-  set core_width [expr {$sites * $site_width}]
-  set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
 }
 lassign $core_margin bottom top left right
 set die_width [expr {$left + $core_width + $right}]

@@ -8,7 +8,6 @@ set sdc constraints/geneva_tile.func.sdc
 
 # floorplan
 set utilization 0.68
-set core_aspect 0.86
 
 # The outline of release 1.0 is held, so that the top's floorplan and the
 # signed-off die sizes do not move with a few sites of cell area. The
@@ -55,8 +54,6 @@ set setup_margin 0.15
 set signal_layers Metal2-Metal4
 set layer_adjustment 0.3
 set groute_hooks {}
-set groute_again 0
-set groute_again_repair 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
@@ -67,9 +64,4 @@ set abstract_exact_layers {Metal3 Metal5 TopMetal1}
 # the derivative's own sizes
 if {$config ne "geneva"} {
   source flow/tile/$config.tcl
-}
-
-# floorplan attempts, each in a build folder of its own
-if {[info exists ::env(TILE_VARIANT)] && $::env(TILE_VARIANT) ne ""} {
-  source flow/tile/variants/$::env(TILE_VARIANT).tcl
 }

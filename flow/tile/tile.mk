@@ -1,10 +1,9 @@
-TILE_VARIANT ?=
 TILE_NAME = $(CONFIG_NAME)_tile
-TILE = build/$(TILE_NAME)$(if $(TILE_VARIANT),-$(TILE_VARIANT))
+TILE = build/$(TILE_NAME)
 TILE_RTL := $(addprefix $(CONFIG_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/geneva_tile.json"))["files"]))'))
 TILE_COMMON = flow/common/setup.tcl flow/tile/settings.tcl constraints/geneva_tile.func.sdc tools/tools.mk tools/layout.tcl \
-	$(if $(CONFIG),flow/tile/$(CONFIG).tcl) $(if $(TILE_VARIANT),flow/tile/variants/$(TILE_VARIANT).tcl)
-TILE_ENV = FLOW_LEVEL=tile FLOW_RESULTS=$(TILE) FLOW_CONFIG=$(CONFIG) TILE_VARIANT=$(TILE_VARIANT)
+	$(if $(CONFIG),flow/tile/$(CONFIG).tcl)
+TILE_ENV = FLOW_LEVEL=tile FLOW_RESULTS=$(TILE) FLOW_CONFIG=$(CONFIG)
 TILE_VIEWS = $(TILE)/views/$(TILE_NAME).lef \
 	$(TILE)/views/$(TILE_NAME)_slow.lib $(TILE)/views/$(TILE_NAME)_typical.lib $(TILE)/views/$(TILE_NAME)_fast.lib
 CLEAN_DIRS += $(TILE)

@@ -11,14 +11,12 @@ set trunk_master [[ord::get_db] findMaster $bist_trunk_cell]
 set repeater_master [[ord::get_db] findMaster $bist_repeater_cell]
 
 set sram_east 0
-set sram_west [[$block getDieArea] xMax]
 set pair_edges [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   regexp $sram_name_pattern [$inst getName] -> pair bank
   set box [$inst getBBox]
   set sram_east [expr {max($sram_east, [$box xMax])}]
-  set sram_west [expr {min($sram_west, [$box xMin])}]
   dict lappend pair_edges $pair [$box yMin] [$box yMax]
 }
 
@@ -45,9 +43,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set strip_count [dict create]
 
 # a repeater at its pins stands in the row nearest the strip's middle that is
-# free there, or the nearest free place along the strip. none stands further
-# west than the reach, so that no trunk takes the west end of a mouth, which
-# carries the pair's other nets.
+# free there, or the nearest free place along the strip
 set taken [dict create]
 proc pin_spot {pair rows centre width} {
   set start [expr {($centre - $width / 2) / $::site_width * $::site_width}]
@@ -108,8 +104,7 @@ foreach inst [$block getInsts] {
     set rows [dict get $strip_rows $pair]
     if {$bist_repeater_place eq "pins"} {
       set pin_box [[lindex $iterms 0] getBBox]
-      set centre [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2,
-        $sram_west + round($bist_repeater_reach * ($sram_east - $sram_west)))}]
+      set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
       lassign [pin_spot $pair $rows $centre [$repeater_master getWidth]] x row
     } else {
       dict incr strip_count $pair

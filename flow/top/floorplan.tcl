@@ -223,20 +223,6 @@ foreach sram $srams {
 create_blockage -soft -region [list [expr {$block_x + $tile_width}] $block_y $east_x [expr {$block_y + $block_height}]]
 create_blockage -soft -region [list $block_x [expr {$block_y + $tile_height}] [expr {$block_x + $block_width}] $north_y]
 
-# Each end of a mouth carries every net that leaves the pair by it, so the
-# strip keeps its cells a length away from both ends and leaves their tracks
-# to those nets.
-if {$strip_end_keepout > 0.0} {
-  foreach {below above} [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams] {
-    set low [expr {[[$below getBBox] yMax] / $micron}]
-    set high [expr {[[$above getBBox] yMin] / $micron}]
-    set west [expr {$column_x - $sram_side_halo}]
-    set east [expr {$column_x + $sram_width + $sram_side_halo}]
-    create_blockage -soft -region [list $west $low [expr {$west + $strip_end_keepout}] $high]
-    create_blockage -soft -region [list [expr {$east - $strip_end_keepout}] $low $east $high]
-  }
-}
-
 # Rows leave the SRAM halos. No cell may stand there, and their rails would
 # tie a stack of vias to every TopMetal1 strap in the halo, which takes
 # Metal3 and Metal5 tracks from the mouths of the pair strips.
@@ -387,30 +373,17 @@ foreach direction {in out} {
 }
 place_edge $west_scan south $block_x [expr {$block_x + $scan_span}]
 place_edge {scan_en clk_core scan_mode} south [expr {$clock_x - 10.0}] [expr {$clock_x + 10.0}]
-# the BIST port's pins stand below the side that holds its registers: the
-# logic column, reaching west under u_tile3, or the east strip
-set bist_spans [dict create \
-  west [list [expr {min($logic_x, $column_edge - $bist_pin_span)}] $column_edge] \
-  east [list [expr {$column_x + $sram_width + $sram_side_halo}] [expr {$core_right - $strip_buffer_lane}]]]
-set scan_end [expr {min($logic_x, [lindex [dict get $bist_spans west] 0])}]
-place_edge $east_scan south [expr {$scan_end - $scan_span}] $scan_end
+# the BIST inputs stand below the write registers in the east strip, the
+# read data below the return path in the logic column, reaching west under
+# u_tile3
+set return_start [expr {min($logic_x, $column_edge - $bist_pin_span)}]
+place_edge $east_scan south [expr {$return_start - $scan_span}] $return_start
 
 set bist_inputs [concat bist_en [port_bits bist_select*] [port_bits bist_address*] bist_write bist_read \
   [port_bits bist_wdata*] [port_bits bist_mask*]]
-place_edge rst_core_n south $scan_end [expr {$scan_end + 10.0}]
-set write_pins [expr {$bist_write_side eq "east" ? "east" : "west"}]
-set return_pins [expr {$bist_return_side eq "east" ? "east" : "west"}]
-lassign [dict get $bist_spans $write_pins] input_start input_end
-lassign [dict get $bist_spans $return_pins] return_start return_end
-if {$write_pins eq "west"} {
-  set input_start [expr {$input_start + 10.0}]
-}
-if {$write_pins eq $return_pins} {
-  set input_end [expr {$input_start + ($input_end - $input_start) * 2.0 / 3.0}]
-  set return_start $input_end
-}
-place_edge $bist_inputs south $input_start $input_end
-place_edge [port_bits bist_rdata*] south $return_start $return_end
+place_edge rst_core_n south $return_start [expr {$return_start + 10.0}]
+place_edge $bist_inputs south [expr {$column_x + $sram_width + $sram_side_halo}] [expr {$core_right - $strip_buffer_lane}]
+place_edge [port_bits bist_rdata*] south $return_start $column_edge
 
 # Metal5 tracks over a tile that its own shapes leave free
 set metal5_pitch 0.42

@@ -137,12 +137,6 @@ foreach tile $tiles {
 
 pdngen
 
-# rail stacks in the pair mouths
-if {$mouth_rail_stacks eq "none"} {
-  source flow/top/mouth_stacks.tcl
-  puts "pdn: [remove_mouth_stacks] shapes of rail stacks taken out of the pair mouths"
-}
-
 global_connect
 set bridges 0
 foreach net_name {VDD VSS} {

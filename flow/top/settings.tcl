@@ -34,14 +34,10 @@ set east_strip 70.0
 set logic_column_min 130.0
 set pair_strip_rows 13
 set pair_strip_fill 1
-set strip_end_keepout 0.0
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 set bist_pin_span 300.0
-set bist_write_side east
-set bist_return_side west
 set bist_fence_span {0.025 0.5}
-set logic_column_units {}
 set bist_write_span {0.0 1.0}
 set capture_inset 6.0
 
@@ -53,7 +49,6 @@ set strap_pitch 90.72
 set sram_strap_width 2.0
 set sram_strap_pitch 27.0
 set sram_strap_offset 5.0
-set mouth_rail_stacks all
 
 # scan
 # chains 0 to 15 belong to the tiles and are joined in the RTL
@@ -90,7 +85,6 @@ set bist_trunk_cell sg13g2_buf_8
 set bist_repeater_cell sg13g2_buf_4
 set bist_repeater_place block
 set bist_repeater_rows 2
-set bist_repeater_reach 0.0
 set bist_trunk_fenced 0
 set bist_trunk_kept 0
 
@@ -129,10 +123,6 @@ set limit_margin 15
 # tracks.
 set layer_adjustment {Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05}
 set groute_hooks {}
-set groute_again 0
-set groute_again_repair 0
-set groute_layer_adjustment {}
-
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
@@ -152,9 +142,4 @@ set abstract_exact_layers {Metal5 TopMetal1}
 # the derivative's own settings
 if {[file exists flow/top/$config.tcl]} {
   source flow/top/$config.tcl
-}
-
-# floorplan attempts, each in a build folder of its own
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
-  source flow/top/variants/$::env(FLOW_VARIANT).tcl
 }

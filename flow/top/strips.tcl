@@ -97,9 +97,10 @@ puts "strips: $placed tile edge registers placed at their tiles' pins"
 # BIST registers and return multiplexer
 # the placer puts the BIST registers that feed all four pairs, and the 4:1
 # multiplexer of the pair read registers, at the centroid of the pairs,
-# inside a pair strip, whose mouth then has to carry every BIST bus. each
-# group is held in a fence instead: a band of the logic column, or
-# the east strip, whose nets enter the pair strips from their east ends.
+# inside a pair strip, whose mouth then has to carry every BIST bus. the
+# write registers are held in a fence over the east strip instead, whose nets
+# enter the pair strips from their east ends, and the return path in a band
+# of the logic column.
 proc cone {iterm members} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -168,8 +169,7 @@ if {[llength $bist_return] < 64} {
   error "strips: the BIST return path has [llength $bist_return] cells, fewer than its 64 registers"
 }
 
-foreach {name side} [list bist_write $bist_write_side bist_return $bist_return_side] {
-  if {$side eq "none"} continue
+foreach {name side} {bist_write east bist_return west} {
   set region [$block findRegion bist_$side]
   if {$region eq "NULL"} {
     set region [odb::dbRegion_create $block bist_$side]
@@ -180,59 +180,6 @@ foreach {name side} [list bist_write $bist_write_side bist_return $bist_return_s
     $group addInst [$block findInst $member]
   }
   puts [format "strips: %d cells of %s fenced on the %s side" [llength [set $name]] $name $side]
-}
-
-# units of the logic column
-# The placer put parts of the combiner, the sequencer, the ports and the BIST
-# control into the pair strips, the only rows inside the SRAM column, where
-# their nets took the tracks at the mouths' ends. The registers of these
-# units and the logic in front of them stay in the logic column instead,
-# beside the BIST return fence, since fences that overlap stop the
-# legalizer.
-if {[llength $logic_column_units]} {
-  set unit_pattern "^([join $logic_column_units |])\\."
-  set members [dict create]
-  set pending {}
-  foreach inst [$block getInsts] {
-    if {![regexp $unit_pattern [$inst getName]] || [$inst getGroup] ne "NULL"} continue
-    if {[$inst findITerm CLK] eq "NULL" && ![string match *_gate.u_cell [$inst getName]]} continue
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-      dict set members [$inst getName] $inst
-    }
-    lappend pending $inst
-  }
-  while {[llength $pending]} {
-    set inst [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [[$input getMTerm] getName] eq "CLK"} continue
-      set net [$input getNet]
-      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set source [$driver getInst]
-        set name [$source getName]
-        if {[dict exists $members $name] || [[$source getMaster] isBlock] || [$source findITerm CLK] ne "NULL" ||
-            [$source getGroup] ne "NULL" || [$source getPlacementStatus] in {FIRM LOCKED}} continue
-        dict set members $name $source
-        lappend pending $source
-      }
-    }
-  }
-  set region [odb::dbRegion_create $block logic_column]
-  set column_spans [list [list [$core yMin] [$core yMax]]]
-  if {$bist_return_side eq "west"} {
-    lassign [dict get $fences west] - fence_low - fence_high
-    set column_spans [list [list [$core yMin] $fence_low] [list $fence_high [$core yMax]]]
-  }
-  foreach span $column_spans {
-    odb::dbBox_create $region $tile_right [lindex $span 0] [expr {$sram_left - $side_halo}] [lindex $span 1]
-  }
-  set group [odb::dbGroup_create $region logic_column]
-  dict for {name inst} $members {
-    $group addInst $inst
-  }
-  puts [format "strips: %d cells of %s fenced in the logic column" [dict size $members] [join $logic_column_units ", "]]
 }
 
 # core reset synchronizer

@@ -1,10 +1,9 @@
-FLOW_VARIANT ?=
 TOP_NAME = $(CONFIG_NAME)_top
-TOP = build/$(TOP_NAME)$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
+TOP = build/$(TOP_NAME)
 TOP_RTL := $(addprefix $(CONFIG_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc tools/layout.tcl \
-	$(if $(CONFIG),$(wildcard flow/top/$(CONFIG).tcl)) $(if $(FLOW_VARIANT),$(wildcard flow/top/variants/*.tcl))
-TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_CONFIG=$(CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) TILE_RESULTS=$(TILE)
+	$(if $(CONFIG),$(wildcard flow/top/$(CONFIG).tcl))
+TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_CONFIG=$(CONFIG) TILE_RESULTS=$(TILE)
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(TOP_SRAM).gds
@@ -45,7 +44,7 @@ endef
 
 $(eval $(call top_stage,2_floorplan,flow/common/floorplan.tcl flow/top/floorplan.tcl,$(TOP)/1_synth.v $(TOP_TILE_VIEWS)))
 $(eval $(call top_stage,3_scan,flow/common/scan.tcl,$(TOP)/2_floorplan.odb))
-$(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl flow/top/mouth_stacks.tcl,$(TOP)/3_scan.odb))
+$(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl,$(TOP)/3_scan.odb))
 $(eval $(call top_stage,5_place,flow/common/place.tcl flow/common/spares.tcl flow/common/spare_sites.py \
 	flow/top/bist_repeaters.tcl,$(TOP)/4_pdn.odb))
 $(eval $(call top_stage,6_cts,flow/common/cts.tcl flow/top/clock.tcl,$(TOP)/5_place.odb))
