@@ -45,9 +45,10 @@ Setup at global route was -0.009 ns (the combiner's saturation into
 ``dac_i[3]``) and hold +0.092 ns, the flow's own figures. The layout was not
 routed further.
 
-The attempts of runs ``geneva16-02`` to ``geneva16-06`` stay as variants of
-the derivative, each written as the settings that it changes, and rebuild
-with ``make CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top`` into a
-build folder of their own. The layouts repeat only at the thread count of
+The attempts of runs ``geneva16-02`` to ``geneva16-06`` were kept as
+variants of the derivative, each written as the settings that it changes,
+and they rebuild as they ran at commit ``5777a6d`` with ``make
+CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top``, each into a build
+folder of its own. The layouts repeat only at the thread count of
 their run: ``THREADS=8`` for all but ``pins`` and ``stacks`` (4) and
 ``reserve0`` (6).

@@ -58,3 +58,7 @@ the placer put into the strips.
 
 Figures are the flow's own at global route, estimated wires. Neither layout
 was routed further.
+
+The trials of this run rebuild as they ran at commit ``5777a6d`` with
+``make CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top``, at the
+thread count that run ``geneva16-02`` gives for each.

@@ -62,3 +62,7 @@ route takes no account of timing, though. On the layout of run
 so it was not adopted. With no reserve on Metal3 and Metal5 the first route
 had no overflow, but the whole route after the repairs found edges with more
 wires than tracks and stopped.
+
+The trials of this run rebuild as they ran at commit ``5777a6d`` with
+``make CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top``, at the
+thread count that run ``geneva16-02`` gives for each.

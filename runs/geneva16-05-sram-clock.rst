@@ -79,3 +79,7 @@ trial). The first layout so adopted (commit ``3737448``, variant ``first``
 since) routed clean at +0.158 ns of setup and
 +0.101 ns of hold at nominal wire capacitance, but its sign-off failed setup
 at the slow corner (run ``geneva16-06``).
+
+The trials of this run rebuild as they ran at commit ``5777a6d`` with
+``make CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top``, at the
+thread count that run ``geneva16-02`` gives for each.

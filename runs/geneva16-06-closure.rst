@@ -139,3 +139,7 @@ across the tiles' registers is 0.099 and 0.085 ns.
 Overflow against the adjusted capacity was not brought to zero. No attempt
 left an edge without a free track in the adopted flow, and every routed
 trial ended with no router violation.
+
+The trials of this run rebuild as they ran at commit ``5777a6d`` with
+``make CONFIG=geneva16 TILE_VARIANT=low FLOW_VARIANT=NAME top``, at the
+thread count that run ``geneva16-02`` gives for each.

@@ -18,7 +18,7 @@ fenced in the south half of the logic column, the BIST pins moved from under
 the SRAM column to below ``u_tile3`` and the logic column, and Metal3 and
 Metal5 kept 85% and 90% of their tracks. The run below is that state, as
 ``make top FLOW_VARIANT=column TILE_VARIANT=wide`` rebuilds it up to global
-route.
+route at commit ``ff3e786``, the commit of this record.
 
 ::
 

@@ -8,7 +8,8 @@ path, in an east strip of 130 um, and puts the BIST input and read pins on
 the south edge below it, so that the BIST buses enter the strips from the
 east and the functional nets leave to the west. The logic column shrinks to
 85 um. The tile keeps its first outline (``make top FLOW_VARIANT=east
-TILE_VARIANT=wide``).
+TILE_VARIANT=wide``). That command rebuilds the run as it ran at commit
+``ff3e786``, the commit of this record.
 
 ::
 

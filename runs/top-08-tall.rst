@@ -8,7 +8,8 @@ the same 68% lets the block fill the height that the width gives. The floorplan
 document derives the aspect (0.86), and run tile-03 built the tile at
 705.60 x 608.58 um, which saves 88 um of width. This attempt keeps the BIST
 port of run top-07 in the east strip, widened to 150 um, with a logic column
-of 100 um (``make top FLOW_VARIANT=tall``).
+of 100 um (``make top FLOW_VARIANT=tall``). That command rebuilds the run as
+it ran at commit ``ff3e786``, the commit of this record.
 
 The first try lost 640 rows in the power-grid step (``PDN-0253``, slivers of
 rows that no strap can reach) and failed placement: with the tile's straps
