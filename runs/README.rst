@@ -464,3 +464,13 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``flow-02-trial-options``
+     - all five levels, commit ``ce2a4be``
+     - every layout stage rebuilt, DEF and GDS hashes against the release
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
