@@ -32,7 +32,8 @@ mended in the flow rather than by hand:
    * - ``top-tl3``
      - port buffer missing on ``rst_core_n``
      - timing repair put the tile reset multiplexer on the port's net
-     - ``set_opt_config -keep_port_buffers 1`` before the top's placement
+     - port buffers kept by the later repairs, set before the top's placement
+       (``keep_port_buffers``)
    * - ``top-tl4``
      - capacitance, one buffer at 308.9 fF (at most 300) at the slow corner
      - the flow extracts at nominal wires, which the slow corner reads 12% higher
