@@ -1,3 +1,5 @@
+source tools/layout.tcl
+
 set level $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
@@ -47,7 +49,6 @@ set spare_cells {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_tie_fanout 8
-set spare_tie_place end
 set spare_clock_port clk_core
 set spare_pitch 110.0
 set spare_reach 100.0
@@ -94,7 +95,7 @@ proc read_constraints {} {
 # the top 649 ohm against the sign-off's 1831). The LEF's values are set again.
 proc set_kit_rc {} {
   source $::platform/setRC.tcl
-  set_extraction_rules_file $::rc_rules
+  use_extraction_rules $::rc_rules
   set channel [open $::tech_lef]
   set text [read $channel]
   close $channel
