@@ -98,18 +98,26 @@ if {$sram_clock_tap eq "capture_gate"} {
     if {$gate eq "NULL"} {
       error "clock: no capture gate [format $capture_gate_name $pair]"
     }
-    # a net that already has the fanout limit's loads gives the tap from
-    # its driver's input, one level up the tree
+    # A net that already has the fanout limit's loads gives the tap from its
+    # driver's input, one level up the tree, and sram_clock_tap_levels takes
+    # the tap that many levels further up from the first net with room.
     set source_net [[$gate findITerm $capture_gate_clock_pin] getNet]
-    while {[llength [lsearch -all [lmap load [$source_net getITerms] { $load isInputSignal }] 1]] >= $cts_max_fanout} {
+    set climbs 0
+    while {1} {
+      set full [expr {[llength [lsearch -all [lmap load [$source_net getITerms] { $load isInputSignal }] 1]] >= $cts_max_fanout}]
+      if {!$full && $climbs == $sram_clock_tap_levels} break
+      if {!$full} {
+        incr climbs
+      }
       set driver [lsearch -inline -all -not [lmap load [$source_net getITerms] {
         expr {[$load isOutputSignal] ? [$load getInst] : ""}
       }] ""]
       if {[llength $driver] != 1 || [[lindex $driver 0] findITerm A] eq "NULL"} {
-        error "clock: the capture gate of pair $pair hangs on a full net without a buffer before it"
+        error "clock: the capture gate of pair $pair hangs on a net without a buffer before it"
       }
       set source_net [[[lindex $driver 0] findITerm A] getNet]
     }
+    puts "clock: pair $pair SRAM clock tap on [$source_net getName], $climbs levels above the first net with room"
     set tap [odb::dbInst_create $block $tap_master sram_clock_$pair]
     set tap_net [odb::dbNet_create $block sram_clock_net_$pair]
     $tap_net setSigType CLOCK

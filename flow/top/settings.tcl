@@ -110,6 +110,7 @@ set cts_max_skew 0.15
 set cts_max_fanout 8
 set tile_clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set sram_clock_tap leaves
+set sram_clock_tap_levels 0
 set sram_clock_buffer sg13g2_buf_8
 set capture_gate_name {g_pair\[%s\].u_table_pair.u_capture_gate.u_cell}
 set capture_gate_clock_pin CLK
