@@ -724,3 +724,93 @@ stacks, or the setup and hold of the paths into the SRAM pins.
      - The tap climbs one level up the tree where the net already has eight
        loads, as pair 3's did in the adopted layout.
      - ``flow/top/clock.tcl``, sign-off electrical check
+
+Review of the 165 MHz grade
+---------------------------
+
+The grade's plan (specification, The 165 MHz grade, with the floorplan
+document's derivative section and the worst paths of release 1.3) was worked
+through against the requirements before the grade's first layout. The cases
+were timed on release 1.3's routed layouts at 6.06 ns, which miss by
+0.431 ns in the tile and 0.410 ns in the top at the slow corner. The review
+found no fault in the one-cycle SRAM read against the SRAM inputs (every pair
+has room for an earlier SRAM clock), hold into the SRAMs (at least
++0.089 ns, which an earlier SRAM clock only raises), the advance enable and
+strobe in flat timing (+0.504 ns and more at the tile pins), the BIST and
+scan ports (+0.047 ns and more), the crossing and reset bounds (+2.865 ns and
+more), the clock tree (2.093 ns of insertion delay, 0.099 ns of skew), the
+static IR drop (about 0.6% at the higher current, an estimate), the latency
+and the earliest strobe after a load, or the drop-in's die, pins and straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-9
+     - The tile misses on its inputs, not in its arithmetic. With the
+       derivative's budgets, ``strobe`` (1.5 ns) reaches
+       ``phase[31]`` of scatterer 2 through the retune multiplexer and the
+       carry chain at -0.431 ns, and ``rst_core_n`` (2.5 ns) reaches the
+       root clock gate, which stands 1.2 ns ahead of the registers, at
+       -0.297 ns. The accumulator loop itself has +1.092 ns. The top
+       delivers both far inside the budgets (0.54 and 1.23 ns).
+     - high
+     - The two budgets lose the 0.607 ns by which the period shrinks, to
+       0.893 and 1.893 ns, so that the tile keeps the time inside that it
+       has at 150 MHz. The advance enable keeps 1.5 ns.
+     - sign-off of ``geneva16_165_tile``, the top's timing through the
+       tile's view, ``make checks CONFIG=geneva16_165`` (flat timing of
+       the broadcast paths)
+   * - D-10
+     - The load bus reaches ``u_tile3/load_word[62]`` 4.7 ns after the
+       top's mean clock, against the tile's budget of 2.5 ns, with
+       +0.086 ns left in flat timing at 6.06 ns. The tile has +2.250 ns on
+       its load inputs, so a tile laid out again could lengthen them and
+       still pass its own sign-off.
+     - medium
+     - The budget stays. The grade's tile keeps the derivative's load path,
+       the top times the load pins through the tile's view, whose setup
+       arcs carry the tile's own paths, and the repair at 6.06 ns sizes the
+       drivers of the bus.
+     - the top's sign-off at 6.06 ns, flat timing of ``load_*`` at all four
+       tiles (``make checks CONFIG=geneva16_165``)
+   * - D-11
+     - The die is fixed, and the mirrored tiles' straps stay on the top's
+       TopMetal1 grid only if the tile grows about the vertical channel, so
+       the logic column gives the full growth. It has 1.52 um above its
+       least width of 125 um, which allows 0.24% more cell area at 68%.
+       The plan gave no area allowance.
+     - medium
+     - The grade's tile keeps the derivative's core of 621.60 x 563.22 um,
+       and its utilization is read from the floorplan.
+     - ``make check-utilization CONFIG=geneva16_165``, the floorplan's
+       strap alignment in every orientation
+   * - D-12
+     - Both combiner stages miss at 6.06 ns on release 1.3's layout: stage
+       10 by 0.234 ns and stage 11 by 0.410 ns. In stage 11, four small
+       cells in the strips of pairs 1 and 2 take 2.16 ns of the 5.43 ns
+       to carry the sum across the SRAM column to the DAC register.
+     - medium
+     - Synthesis and the repairs at the grade's period size the crossing,
+       one buffered net from the logic column to the east strip.
+     - sign-off of ``geneva16_165_top``, paths into ``u_combiner``
+   * - D-13
+     - The plan said that the reset bounds follow the period in both modes,
+       while the shift mode constraints bound the resets by 25 ns, half the
+       shift period.
+     - low
+     - The specification states the shift mode's reset bound as the
+       constraints give it.
+     - reading of the constraints
+   * - D-14
+     - Release 1.3's tile and the grade's tile would share the macro and
+       GDS cell ``geneva16_tile`` with different outlines and timing.
+     - low
+     - The grade's tile is ``geneva16_165_tile``. Only the top keeps the
+       derivative's name, for the drop-in.
+     - the grade's hand-off (cell names of its GDS and LEF)
