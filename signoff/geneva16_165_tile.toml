@@ -22,6 +22,10 @@ input_ns = [0.0, 0.893]
 name = ["rst_core_n"]
 input_ns = [0.0, 1.893]
 
+# the workload's activity at the grade's clock
+[power]
+workload = "+test=workload +seed=1 +period_ns=6.06"
+
 [files]
 synth = "build/geneva16_165_tile/1_synth.v"
 def = "build/geneva16_165_tile/final.def"

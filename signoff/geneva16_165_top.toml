@@ -13,6 +13,10 @@ name = "shift"
 sdc = ["constraints/geneva_top.shift.sdc"]
 vars = { CORE_PERIOD = "6.06" }
 
+# the workload's activity at the grade's clock
+[power]
+workload = "+test=workload +seed=1 +period_ns=6.06"
+
 [vars]
 layout = "build/geneva16_165_top/final"
 
