@@ -66,6 +66,13 @@ $(TILE)/views/$(TILE_NAME)_%.lib: $(TILE)/final.odb $(TILE)/views/$(TILE_NAME).s
 	$(TILE_ENV) VIEW=$* $(PNR_RUN) flow/common/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
 		|| { tail -20 $(TILE)/logs/views_$*.log; exit 1; }
 
+# the worst setup path of each class of the tile's paths, at the slow corner of a stage; a report, not a check
+TILE_TIMING_STAGE ?= final
+.PHONY: path-classes-tile
+path-classes-tile: $(TILE)/$(TILE_TIMING_STAGE).odb
+	@$(TILE_ENV) STAGE=$(TILE_TIMING_STAGE) MODE=func CORNER=slow TIMING_REPORT=flow/tile/path_classes.tcl \
+		$(PNR_RUN) flow/common/timing.tcl 2>&1 | grep '^path class:\|rror'
+
 # the routed netlist against the RTL
 .PHONY: equiv-tile
 equiv-tile: $(TILE)/final.v

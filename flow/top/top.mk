@@ -112,6 +112,12 @@ TOP_MOUTH_STAGE ?= 7_groute
 mouths-top: $(TOP)/$(TOP_MOUTH_STAGE).odb
 	$(TOP_ENV) STAGE=$(TOP_MOUTH_STAGE) $(PNR_RUN) flow/top/mouths.tcl 2>&1 | grep '^mouths:'
 
+# the worst setup path of each class of the top's paths, at the slow corner of a stage; a report, not a check
+.PHONY: path-classes-top
+path-classes-top: $(TOP)/$(TOP_TIMING_STAGE).odb
+	@$(TOP_ENV) STAGE=$(TOP_TIMING_STAGE) MODE=func CORNER=slow TIMING_REPORT=flow/top/path_classes.tcl \
+		$(PNR_RUN) flow/common/timing.tcl 2>&1 | grep '^path class:\|rror'
+
 # the worst SRAM read of each pair, at both corners of a stage; a report, not a check
 .PHONY: sram-reads
 sram-reads: $(TOP)/$(TOP_TIMING_STAGE).odb
