@@ -18,6 +18,7 @@ TOP_SIGNAL_LAYER = {"tile": "Metal4", "top": "Metal5"}
 FORBIDDEN_LAYER = "TopMetal2"
 TILE_CLOCK_REACH_UM = 40.0
 MODULES = {"tile": "geneva_tile", "top": "geneva_top"}
+LEVELS = dict(MODULES)
 
 
 class FactsError(Exception):
@@ -124,7 +125,7 @@ def utilization(facts, failures):
     print(f"figure: {facts.level}_utilization_pct = {100 * used:.1f}")
     print(f"figure: {facts.level}_utilization_with_spares_pct = {100 * facts.cell_area / free:.1f}")
     if abs(used - target) > TOLERANCE + 1e-9:
-        failures.append((f"{MODULES[facts.level]}-utilization",
+        failures.append((f"{LEVELS[facts.level]}-utilization",
                          f"{facts.level}: utilization {100 * used:.1f}% is off the {100 * target:.0f}% target "
                          f"by more than {100 * TOLERANCE:.0f} points"))
 
@@ -396,9 +397,11 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--tile-module", default=MODULES["tile"])
     parser.add_argument("--top-module", default=MODULES["top"])
+    parser.add_argument("--top-level", help="the top's level name, which keys its pending rows; default: its module")
     parser.add_argument("--pin-halo", type=float, default=SRAM_HALO_UM["pin"])
     arguments = parser.parse_args()
     MODULES.update(tile=arguments.tile_module, top=arguments.top_module)
+    LEVELS.update(tile=arguments.tile_module, top=arguments.top_level or arguments.top_module)
     SRAM_HALO_UM["pin"] = arguments.pin_halo
     check = "utilization" if arguments.kind == "utilization" else "floorplan-targets"
     failures = []
