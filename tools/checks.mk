@@ -103,13 +103,13 @@ check-utilization:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py utilization $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_MODULE)
+		--tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_MODULE) --top-level $(CHECK_TOP_NAME)
 
 check-floorplan:
 	@rm -rf $(CHECKS)/floorplan && mkdir -p $(CHECKS)/floorplan
 	@$(foreach level,$(CHECK_LEVELS),$(call floorplan_facts,$(level)))
 	@$(CHECK_PYTHON) flow/checks/floorplan.py targets $(foreach level,$(CHECK_LEVELS),$(CHECKS)/floorplan/$(level).facts) \
-		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_MODULE) \
+		--interface doc/interface.rst --liberty $(CHECK_LIBERTY) --tile-module $(CHECK_TILE_NAME) --top-module $(CHECK_TOP_MODULE) --top-level $(CHECK_TOP_NAME) \
 		--pin-halo $(CHECK_PIN_HALO)
 
 # scan shift through every chain of the final netlists
