@@ -39,7 +39,7 @@ $(eval $(call tile_stage,3_scan,flow/common/scan.tcl,$(TILE)/2_floorplan.odb))
 $(eval $(call tile_stage,4_pdn,flow/tile/pdn.tcl,$(TILE)/3_scan.odb))
 $(eval $(call tile_stage,5_place,flow/common/place.tcl flow/common/spares.tcl flow/common/spare_sites.py,$(TILE)/4_pdn.odb))
 $(eval $(call tile_stage,6_cts,flow/common/cts.tcl,$(TILE)/5_place.odb))
-$(eval $(call tile_stage,7_groute,flow/common/groute.tcl,$(TILE)/6_cts.odb))
+$(eval $(call tile_stage,7_groute,flow/common/groute.tcl flow/tile/input_diodes.tcl,$(TILE)/6_cts.odb))
 $(eval $(call tile_stage,8_droute,flow/common/droute.tcl,$(TILE)/7_groute.odb))
 $(eval $(call tile_stage,final,flow/common/finish.tcl,$(TILE)/8_droute.odb))
 

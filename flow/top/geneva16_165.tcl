@@ -6,3 +6,11 @@ source flow/top/geneva16.tcl
 # inputs keep more than 0.5 ns of setup, so the SRAM clocks are tapped one
 # level further up the tree than the derivative's, about 0.2 ns earlier.
 set sram_clock_tap_levels 1
+
+# routing
+# 60% of the SRAM inputs' slew limit, which the routed layout of run
+# geneva16_165-02 exceeded at 0.676 ns on a pin whose placement estimate had
+# been 0.5 ns
+set groute_hooks {flow/top/mouth_capacity.tcl flow/top/sram_pin_buffers.tcl}
+set sram_pin_slew 0.35
+set sram_pin_buffer sg13g2_buf_2

@@ -49,7 +49,8 @@ $(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl,$(TOP)/3_scan
 $(eval $(call top_stage,5_place,flow/common/place.tcl flow/common/spares.tcl flow/common/spare_sites.py \
 	flow/top/bist_repeaters.tcl,$(TOP)/4_pdn.odb))
 $(eval $(call top_stage,6_cts,flow/common/cts.tcl flow/top/clock.tcl,$(TOP)/5_place.odb))
-$(eval $(call top_stage,7_groute,flow/common/groute.tcl flow/top/mouth_capacity.tcl flow/top/mouth_stacks.tcl,$(TOP)/6_cts.odb))
+$(eval $(call top_stage,7_groute,flow/common/groute.tcl flow/top/mouth_capacity.tcl flow/top/mouth_stacks.tcl \
+	flow/top/sram_pin_buffers.tcl,$(TOP)/6_cts.odb))
 $(eval $(call top_stage,8_droute,flow/common/droute.tcl,$(TOP)/7_groute.odb))
 $(eval $(call top_stage,9_eco,flow/top/eco.tcl,$(TOP)/8_droute.odb))
 $(eval $(call top_stage,final,flow/common/finish.tcl,$(TOP)/9_eco.odb))
