@@ -11,6 +11,18 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 remove_fillers
 repair_routed_design $eco_setup_margin $eco_hold_margin $limit_margin $rc_rules $eco_wire_share
 
+# The timing repairs of the routed design keep only the cells' own limits,
+# so a level can take its limits, with their margin, once more on the
+# extracted wires and route the nets that this changes.
+if {$eco_limit_repair} {
+  extract_parasitics -ext_model_file $rc_rules
+  global_route -start_incremental
+  repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/9_eco_drc.rpt -verbose 1
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement

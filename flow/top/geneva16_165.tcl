@@ -14,3 +14,8 @@ set sram_clock_tap_levels 1
 set groute_hooks {flow/top/mouth_capacity.tcl flow/top/sram_pin_buffers.tcl}
 set sram_pin_slew 0.35
 set sram_pin_buffer sg13g2_buf_2
+
+# repair on the routed design
+# the timing repairs left a scan net of 268 fF behind a sg13g2_buf_1, whose
+# limit of 300 fF it passed at the slow corner's spread
+set eco_limit_repair 1
