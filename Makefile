@@ -291,11 +291,12 @@ reset-depth:
 # the worst setup and hold paths of each level, quoted from the sign-off's
 # timing reports as reStructuredText for a run record; a report, not a check
 PATH_RUNS ?= build/signoff-run
+PATH_TILE ?= geneva_tile
 PATH_TOP ?= geneva_top_eco
 .PHONY: path-excerpts
 
 path-excerpts:
-	@$(PYTHON) flow/common/path_excerpts.py --tile $(PATH_RUNS)/geneva_tile --top $(PATH_RUNS)/$(PATH_TOP)
+	@$(PYTHON) flow/common/path_excerpts.py --tile $(PATH_RUNS)/$(PATH_TILE) --top $(PATH_RUNS)/$(PATH_TOP)
 
 # coupled capacitance of the top's clock nets in its final extraction; a report, not a check
 COUPLING_LAYOUT ?= $(TOP)

@@ -341,13 +341,13 @@ def level_section(level, folder):
 
 def main():
     parser = argparse.ArgumentParser(description="worst-path excerpts of both levels from their sign-off reports")
-    parser.add_argument("--tile", required=True, help="sign-off output folder of geneva_tile")
-    parser.add_argument("--top", required=True, help="sign-off output folder of geneva_top")
+    parser.add_argument("--tile", required=True, help="sign-off output folder of the tile, named after its level")
+    parser.add_argument("--top", required=True, help="sign-off output folder of the top, named after its level")
     arguments = parser.parse_args()
     out = []
     try:
-        out += level_section("geneva_tile", arguments.tile)
-        out += level_section("geneva_top", arguments.top)
+        out += level_section(os.path.basename(os.path.normpath(arguments.tile)), arguments.tile)
+        out += level_section(os.path.basename(os.path.normpath(arguments.top)), arguments.top)
     except Unreadable as error:
         sys.exit(f"path excerpts: {error}")
     while out and not out[-1]:
