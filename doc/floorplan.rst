@@ -998,3 +998,34 @@ at least two modules within 100 um. The BIST write trees (138 trunk buffers and 
 and the core reset synchronizer at the middle of the logic column are built
 as in release 1.2. The tile has four chains of at most 356 flops, the top
 four of at most 348 and one ring chain of 132.
+
+The 165 MHz grade
+-----------------
+
+The grade keeps the derivative's floorplan whole: the die of
+2,365.92 x 1,183.14 um, the tile outline of 631.20 x 570.78 um with the
+derivative's core, the SRAM column, the mouths, the strips and the grid.
+The logic column has 1.52 um above its least width, and a wider tile would
+take it all, so the tile's core is held rather than sized from its cells
+(design review, D-11). The grade's tile reads 68.1% at the floorplan and
+70.6% placed.
+
+Three settings differ, each for the grade alone:
+
+* Each pair's SRAM clock tap hangs one level further up the tree than the
+  derivative's, about 0.2 ns earlier, so the SRAMs run 0.49 to 0.53 ns ahead
+  of the read registers at the slow corner. The worst SRAM reads are +0.236
+  to +0.310 ns at 6.06 ns, and the SRAM inputs keep at least +0.225 ns of
+  setup (runs ``geneva16_165-02`` and ``geneva16_165-03``).
+* Each SRAM input whose placed slew is above 0.35 ns gets a buffer at the
+  pin, since the pair's gate in front of it passes on the slow edges of the
+  broadcast behind it. Two pins were buffered.
+* Each tile input has a diode beside its pin, and the routed repair of the
+  top takes the limits once more on the extracted wires.
+
+The grade's global route ends with 627 tracks of overflow at the first
+route and 431 after the repairs, against 124 and 261 for release 1.3, most
+of it outside the mouths (368 and 177) and the rest at the west ends of the
+three upper mouths (``make mouths-top CONFIG=geneva16_165``). Detailed
+routing ends with no violation. The cause of the larger overflow was not
+traced.

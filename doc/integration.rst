@@ -831,3 +831,80 @@ shift-mode bound on the reset paths reads 0.583 ns optimistic on the tile of
 release 1.3, where the 20-target tile's reads 0.738 ns, so a bound of that
 kind into the derivative tile needs that margin (run
 ``handoff-04-reset-arc``).
+
+The 165 MHz grade
+-----------------
+
+The grade ``geneva16_165`` is the 16-target derivative closed at
+``clk_core`` of 6.06 ns in functional mode (specification, The 165 MHz
+grade). It is delivered as ``geneva16_top``, the derivative's module and
+macro name, so it takes the derivative's place on the chip with the same
+instance, ports and netlist connections. It contains four tiles
+``geneva16_165_tile``, a name of their own, since they differ from release
+1.3's tiles. Function, ports, pin sides, resets, modes, scan and BIST, and
+the port budgets in ns at the top's boundary are those of the derivative.
+
+``make handoff-geneva16_165`` builds the grade's views into
+``build/handoff165/``, with the same set of files and manifest as
+``make handoff``, the files named after the grade's levels
+(``geneva16_165_tile``, ``geneva16_165_top``). The constraint files of both
+levels are written back at the grade's period: ``clk_core`` at 6.06 ns in
+functional mode and the bounds of the clock crossings and of the reset ports
+at 6.06 ns, with shift mode as for the derivative.
+
+The top drops into the derivative's place. ``make check-drop-in
+CONFIG=geneva16_165`` compares the grade's top abstract with release 1.3's
+and found its outline, 731 signal pins in the same order and at the same
+positions, and 65 TopMetal1 straps on the same grid all equal (run
+``release-1.4``). The figures files give the same outline, strap pitch and
+offsets as in The 16-target derivative above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Grade
+   * - ``clk_core``, functional mode
+     - 6.667 ns (150 MHz)
+     - 6.06 ns (165 MHz)
+   * - Tile, module and macro
+     - ``geneva16_tile``
+     - ``geneva16_165_tile``, the same outline of 631.20 x 570.78 um
+   * - Tile input budgets inside the top, ``strobe`` and ``rst_core_n``
+     - 1.5 and 2.5 ns after the mean clock at the tile
+     - 0.893 and 1.893 ns
+   * - Diodes at the tile's signal inputs
+     - none
+     - one beside each of the 103, carried in the abstract
+   * - ``clk_core`` latency in the top's views at a 0.1 ns transition
+     - 1.001 to 1.948 ns slow, 0.497 to 0.855 ns fast
+     - 0.905 to 1.779 ns slow, 0.408 to 0.786 ns fast
+   * - ``clk_ring`` latency in the top's views
+     - 0.433 to 0.475 ns slow, 0.191 to 0.220 ns fast
+     - 0.507 to 0.533 ns slow, 0.226 to 0.244 ns fast
+   * - Power on the workload, at the typical corner
+     - 40.54 mW at 150 MHz, 907 pJ per advancing cycle
+     - 42.40 mW at 165 MHz, 909 pJ per advancing cycle
+   * - Static IR drop of the top, worst rail
+     - 0.54%
+     - 0.79%
+   * - Worst setup and hold of the top at sign-off
+     - +0.255 ns (slow), +0.085 ns (fast)
+     - +0.212 ns (slow), +0.096 ns (fast)
+
+The grade tile's views give a ``clk_core`` latency of 1.096 to 1.186 ns
+slow and 0.468 to 0.538 ns fast at a 0.1 ns transition. The timing views
+are written as for the derivative, one corner a session, from constraints
+without driving cells. A chip that times the grade must
+load its views at 6.06 ns: the tile's views state the tile's shortest clock
+period, and the top's views hold the arcs of the grade's layout. The views
+of release 1.3 do not stand for the grade. Power rises with the clock at
+about the same energy per advancing cycle (run ``power-08-grade``), so a
+chip grid sized for release 1.3 sees 4.6% more current from the block on
+the same workload.
+
+The kit's whole DRC deck and its antenna decks on the grade's GDS are
+reported in run ``drc-04-kit-deck-geneva16_165``. Through the grade tile's
+slow view the shift-mode bound on the reset paths reads 0.534 ns optimistic,
+as the derivative's view does (the pending list gives the figures).

@@ -474,3 +474,43 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``geneva16_165-01-first-pass``
+     - grade tile and top, commit ``70e8280``
+     - routed; tile sign-off, working folder
+     - +0.270, +0.069 (flow at the spread)
+     - 0
+     - +0.030, +0.089 (flow)
+     - not read
+     - 0
+     - 20,747 and 11,937
+     - not read
+   * - ``geneva16_165-02-sram-taps``
+     - grade top, commit ``127b472``
+     - sign-off, working folder
+     - +0.097 (sign-off)
+     - 0
+     - +0.100
+     - not read
+     - 0; antenna 2 nets, slew 1 pin
+     - 11,643
+     - not read
+   * - ``geneva16_165-03-closure``
+     - grade tile and top, commit ``6ab3c9d``
+     - sign-off, working folder
+     - +0.259, +0.212
+     - 0
+     - +0.055, +0.096
+     - tile 6, 3; top 627, 431 (release 1.3: 124, 261)
+     - 0
+     - 20,856 and 11,713
+     - 270,841 and 196,080
+   * - ``power-08-grade``
+     - grade tile and top, layouts of run ``geneva16_165-03``
+     - power report on the sign-off output
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
