@@ -809,19 +809,18 @@ same cycles:
   multiplexer and the wire, as in release 1.3 but further.
 * The paths into the SRAM pins (address, data, mask and enables) lose what
   the SRAM clock gains. Their selects come from the sequencer and the BIST
-  controller in the logic column, so the selects that steer a pair's SRAM
-  inputs and its read multiplexer are kept as copies in the pair's own
-  strip, each loaded with the same value in the same cycle as the original.
+  controller in the logic column and cross to the pair strips as buffered
+  nets, which the repairs size for the grade's period, as they do the BIST
+  bank select into each pair's read multiplexer. No register is copied.
   The SRAM clock is moved, never the read register's, because the load bus
   from the read register to the tiles has little room left.
 * Tile arithmetic (the phase-to-amplitude step, tone and mixer products and
   sums) is synthesized and repaired at 6.06 ns. Where a stage is still short,
   its logic is restructured inside the stage.
-* The combiner's stage 10 adds the tile outputs beside the tiles, and stage
-  11 crosses the SRAM column to the DAC register in the east strip. The sums,
-  the rounding and the saturation are placed in the logic column, so that the
-  crossing is a buffered bus on the upper layers and not a chain of gates in
-  the pair strips.
+* The combiner's stage 10 adds the tile outputs between the tiles, and
+  stage 11 crosses the SRAM column to the DAC register in the east strip.
+  The repairs at the grade's period drive that crossing with a buffer where
+  release 1.3's layout carried it through small gates in the pair strips.
 * The advance enable and the strobe keep their stage 2 copies at each
   tile's pin edge, and still reach every register and clock gate of the four
   tiles in one cycle.

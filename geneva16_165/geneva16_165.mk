@@ -12,3 +12,7 @@ geneva16_165: geneva16_165-sources
 signoff-geneva16_165: geneva16_165
 	signoff run signoff/geneva16_165_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_165_tile
 	signoff run signoff/geneva16_165_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_165_top
+
+# the README's layout picture, the grade top's, scaled down from its own
+doc/geneva16_165_layout.png: build/geneva16_165_top/final.png
+	convert $< -resize 600x -colors 64 $@
