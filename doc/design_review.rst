@@ -725,6 +725,54 @@ stacks, or the setup and hold of the paths into the SRAM pins.
        loads, as pair 3's did in the adopted layout.
      - ``flow/top/clock.tcl``, sign-off electrical check
 
+Review of release 1.3
+---------------------
+
+The flow, records and README of release 1.3 were read against the
+requirements before the grade's work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-16
+     - The README had grown to 12.4 kB with two releases' tables, the full
+       open-item list and the history.
+     - low
+     - One table of the current releases side by side, earlier releases in
+       a line each, the history in the release note (8.1 kB).
+     - the README
+   * - R-17
+     - The layout scripts used commands and options that are the layout
+       program's own (the routed-design repair with its wire share, the
+       extraction rules file, the optimizer's port-buffer option, the tree
+       builder's skew bound), while the tools' README said that the scripts
+       keep to OpenROAD's commands.
+     - medium
+     - Every such use, eight in all, found with each program's own help,
+       stands in a procedure of the tools' layout file, which the README
+       lists. Every released DEF and GDS kept its hash.
+     - run ``flow-01-tool-commands``
+   * - R-18
+     - The production flow held 23 settings files of rejected outline trials
+       and the options that only they set.
+     - medium
+     - Files and options removed; each trial's record names the commit at
+       which it rebuilds as it ran. Every released DEF and GDS kept its
+       hash.
+     - run ``flow-02-trial-options``
+   * - R-19
+     - Release 1.3's record described its worst paths but quoted none.
+     - low
+     - The release record quotes the worst setup path at the slow corner
+       and the worst hold path at the fast corner of each grade level.
+     - run record ``release-1.4``
+
 Review of the 165 MHz grade
 ---------------------------
 

@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the 165 MHz grade of the 16-target derivative,
+``geneva16_165_tile`` and ``geneva16_165_top``, built by
+``make geneva16_165`` from the derivative's patched copy of the sources with
+``clk_core`` at 6.06 ns in functional mode (specification, The 165 MHz
+grade). Its top is the module and macro ``geneva16_top`` with release 1.3's
+die, pins and TopMetal1 straps, so it takes the derivative's place on the
+chip. The RTL is the derivative's, with the tile renamed:
+
+* The tile's budgets for ``strobe`` and ``rst_core_n`` give up the 0.607 ns
+  by which the period shrinks, and the tile keeps its time inside (design
+  review, D-9).
+* Each pair's SRAM clocks are tapped one level further up the tree, 0.49 to
+  0.53 ns ahead of the read registers, and SRAM inputs with slow edges get a
+  buffer at the pin (runs ``geneva16_165-02`` and ``geneva16_165-03``).
+* Each tile input has an antenna diode beside its pin, and the top's routed
+  repair takes the limits once more on the extracted wires.
+
+The sign-off of ``make signoff`` on commit ``654779f`` and the release runs
+of both grade levels gave SIGNOFF PASS (run record ``release-1.4``).
+``make handoff-geneva16_165`` writes its views into ``build/handoff165/``,
+and the integration notes give what differs from release 1.3. The kit's
+whole DRC deck and its antenna decks ran on its GDS (run
+``drc-04-kit-deck-geneva16_165``). Power on the workload is 42.40 mW at
+165 MHz against 40.54 mW at 150 MHz, the same energy per advancing cycle
+within 0.3% (run ``power-08-grade``).
+
+The flow was cleaned up before the grade (design review, R-17 and R-18):
+the layout program's own commands stand behind ``tools/``, and the options
+and settings files that only rejected trials used are gone. Every released
+level's DEF and GDS kept its hash across both changes (runs
+``flow-01-tool-commands`` and ``flow-02-trial-options``). Releases 1.0 to 1.3
+stay buildable.
+
 Release 1.3
 -----------
 
@@ -487,3 +523,8 @@ the hashes in run record ``eco-01-base``.
 Release 1.3 rebuilds from commit ``00621a1`` with ``make geneva16`` and signs
 off with ``make signoff THREADS=8``, which signs off the 20-target levels too
 (run record ``release-1.3``).
+
+Release 1.4 rebuilds from commit ``654779f`` with ``make geneva16_165`` and
+signs off with ``make signoff THREADS=8``, which signs off every earlier
+level too (run record ``release-1.4``). Releases 1.2 and 1.3 rebuild from it
+to the same DEF and GDS.
