@@ -1,8 +1,6 @@
 GENEVA16_PATCHES = geneva16/rtl.patch eco/dac_range_tb.patch geneva16/tb.patch
 GENEVA16_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/*/*.v tb/*/*.sv) design.json designs/geneva_tile.json
 
-.PHONY: geneva16 signoff-geneva16
-
 # The sources of a configuration in a copy of its own, with its patches
 # applied in order, and its design descriptions.
 # $(call patched_sources,CONFIG,PATCHES,DESIGN_OPTIONS)
@@ -25,18 +23,25 @@ build/$(1)/src/%: build/$(1)/design.json ;
 $(1)-sources: build/$(1)/design.json
 endef
 
+# Both levels of a configuration through the same flow, in build folders of
+# their own, their sign-off, and the layout picture of its top for the
+# documents, scaled down from its own.
+# $(call configuration_targets,CONFIG)
+define configuration_targets
+.PHONY: $(1) signoff-$(1)
+
+$(1): $(1)-sources
+	$$(MAKE) --no-print-directory CONFIG=$(1) tile top
+
+signoff-$(1): $(1)
+	signoff run signoff/$(1)_tile.toml -j 8 $$(SIGNOFF_FLAGS) --out build/signoff-run/$(1)_tile
+	signoff run signoff/$(1)_top.toml -j 8 $$(SIGNOFF_FLAGS) --out build/signoff-run/$(1)_top
+
+doc/$(1)_layout.png: build/$(1)_top/final.png
+	convert $$< -resize 600x -colors 64 $$@
+endef
+
 # the sources with the size, the names and the DAC range changed; the bench
 # takes the DAC cases and model of release 1.2 as they are
 $(eval $(call patched_sources,geneva16,$(GENEVA16_PATCHES)))
-
-# both levels through the same flow, in build folders of their own
-geneva16: geneva16-sources
-	$(MAKE) --no-print-directory CONFIG=geneva16 tile top
-
-signoff-geneva16: geneva16
-	signoff run signoff/geneva16_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_tile
-	signoff run signoff/geneva16_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/geneva16_top
-
-# the README's layout picture, the derivative top's, scaled down from its own
-doc/geneva16_layout.png: build/geneva16_top/final.png
-	convert $< -resize 600x -colors 64 $@
+$(eval $(call configuration_targets,geneva16))

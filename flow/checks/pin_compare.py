@@ -1,6 +1,10 @@
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from lef_pins import pin_shapes
 
 SUPPLY_LAYER = "TopMetal1"
 
@@ -25,18 +29,9 @@ def read_macro(path, name):
     for pin, text in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)", body, re.S):
         use = re.search(r"USE (\S+) ;", text)
         direction = re.search(r"DIRECTION (\S+) ;", text)
-        shapes = []
-        layer = None
-        for line in text.splitlines():
-            found = re.match(r"\s*LAYER (\S+) ;", line)
-            if found:
-                layer = found.group(1)
-                continue
-            found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
-            if found:
-                if layer is None:
-                    raise LefError(f"{path}: pin {pin} has a shape before any layer")
-                shapes.append((layer, *(round(float(value), 3) for value in found.groups())))
+        shapes = [(layer, *(round(value, 3) for value in box)) for layer, *box in pin_shapes(text)]
+        if any(layer is None for layer, *_ in shapes):
+            raise LefError(f"{path}: pin {pin} has a shape before any layer")
         if not shapes:
             raise LefError(f"{path}: pin {pin} has no shape")
         pins.append({"name": pin, "use": use.group(1) if use else "SIGNAL",

@@ -5,6 +5,7 @@ import sys
 
 import klayout.db
 
+from lef_pins import pin_shapes
 from timing_view import CORNERS, View, ViewError
 
 SUPPLY_LAYER = "TopMetal1"
@@ -22,17 +23,7 @@ def read_lef(path, level):
     symmetry = re.search(r"SYMMETRY ([^;]*);", body)
     supplies = {}
     for name, use, pin in re.findall(r"\n  PIN (\S+)\n(?:.*?)USE (POWER|GROUND) ;(.*?)\n  END \1", body, re.S):
-        rectangles = []
-        layer = None
-        for line in pin.splitlines():
-            found = re.match(r"\s*LAYER (\S+) ;", line)
-            if found:
-                layer = found.group(1)
-                continue
-            found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
-            if found:
-                rectangles.append((layer, *(float(value) for value in found.groups())))
-        supplies[name] = rectangles
+        supplies[name] = pin_shapes(pin)
     return width, height, symmetry.group(1).strip() if symmetry else None, supplies
 
 
