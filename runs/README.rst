@@ -514,3 +514,14 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``drc-04-kit-deck-geneva16_165``
+     - grade tile and top, GDS of the release run of commit ``654779f``
+     - the kit's whole DRC deck, density and both antenna decks, by hand
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - density fails at both levels; 8,192 off-grid SRAM pin shapes at the
+       top; 0 antenna violations
+     - unchanged
+     - unchanged
