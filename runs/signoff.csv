@@ -1,4 +1,34 @@
 name,figure,value
+geneva16_165_tile,bench_latency_cycles,11
+geneva16_165_tile,bench_throughput_pct,100
+geneva16_165_tile,cell_area_um2,270841
+geneva16_165_tile,core_area_um2,350098
+geneva16_165_tile,die_area_um2,360276
+geneva16_165_tile,excepted_endpoints,0
+geneva16_165_tile,exceptions,2
+geneva16_165_tile,hold_slack_ns,0.055203
+geneva16_165_tile,period_ns,6.06
+geneva16_165_tile,power_mw,6.78358
+geneva16_165_tile,setup_slack_ns,0.258825
+geneva16_165_tile,synth_cells,17060
+geneva16_165_tile,timed_endpoints,7256
+geneva16_165_tile,wire_length_um,551339
+geneva16_165_top,bench_latency_cycles,11
+geneva16_165_top,bench_throughput_pct,100
+geneva16_165_top,cell_area_um2,196080
+geneva16_165_top,core_area_um2,2.74102e+06
+geneva16_165_top,die_area_um2,2.79921e+06
+geneva16_165_top,die_aspect_ratio,1.9997
+geneva16_165_top,excepted_endpoints,1202
+geneva16_165_top,exceptions,16
+geneva16_165_top,hold_slack_ns,0.096124
+geneva16_165_top,max_delays_ns,31.06
+geneva16_165_top,period_ns,6.06
+geneva16_165_top,power_mw,42.3979
+geneva16_165_top,setup_slack_ns,0.212105
+geneva16_165_top,synth_cells,5171
+geneva16_165_top,timed_endpoints,10580
+geneva16_165_top,wire_length_um,2.24256e+06
 geneva16_tile,bench_latency_cycles,11
 geneva16_tile,bench_throughput_pct,100
 geneva16_tile,cell_area_um2,267123
