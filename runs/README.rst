@@ -525,3 +525,13 @@ timing of each mode with that mode's constraints.
        top; 0 antenna violations
      - unchanged
      - unchanged
+   * - ``release-1.4``
+     - every level, commit ``654779f``, clean checkout
+     - sign-off and release runs
+     - +0.259, +0.212 (grade)
+     - 0
+     - +0.055, +0.096 (grade)
+     - tile 6, 3; top 627, 431
+     - 0
+     - 20,856 and 11,713
+     - 270,841 and 196,080
