@@ -778,9 +778,8 @@ handed off as ``geneva16_165_tile`` and ``geneva16_165_top``.
 The die leaves the tile 1.5 um of width to grow before the logic column
 falls below its least width, since a wider tile grows about the vertical
 channel to keep its straps on the top's grid. The grade's tile therefore
-keeps the derivative's core of 621.60 x 563.22 um, and closure must not add
-more than the few hundred square micrometres of cells that the 68% target's
-tolerance allows.
+keeps the derivative's core of 621.60 x 563.22 um, and closure must keep its
+cells within the 3 points of tolerance about the 68% target in that core.
 
 The constraint files are those of the derivative, timed at the grade's
 period. The bounds of the two clock crossings are one functional ``clk_core``
@@ -812,11 +811,11 @@ same cycles:
   controller in the logic column and cross to the pair strips as buffered
   nets, which the repairs size for the grade's period, as they do the BIST
   bank select into each pair's read multiplexer. No register is copied.
-  The SRAM clock is moved, never the read register's, because the load bus
-  from the read register to the tiles has little room left.
+  The SRAM clock is moved, never the read register's, since a later read
+  register would take its time from the load bus to the tiles.
 * Tile arithmetic (the phase-to-amplitude step, tone and mixer products and
-  sums) is synthesized and repaired at 6.06 ns. Where a stage is still short,
-  its logic is restructured inside the stage.
+  sums) is synthesized and repaired at 6.06 ns, and no stage needs its logic
+  restructured.
 * The combiner's stage 10 adds the tile outputs between the tiles, and
   stage 11 crosses the SRAM column to the DAC register in the east strip.
   The repairs at the grade's period drive that crossing with a buffer where
