@@ -306,14 +306,19 @@ Status word
    * - 24
      - BIST is enabled
      - level
-   * - 39:25
+   * - 25
+     - DAC clip: a result of the combiner was saturated (release 1.5 only,
+       zero in releases 1.0 to 1.4)
+     - sticky
+   * - 39:26
      - zero
      -
 
 Level fields come from the latest status snapshot. After a core reset the
 index, length and bank fields read 0 until a bank plays. The pending bank is
 meaningful only while bit 18 is set. Sticky flags are set by events in the
-snapshots and cleared by a status clear or the ring reset.
+snapshots and cleared by a status clear or the ring reset. The specification
+gives the clip event in The DAC clip flag.
 
 Outcome of meeting requests
 ---------------------------

@@ -823,3 +823,94 @@ same cycles:
 * The advance enable and the strobe keep their stage 2 copies at each
   tile's pin edge, and still reach every register and clock gate of the four
   tiles in one cycle.
+
+The DAC clip flag
+-----------------
+
+Release 1.5 reports clipping at the DAC interface in the status word. The
+flag is added after tape-out, as a change in the metal layers alone, to both
+released 16-target tops: ``geneva16_top_eco`` is release 1.3's
+``geneva16_top`` at 150 MHz with the flag, and ``geneva16_165_top_eco`` is
+release 1.4's top at 165 MHz with the flag. Both keep the module and macro
+name ``geneva16_top``, the die, the pins and their order, the TopMetal1
+straps, the tiles of their release and every other function at the ports.
+Releases 1.0 to 1.4 and the 20-target block do not carry the flag, and their
+status bit 25 reads 0.
+
+Clip events
+~~~~~~~~~~~
+
+A clip event occurs on a ``clk_core`` edge on which the DAC register takes a
+result, that is with ``advance`` high and the fill complete, if the rounded
+value ``r`` of I or of Q lies outside -8191 to 8191 (Output combiner). These
+are exactly the results that stage 11 saturates, so ``r`` = -8192 is an
+event and ``r`` = -8191 and ``r`` = 8191 are not. The edge is the one on
+which the saturated value enters the DAC register, and the output sample
+that it gives leaves with ``dac_valid`` high on the next cycle. Zeros of the
+fill, and cycles with ``advance`` low, are never events. Nothing else
+changes the flag: retunes, bank swaps, overruns, BIST and mutes count only
+through the values that they produce at the DAC register.
+
+Status path
+~~~~~~~~~~~
+
+The event joins the other sticky events of Status to the ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock and reset
+     - Next value
+   * - ``u_sequencer.clip_seen``
+     - ``clk_core``, core reset
+     - ``(clip_seen & ~status_take) | clip``
+   * - ``u_core_port.status_held[24]``
+     - ``clk_core``, none
+     - ``clip_seen`` when ``status_take`` is high, else held
+   * - ``u_ring_node.sticky[3]``, status bit 25
+     - ``clk_ring``, ring reset
+     - ``(sticky[3] & ~status_clear) | (status_held[24] & status_arrives)``
+
+The snapshot copy clears the accumulator, and an event on the edge of the
+copy is kept for the next snapshot. The held bit is copied with the other
+held bits and, like them, has no reset. A status read or clear returns bit
+25 after the update of its own ring cycle, so an event that arrives with a
+clear survives it and is shown in the clear's reply. Bit 25 therefore obeys
+the age bound of the other sticky flags: an event reaches it within 373 ns,
+or 587 ns after a reset.
+
+A core reset clears the accumulator, so an event since the last snapshot is
+lost, and leaves bit 25 as it is. A ring reset clears bit 25. The core keeps
+accumulating while the ring side is in reset, and the first snapshot after
+it carries every event since the last one that arrived. Bits 39:26 stay
+zero.
+
+The change
+~~~~~~~~~~
+
+The change is mapped onto spare cells of each base's final layout by one
+script, with about fifteen gates and three spare flops. The two
+``clk_core`` flops keep the spare flop's clock net. The flop of
+``sticky[3]`` is moved by metal from its ``clk_core`` leaf net to the
+``clk_ring`` leaf net that clocks the ring node's sticky flags, which is the
+one change to a clock tree, and takes the ring node's reset net. The clip
+event is taken from nets of the stage 11 saturation logic whose functions
+are the too-high and too-low conditions of I and Q, found in each base's
+netlist by simulation and proved by equivalence of the final netlist with
+the changed RTL.
+
+The held bit crosses to ``clk_ring`` under the bound of the other held bits,
+one ``clk_core`` period from ``clk_core`` to ``clk_ring``, and the crossing
+check of the ECO levels names the new flops among the qualified held words.
+The three flops join scan chains of their own clock domains by metal, so
+the design stays fully scanned: each is inserted between two flops of a top
+chain that stand near it. The chains grow by at most two flops and stay
+under 600.
+
+Every base cell keeps its master and place. The pins, the outline, the
+clock trees except for the one moved sink, and the grid layers Metal5,
+TopVia1 and TopMetal1 stay as in the base. New wiring uses Metal2 to
+Metal4, and only nets that the change touches are routed again. Each ECO
+level is signed off against its base and against the changed RTL at its
+own functional period, 6.667 ns or 6.06 ns.
