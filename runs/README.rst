@@ -535,3 +535,14 @@ timing of each mode with that mode's constraints.
      - 0
      - 20,856 and 11,713
      - 270,841 and 196,080
+   * - ``review-01-release-1.4``
+     - grade and derivative tops, layouts of ``release-1.4``
+     - review of the drop map, the global route (run again in a scratch
+       folder) and the worst path's placement
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
