@@ -862,3 +862,58 @@ and the earliest strobe after a load, or the drop-in's die, pins and straps.
      - The grade's tile is ``geneva16_165_tile``. Only the top keeps the
        derivative's name, for the drop-in.
      - the grade's hand-off (cell names of its GDS and LEF)
+
+Review of release 1.4
+---------------------
+
+Three figures of the grade's top in run ``release-1.4`` had no traced
+cause, and were read against release 1.3's top from the same run. The
+released layouts stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-20
+     - The static drop on VDD rose from 0.36% to 0.79% (VSS 0.54% to
+       0.49%). All four worst nodes lie in pair 2's strip, whose rails are
+       fed only in the logic column and the east strip, 875.5 um apart, in
+       both releases alike. The grade's clock tree put a ``sg13g2_buf_16``
+       and a ``sg13g2_buf_8`` of its upper levels side by side on one VDD
+       rail 276 to 312 um from the west feed, 102.5 uW of the rail's
+       246 uW. The grid of both releases is the same shape for shape.
+     - low
+     - In a respin, the clock tree's upper buffers stay out of the pair
+       strips, or each strip rail gets one stack in the middle of its
+       mouth. Not tried; 0.79% is inside the 1.5% per level.
+     - run record ``review-01-release-1.4``
+   * - R-21
+     - Global-route overflow of 627 and 431 tracks against 124 and 261.
+       The router took the clock tree's spacing rule off 35 clock nets in
+       release 1.3 and off none in the grade. Re-routes of the grade's
+       database gave 460 without the two SRAM input buffers and 353 with no
+       spacing rule, so the figure follows the router's course rather than
+       any one change. After the repairs the grade keeps more at the west
+       ends of the mouths of pairs 0 to 2 and over the SRAM bodies.
+     - low
+     - None for the route, which detailed routing closes. A respin that
+       wants release 1.3's level routes the clock nets in the mouths
+       without the spacing rule, judged after the repairs, by region.
+     - run record ``review-01-release-1.4``
+   * - R-22
+     - The worst setup path ends on ``dac_i[11]`` (+0.212 ns) through a
+       120.3 fF net that a ``sg13g2_a21o_2`` drives 592 um from pair 2's
+       strip to the DAC register in the east strip; release 1.3's ends on
+       ``dac_i[10]`` (+0.255 ns) through 81.7 fF from a ``sg13g2_nand2_2``
+       471 um away. The cone stands in the logic column and pair 2's strip,
+       since the SRAM banks and their back gap lie between it and the
+       register.
+     - low
+     - In a respin, the last gate of each DAC bit, or a buffer sized for
+       the wire, stands beside the register. Not tried.
+     - run record ``review-01-release-1.4``; the ECO's record
