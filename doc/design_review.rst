@@ -899,7 +899,7 @@ released layouts stay as they are.
        database gave 460 without the two SRAM input buffers and 353 with no
        spacing rule, so the figure follows the router's course rather than
        any one change. After the repairs the grade keeps more at the west
-       ends of the mouths of pairs 0 to 2 and over the SRAM bodies.
+       ends of the mouths of pairs 0 and 2 and over the SRAM bodies.
      - low
      - None for the route, which detailed routing closes. A respin that
        wants release 1.3's level routes the clock nets in the mouths

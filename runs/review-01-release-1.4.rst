@@ -249,8 +249,8 @@ clock net crosses, against 127 of 261.
 
 What differs is the router's course. In release 1.3 the router took the
 clock tree's spacing rule (``CTS_NDR_0``) off 33 clock nets after its
-own count of overflow stalled near 660 tracks, ended at 124, and took it off two more after
-the repairs. In the grade it ended its rounds at 627 with every clock net
+own count of overflow stalled near 660 tracks, ended at 124, and took it
+off two more after the repairs. In the grade it ended its rounds at 627 with every clock net
 keeping the rule. Both tops carry the rule on about the same number of nets
 (162 and 163), and as many clock nets with pins both in a pair strip and
 outside it (58 in each, 32 and 35 of them with the rule). The scratch runs,
