@@ -111,9 +111,9 @@ The drop follows the cells on the worst rail (``rail_drop.py``, feeds
      - y = 461.16 um; ``clkbuf_7_6__f_clk_core`` 1.76 of 4.81 mV
 
 The rail model sets a uniform Metal1 rail (0.135 ohm a square, the value
-that the sign-off's solver is given) between ideal feeds. Its sums lie
-20% to 70% above the solver's drop between feed and worst node, so only its
-shares are used here.
+that the sign-off's solver is given) between ideal feeds. Its sums lie up
+to 70% above the solver's drop between feed and worst node (about 25% on
+the grade's VDD rail), so only its shares are used here.
 
 In release 1.3 the worst point was the leaf buffer that fed the SRAM clock
 taps of pairs 1 and 2 and the capture gates of pairs 1 to 3. In release 1.4
