@@ -39,3 +39,6 @@ define equiv_check
 endef
 comma := ,
 EQUIV_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# the instance whose pin the router found without an access point, from a layout log
+PNR_SHUT_INSTANCE = sed -n 's/.*DRT-0073\] No access point for \([^/ ]*\)\/.*/\1/p'
