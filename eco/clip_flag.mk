@@ -1,4 +1,4 @@
-CLIP_PATCHES = eco/clip_flag_rtl.patch eco/clip_flag_model.patch
+CLIP_PATCHES = eco/clip_flag_rtl.patch eco/clip_flag_model.patch eco/clip_flag_tb.patch
 CLIP_BENCH = eco/clip_flag_bench.txt
 
 # The derivative's sources with the DAC clip flag, and the grade's, whose
