@@ -92,7 +92,7 @@
      model.clear_events();
  
      // overrun events racing a clear; the ramp index tells when the snapshot arrived
-@@ -2311,6 +2335,555 @@
+@@ -2311,6 +2335,557 @@
        fail("prepared: the boundaries at the earliest edge after a load are not those planned");
    endtask
  
@@ -531,6 +531,8 @@
 +                       slots[k].edge_time - rise));
 +      if ((slots[k].edge_time >= set_from || seen) && slots[k].out[STATUS_CLIP] !== 1'b1)
 +        fail($sformatf("%s: clip flag clear %0.1f ns after the reset ended", where, slots[k].edge_time - rise));
++      if (!seen && slots[k].out[STATUS_CLIP] === 1'b1)
++        $display("%s: clip flag first read %0.1f ns after the reset ended", where, slots[k].edge_time - rise);
 +      seen = seen || slots[k].out[STATUS_CLIP] === 1'b1;
 +    end
 +  endtask
@@ -648,7 +650,7 @@
    // watchdog
    initial begin
      if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 300.0;
-@@ -2358,6 +2931,11 @@
+@@ -2358,6 +2933,11 @@
        "races": test_races();
        "power_up": test_power_up();
        "prepared": test_prepared();
@@ -660,7 +662,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      core_flush();
-@@ -2368,6 +2946,8 @@
+@@ -2368,6 +2948,8 @@
               checked_status, checked_bist, checked_words, model.boundaries, model.overruns);
      if (uncertain_commands > 0)
        $display("commands in flight at a reset: %0d executed, %0d lost", executed_commands, lost_commands);
