@@ -182,9 +182,28 @@ ECO_CHECKS = CHECK_TOP=$(ECO) CHECK_DATABASE_top=$(TOP)/5_place.odb CHECK_TOP_ST
 
 # Every level and both configurations' checks run even where one fails, so
 # that one run gives every miss; the target fails at the end if any did.
-SIGNOFF_LEVELS = geneva_tile geneva_top geneva_top_eco geneva16_tile geneva16_top geneva16_165_tile geneva16_165_top
+SIGNOFF_LEVELS = geneva_tile geneva_top geneva_top_eco geneva16_tile geneva16_top geneva16_165_tile geneva16_165_top \
+	geneva16_top_eco geneva16_165_top_eco
 
-signoff: tile top eco geneva16 geneva16_165
+# the project's checks of the clip flag's ECO levels, on their own layouts
+# with their bases' placement, scan order and pins
+CLIP_CHECKS_geneva16_top_eco = CONFIG=geneva16 CHECK_DROP_IN_REFERENCE=build/geneva16_top/views/geneva16_top.lef
+CLIP_CHECKS_geneva16_165_top_eco = CONFIG=geneva16_165 CHECK_DROP_IN_REFERENCE=build/geneva16_165_top/views/geneva16_top.lef
+clip_checks = $(CLIP_CHECKS_$(1)) CHECK_TOP=build/$(1) CHECKS=build/checks-$(1) \
+	CHECK_DATABASE_top=build/$(firstword $(subst _top_eco, ,$(1)))_top/5_place.odb \
+	CHECK_TOP_STITCH=build/$(1)/reports/scan_chains.txt
+.PHONY: checks-clip
+
+checks-clip: geneva16_top_eco geneva16_165_top_eco
+	@failed=; \
+	for level in geneva16_top_eco geneva16_165_top_eco; do \
+		$(MAKE) --no-print-directory checks check-drop-in $(call clip_checks,$$level) || failed="$$failed $$level-checks"; \
+	done; \
+	$(MAKE) --no-print-directory xcheck CONFIG=geneva16 CONFIG_SRC=build/geneva16_eco/src/ SIM_OUT=build/geneva16_eco/bench \
+		|| failed="$$failed clip-xcheck"; \
+	if [ -n "$$failed" ]; then echo "checks-clip: failed:$$failed"; exit 1; fi
+
+signoff: tile top eco geneva16 geneva16_165 geneva16_top_eco geneva16_165_top_eco
 	@failed=; \
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/$$level || failed="$$failed $$level"; \
@@ -192,6 +211,7 @@ signoff: tile top eco geneva16 geneva16_165
 	$(MAKE) --no-print-directory checks xcheck $(ECO_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16 || failed="$$failed geneva16-checks"; \
 	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16_165 || failed="$$failed geneva16_165-checks"; \
+	$(MAKE) --no-print-directory checks-clip || failed="$$failed clip-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
 # the quarter-wave tables against their formula

@@ -1,0 +1,48 @@
+include = ["signoff/geneva16_165_top.limits.toml", "signoff/geneva_top.common.toml"]
+design = "build/geneva16_165_eco/design.json"
+
+# the derivative's constraints at the grade's functional period, which also
+# bounds the clock crossings and the reset ports in both modes
+[[mode]]
+name = "func"
+sdc = ["constraints/geneva_top.func.sdc"]
+vars = { CORE_PERIOD = "6.06" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/geneva_top.shift.sdc"]
+vars = { CORE_PERIOD = "6.06" }
+
+# the workload's activity at the grade's clock
+[power]
+workload = "+test=workload +seed=1 +period_ns=6.06"
+
+[vars]
+layout = "build/geneva16_165_top_eco/final"
+
+[files]
+synth = "build/geneva16_165_top_eco/1_synth.v"
+def = "$layout.def"
+gds = "build/geneva16_165_top_eco/final.gds"
+
+# the DAC clip flag as a metal-only ECO on spare cells of release 1.4's top
+[frozen]
+start = "build/geneva16_165_top/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Metal5", "TopMetal1", "TopVia1"]
+except = ["spare_51_sdfrbpq_1_0"]
+reason = "the change rewires spare cells and routes on Metal2 to Metal4 only; the sticky flag's spare flop moves from its clk_core leaf to a clk_ring leaf of the ring node, the one change to a clock tree"
+
+# the held bit of the clip flag crosses like the other held bits
+[[crossing]]
+scheme = "qualified"
+from = ["spare_84_sdfrbpq_1_0"]
+reason = "the snapshot's clip bit, held with the other held bits and taken only on a change of the synchronized status toggle"
+
+# the tile's own sign-off, as make signoff-geneva16_165 writes it, vouches for its GDS
+[[macro]]
+name = "geneva16_165_tile"
+lef = "build/geneva16_165_tile/views/geneva16_165_tile.lef"
+gds = "build/geneva16_165_tile/final.gds"
+report = "build/signoff-run/geneva16_165_tile/report.json"
+lib = { slow = "build/geneva16_165_tile/views/geneva16_165_tile_slow.lib", typical = "build/geneva16_165_tile/views/geneva16_165_tile_typical.lib", fast = "build/geneva16_165_tile/views/geneva16_165_tile_fast.lib" }
