@@ -917,3 +917,112 @@ released layouts stay as they are.
      - In a respin, the last gate of each DAC bit, or a buffer sized for
        the wire, stands beside the register. Not tried.
      - run record ``review-01-release-1.4``; the ECO's record
+
+Review of the DAC clip flag
+---------------------------
+
+The requirements, the plan's section on the flag and the specification's
+section The DAC clip flag, with the base sections that it changes, were
+read before the first ECO layout by a reviewer who had no part in them. The
+findings were checked and the specification corrected. Each row gives the
+test or run that covers it; the ECO's record is ``eco-04-clip-flag``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-15
+     - The held bit has no reset, but the spare flop's reset is tied low
+       and the modules have no tie-high cell, so the flop would stay at 0.
+       Giving it the core reset would lose a copied clip when the core
+       resets before the ring side takes the copy.
+     - medium
+     - The flop's reset pin is driven high by a spare inverter whose input
+       stays on its tie-low net; the specification says so.
+     - the ECO's equivalence with the changed RTL; bench run ``clip_channels``
+   * - D-16
+     - The saturation conditions alone are functions of the stage 10 sums,
+       which hold stale values after a reset and while advance is low, so
+       an unqualified event would report clips that never reach the DAC.
+     - medium
+     - The event is qualified by the next value of ``dac_valid``, high
+       exactly when the DAC register takes a result, tapped from the
+       register's D net.
+     - the ECO's equivalence; bench runs ``clip_take`` and ``clip_resets``
+   * - D-17
+     - r = -8192 and r = -8193 differ only for 128 values of ``z``, so a
+       net found by uniform random simulation could be r <= -8193, and
+       ``z`` = -1048512 would set no flag.
+     - medium
+     - The net search puts most vectors at the rounding boundaries of both
+       limits; equivalence proves the chosen nets.
+     - the ECO's equivalence; bench run ``clip_codes``
+   * - D-18
+     - The clear's reply must show an event that arrives with it, so the
+       reply's bit 25 is the sticky bit's next value, a change to the base
+       register ``ring_out_data[25]`` that also takes the held bit across
+       the crossing.
+     - medium
+     - The change lists the reply's multiplexer; the crossing check of the
+       ECO levels names the held bit's flop as a qualified held word.
+     - bench run ``clip_clear``; the sign-off's crossing check
+   * - D-19
+     - The new logic taps the saturation cone, which holds the top's worst
+       setup path (+0.212 ns at 6.06 ns), and no base cell can be resized.
+     - high
+     - The stage places the accumulator at the spare flop that leaves the
+       most estimated time on the tapped paths, with the wire's cost by
+       the driver's strength, and selects the latest channel through one
+       multiplexer. The sign-off's timing judges the result.
+     - the sign-off of both ECO levels; the ECO's record, path by path
+   * - D-20
+     - The ring node's sticky flags are clocked behind a gate whose enable
+       is the arrival of an event or a clear, so a flop moved to their leaf
+       could miss an arrival.
+     - medium
+     - The sticky bit's flop moves to an ungated ``clk_ring`` leaf of the
+       ring node's output register, and its next value holds it.
+     - bench runs ``clip_channels`` and ``clip_clear``; the ECO's equivalence
+   * - D-21
+     - Any touched net at the kit's fanout limit of eight, a clock leaf
+       included, would break the electrical check.
+     - medium
+     - The stage takes only nets, reset leaves, scan enable leaves and a
+       clock leaf with at most seven loads.
+     - the sign-off's electrical check
+   * - D-22
+     - A touched net with base wiring on Metal5 cannot be routed again
+       below it, and the plan and the specification named the layers
+       differently.
+     - medium
+     - No net with Metal5 wiring is touched; new wiring uses Metal2 to
+       Metal4 in both documents' sense of below Metal5.
+     - the sign-off's frozen check of Metal5, TopVia1 and TopMetal1
+   * - D-23
+     - A core reset also drops a snapshot copied in the last four
+       ``clk_ring`` cycles before the ring side sees it, and a ring reset
+       drops a snapshot copied before the core sees it, which the text of
+       the flag did not say.
+     - medium
+     - The specification gives both losses, as for the other sticky events.
+     - bench runs ``clip_resets``
+   * - D-24
+     - The age bound of 373 ns leaves out the crossing's own bound of one
+       ``clk_core`` period, and nothing bounded the age after a ring reset.
+     - low
+     - The specification gives 380 ns and 360 ns, and 627 ns and 584 ns
+       from a ring reset's release.
+     - bench run ``status``, whose tolerance covers the bound
+   * - D-25
+     - The held word is stable at the ring side's take only while four
+       ``clk_ring`` periods are shorter than 31 ``clk_core`` periods, and
+       no document gave the ring clock a lower bound.
+     - low
+     - The specification gives 19.4 MHz and 21.3 MHz as the least ring
+       clock; it runs at 25 MHz.
+     - not simulated below 25 MHz

@@ -876,14 +876,32 @@ The snapshot copy clears the accumulator, and an event on the edge of the
 copy is kept for the next snapshot. The held bit is copied with the other
 held bits and, like them, has no reset. A status read or clear returns bit
 25 after the update of its own ring cycle, so an event that arrives with a
-clear survives it and is shown in the clear's reply. Bit 25 therefore obeys
-the age bound of the other sticky flags: an event reaches it within 373 ns,
-or 587 ns after a reset.
+clear survives it and is shown in the clear's reply. The reply's bit 25 is
+therefore the sticky bit's next value, which is the one change to a
+register of the base besides the three new flops.
+
+Bit 25 obeys the age bounds of the other sticky flags. An event waits at
+most 32 ``clk_core`` cycles for its copy, the held word crosses within one
+``clk_core`` period, and the ring side takes it within four ``clk_ring``
+cycles, so an event reaches bit 25 within 380 ns at 150 MHz and 360 ns at
+165 MHz (the figure of 373 ns in Status to the ring leaves out the
+crossing). After either reset the first copy waits 64 cycles, and an event
+during a ring reset reaches bit 25 within 70 ``clk_core`` cycles and four
+``clk_ring`` cycles of the ring reset's release (627 ns and 584 ns). The
+copy is stable when the ring side takes it only while four ``clk_ring``
+periods are shorter than 31 ``clk_core`` periods, which holds for a ring
+clock of at least 19.4 MHz at 150 MHz and 21.3 MHz at 165 MHz. The ring
+clock runs at 25 MHz.
 
 A core reset clears the accumulator, so an event since the last snapshot is
-lost, and leaves bit 25 as it is. A ring reset clears bit 25. The core keeps
-accumulating while the ring side is in reset, and the first snapshot after
-it carries every event since the last one that arrived. Bits 39:26 stay
+lost, and leaves bit 25 as it is. A snapshot that was copied in the last
+four ``clk_ring`` cycles before the ring side sees the core reset is
+dropped by its re-arm, as for the other sticky events, so its event is lost
+too. A ring reset clears bit 25. The core copies no snapshot while it sees
+the ring in reset and keeps accumulating, so the first snapshot after the
+ring reset carries the events since the last copy. A snapshot that was
+copied after ``rst_ring_n`` fell and before the core saw the ring reset, in
+at most three ``clk_core`` edges, is lost with its event. Bits 39:26 stay
 zero.
 
 The change
@@ -892,13 +910,19 @@ The change
 The change is mapped onto spare cells of each base's final layout by one
 script, with about fifteen gates and three spare flops. The two
 ``clk_core`` flops keep the spare flop's clock net. The flop of
-``sticky[3]`` is moved by metal from its ``clk_core`` leaf net to the
-``clk_ring`` leaf net that clocks the ring node's sticky flags, which is the
-one change to a clock tree, and takes the ring node's reset net. The clip
+``sticky[3]`` is moved by metal from its ``clk_core`` leaf net to an
+ungated ``clk_ring`` leaf net of the ring node's output register, since the
+ring node's own sticky flags sit behind a clock gate. This is the one
+change to a clock tree. The flop takes the ring node's reset net. The clip
 event is taken from nets of the stage 11 saturation logic whose functions
-are the too-high and too-low conditions of I and Q, found in each base's
-netlist by simulation and proved by equivalence of the final netlist with
-the changed RTL.
+are the too-high and too-low conditions of I and Q, or these conditions
+qualified by the fill, and from the next value of ``dac_valid``, which is
+high exactly when the DAC register takes a result. The nets are found in
+each base's netlist by simulation, with most vectors at the rounding
+boundaries of ``z`` (r = 8191 and 8192, -8191, -8192 and -8193), and
+proved by equivalence of the final netlist with the changed RTL. The held
+bit's flop has no reset, so its reset pin is driven high by a spare
+inverter whose input stays on its tie-low net.
 
 The held bit crosses to ``clk_ring`` under the bound of the other held bits,
 one ``clk_core`` period from ``clk_core`` to ``clk_ring``, and the crossing
@@ -911,6 +935,9 @@ under 600.
 Every base cell keeps its master and place. The pins, the outline, the
 clock trees except for the one moved sink, and the grid layers Metal5,
 TopVia1 and TopMetal1 stay as in the base. New wiring uses Metal2 to
-Metal4, and only nets that the change touches are routed again. Each ECO
+Metal4, and only nets that the change touches are routed again, together
+with the nets whose base wiring covers a spare pin that the change
+connects. No net with wiring on Metal5 is touched. Every touched net keeps
+at most eight loads, the kit's fanout limit. Each ECO
 level is signed off against its base and against the changed RTL at its
 own functional period, 6.667 ns or 6.06 ns.
