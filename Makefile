@@ -71,7 +71,7 @@ HANDOFF_SOURCE_$(TILE_NAME) = $(TILE)
 HANDOFF_SOURCE_geneva_top = $(ECO)
 HANDOFF_SOURCE_geneva16_top = $(TOP)
 HANDOFF_SOURCE_geneva16_165_top = $(TOP)
-.PHONY: handoff handoff-geneva16 handoff-geneva16_165
+.PHONY: handoff handoff-geneva16 handoff-geneva16_165 handoff-geneva16_top_eco handoff-geneva16_165_top_eco
 
 # tile or top, from the level's name, and the module that the level builds
 handoff_kind = $(lastword $(subst _, ,$(1)))
@@ -82,7 +82,7 @@ handoff_module = $(if $(filter top,$(call handoff_kind,$(1))),$(TOP_MODULE),$(1)
 # HANDOFF_DIRTY=1 builds from it on purpose, "with uncommitted changes".
 HANDOFF_DIRTY ?=
 handoff_changes = $(shell git status --porcelain --untracked-files=all 2>&1 || echo "git status failed")
-ifneq ($(filter handoff handoff-geneva16 handoff-geneva16_165,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-geneva16 handoff-geneva16_165 handoff-geneva16_top_eco handoff-geneva16_165_top_eco,$(MAKECMDGOALS)),)
 ifneq ($(HANDOFF_DIRTY),1)
 ifneq ($(handoff_changes),)
 $(error handoff: the work tree differs from HEAD (see git status); commit everything first, or set HANDOFF_DIRTY=1 to build the views from it on purpose)
@@ -172,6 +172,18 @@ handoff-geneva16: geneva16-sources
 handoff-geneva16_165: geneva16_165-sources
 	$(MAKE) --no-print-directory CONFIG=geneva16_165 handoff
 
+# release 1.5: each 16-target top with the DAC clip flag, handed off beside
+# its release's tile, into build/handoff16-eco and build/handoff165-eco
+handoff-geneva16_top_eco: geneva16-sources geneva16_top_eco
+	$(MAKE) --no-print-directory CONFIG=geneva16 handoff HANDOFF=$(or $(HANDOFF_ECO),build/handoff16-eco) \
+		HANDOFF_SOURCE_geneva16_top=build/geneva16_top_eco \
+		HANDOFF_TITLE_geneva16="Geneva-RTS 16-target hand-off with the DAC clip flag"
+
+handoff-geneva16_165_top_eco: geneva16_165-sources geneva16_165_top_eco
+	$(MAKE) --no-print-directory CONFIG=geneva16_165 handoff HANDOFF=$(or $(HANDOFF_ECO),build/handoff165-eco) \
+		HANDOFF_SOURCE_geneva16_165_top=build/geneva16_165_top_eco \
+		HANDOFF_TITLE_geneva16_165="Geneva-RTS 16-target hand-off, 165 MHz grade, with the DAC clip flag"
+
 # sign-off of every level from RTL, then the project's own checks
 .PHONY: signoff
 
@@ -252,6 +264,15 @@ ci:
 	$(MAKE) geneva16_165
 	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in
 	$(MAKE) handoff-geneva16_165 HANDOFF_DIRTY=1 HANDOFF_geneva16_165=$(CI)/handoff165
+	$(MAKE) geneva16_eco-sources geneva16_165_eco-sources
+	signoff run signoff/geneva16_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function16-eco
+	signoff run signoff/geneva16_165_top_eco.toml --only lock,design -j 8 --out $(CI)/function165-eco
+	$(MAKE) geneva16_top_eco geneva16_165_top_eco
+	signoff run signoff/geneva16_top_eco.toml --only frozen -j 8 --out $(CI)/frozen16-eco
+	signoff run signoff/geneva16_165_top_eco.toml --only frozen -j 8 --out $(CI)/frozen165-eco
+	$(MAKE) equiv-geneva16_top_eco equiv-geneva16_165_top_eco
+	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_top_eco)
+	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_165_top_eco)
 
 # the early sign-off on each level's placed design, into the CI folder
 .PHONY: early-ci

@@ -24,15 +24,11 @@ def main():
     parser.add_argument("--top", required=True, help="design description of the top to write")
     parser.add_argument("--tile", required=True, help="design description of the tile to write")
     parser.add_argument("--tile-module", default=NAMES["geneva_tile"], help="the tile's module in the copy")
-    parser.add_argument("--bench-list", help="file of further bench runs, one line of plusargs each")
     arguments = parser.parse_args()
     names = dict(NAMES, geneva_tile=arguments.tile_module)
 
     for original, target in (("design.json", arguments.top), ("designs/geneva_tile.json", arguments.tile)):
         design = derive(json.load(open(original)), arguments.source, names)
-        if arguments.bench_list and original == "design.json":
-            runs = [line.strip() for line in open(arguments.bench_list) if line.strip()]
-            design["bench"]["plusargs"] += runs
         pathlib.Path(target).write_text(json.dumps(design, indent=2) + "\n")
 
     bench_list = pathlib.Path(arguments.source + "tb/geneva_tb.f")

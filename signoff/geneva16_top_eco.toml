@@ -23,6 +23,19 @@ scheme = "qualified"
 from = ["spare_83_sdfrbpq_1_0"]
 reason = "the snapshot's clip bit, held with the other held bits and taken only on a change of the synchronized status toggle"
 
+# The flag's directed runs, a further bench of the same top. The released
+# runs fill the twelve that the design's bench may hold.
+[[extra_bench]]
+top = "geneva_tb"
+files = ["build/geneva16_eco/src/tb/geneva_model.sv", "build/geneva16_eco/src/tb/geneva_tb.sv"]
+plusargs = [
+  "+test=clip_channels +seed=14",
+  "+test=clip_codes +seed=15",
+  "+test=clip_take +seed=16",
+  "+test=clip_clear +seed=17 +ring_period_ns=40.7",
+  "+test=clip_resets +seed=18",
+]
+
 # the tile's own sign-off, as make signoff-geneva16 writes it, vouches for its GDS
 [[macro]]
 name = "geneva16_tile"
