@@ -65,7 +65,7 @@ build/$(1)/taps.txt: build/$(2)_top/final.v eco/clip_taps.py
 # the change on named spare cells, routed with every other net held, spliced
 # into the base DEF, and finished like any routed layout
 build/$(1)/stamps/eco: build/$(2)_top/final.def build/$(2)_top/final.spef build/$(2)_top/reports/scan_chains.txt \
-		build/$(1)/taps.txt $$(CLIP_RECORD) eco/clip_flag.tcl flow/common/def_splice.py flow/common/finish.tcl \
+		build/$(1)/taps.txt $$(CLIP_RECORD) eco/clip_flag.tcl eco/clip_route.tcl flow/common/def_splice.py flow/common/finish.tcl \
 		$$($(1)_COMMON) FORCE
 	@mkdir -p build/$(1) && $$(stamp)
 
@@ -74,20 +74,23 @@ build/$(1)/final.odb: build/$(1)/stamps/eco
 	$$(MAKE) --no-print-directory check-base-$(1)
 	rm -f build/$(1)/avoid.txt
 	@# a spare pin that the held wiring shuts in stops the router, and the next attempt leaves that cell out
-	for attempt in 1 2 3 4 5; do \
+	for attempt in 1 2 3 4 5; do rm -f build/$(1)/logs/eco_route.log; \
 		$$($(1)_ENV) ECO_BASE_DEF=build/$(2)_top/final.def ECO_BASE_SPEF=build/$(2)_top/final.spef \
 		ECO_TAPS=build/$(1)/taps.txt ECO_BASE_STITCH=build/$(2)_top/reports/scan_chains.txt \
-		ECO_STITCH=build/$(1)/reports/scan_chains.txt ECO_ROUTED_DEF=build/$(1)/routed.def \
-		ECO_TOUCHED=build/$(1)/touched.txt ECO_AVOID=build/$(1)/avoid.txt \
-		$$(PNR_RUN) eco/clip_flag.tcl > build/$(1)/logs/eco.log 2>&1 && break; \
-		shut=$$$$($$(PNR_SHUT_INSTANCE) build/$(1)/logs/eco.log); \
-		[ -n "$$$$shut" ] || { tail -30 build/$(1)/logs/eco.log; exit 1; }; \
+		ECO_STITCH=build/$(1)/reports/scan_chains.txt ECO_MAPPED_DEF=build/$(1)/mapped.def \
+		ECO_TOUCHED=build/$(1)/touched.txt ECO_EXTENDED=build/$(1)/extended.txt ECO_AVOID=build/$(1)/avoid.txt \
+		$$(PNR_RUN) eco/clip_flag.tcl > build/$(1)/logs/eco.log 2>&1 \
+		&& sed '/^NETS /,/^END NETS/ s/+ ROUTED/+ FIXED/' build/$(1)/mapped.def > build/$(1)/fixed.def \
+		&& $$($(1)_ENV) ECO_FIXED_DEF=build/$(1)/fixed.def ECO_ROUTED_DEF=build/$(1)/routed.def \
+		$$(PNR_RUN) eco/clip_route.tcl > build/$(1)/logs/eco_route.log 2>&1 && break; \
+		shut=$$$$(cat build/$(1)/logs/eco.log build/$(1)/logs/eco_route.log 2>/dev/null | $$(PNR_SHUT_INSTANCE)); \
+		[ -n "$$$$shut" ] || { tail -30 build/$(1)/logs/eco.log build/$(1)/logs/eco_route.log 2>/dev/null; exit 1; }; \
 		echo "eco: $$$$shut has a pin that the held wiring shuts in; attempt $$$$attempt avoids it"; \
 		echo "$$$$shut" >> build/$(1)/avoid.txt; \
 		[ $$$$attempt -lt 5 ] || exit 1; \
 	done
 	$$(PYTHON) flow/common/def_splice.py build/$(2)_top/final.def build/$(1)/routed.def build/$(1)/touched.txt \
-		build/$(1)/final.def
+		build/$(1)/final.def --extended build/$(1)/extended.txt
 	$$($(1)_ENV) FINISH_DEF=build/$(1)/final.def $$(PNR_RUN) flow/common/finish.tcl > build/$(1)/logs/final.log 2>&1 \
 		|| { tail -30 build/$(1)/logs/final.log; exit 1; }
 	@grep -h '^eco: \|^def splice\|^final:' build/$(1)/logs/eco.log build/$(1)/logs/final.log

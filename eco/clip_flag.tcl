@@ -97,6 +97,7 @@ proc on_metal5 {net} {
   if {$wire eq "NULL"} {
     return 0
   }
+  set found 0
   foreach_wire_shape shape $wire {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
@@ -108,21 +109,23 @@ proc on_metal5 {net} {
       set layer [[$shape getTechLayer] getName]
     }
     if {$layer eq "Metal5"} {
-      return 1
+      set found 1
+      break
     }
   }
-  return 0
+  return $found
 }
 
 proc touch {net} {
   if {$net ne "NULL" && $net ni $::touched} {
-    if {[on_metal5 $net]} {
-      error "eco: [$net getName] has wiring on Metal5 and can't be routed again"
-    }
     $net setDoNotTouch 0
     lappend ::touched $net
   }
 }
+
+# nets that lose a pin, and the pins that each net gains
+set lost {}
+set gained [dict create]
 
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -130,8 +133,10 @@ proc connect {inst pin net} {
   touch $old
   if {$old ne "NULL"} {
     $iterm disconnect
+    lappend ::lost $old
   }
   $iterm connect $net
+  dict lappend ::gained $net $iterm
   touch $net
 }
 
@@ -184,9 +189,15 @@ proc net_span {net} {
 
 # the number of base nets over a cell's pins, or -1 for a cell to leave
 proc usable {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [on_metal5 $net]} {
+      return -1
+    }
+  }
   set covering [covering_nets $inst]
   foreach net $covering {
-    if {[$net getSigType] eq "CLOCK" || [net_span $net] > 150.0 * $::micron} {
+    if {[$net getSigType] eq "CLOCK" || [net_span $net] > 150.0 * $::micron || [on_metal5 $net]} {
       return -1
     }
   }
@@ -242,8 +253,9 @@ proc spare {kind point role {toward ""}} {
 
     # Every base net over the cell's pins must be routed again. A short one
     # is worth 100 um of distance. A long one, such as a BIST trunk, may not
-    # find its way again through the crowded strips, and a clock net belongs
-    # to the frozen tree, so a cell under either is left.
+    # find its way again through the crowded strips, and a clock net or one
+    # with Metal5 wiring belongs to the frozen layers, so a cell under any of
+    # them is left.
     if {$best ne "" && $gap > $best_gap} continue
     set covering [usable $inst]
     if {$covering < 0} continue
@@ -308,7 +320,6 @@ proc tap {signal polarity point} {
     if {$net eq "NULL"} {
       error "eco: no net $name in the base"
     }
-    if {[on_metal5 $net]} continue
     set slack 1e9
     foreach pin [get_pins -of_objects [get_nets $name]] {
       if {[get_property $pin direction] eq "output"} {
@@ -365,7 +376,7 @@ proc limit_candidates {signal} {
       lassign $candidate sign net_name loads
       if {$loads > 7} continue
       set net [$::block findNet $net_name]
-      if {$net eq "NULL" || [on_metal5 $net]} continue
+      if {$net eq "NULL"} continue
       set slack 1e9
       foreach pin [get_pins -of_objects [get_nets $net_name]] {
         if {[get_property $pin direction] eq "output"} {
@@ -517,7 +528,7 @@ proc reset_net {patterns point} {
   foreach pattern $patterns {
     foreach inst [registers $pattern] {
       set iterm [$inst findITerm RESET_B]
-      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [load_count $net] > 7 || [on_metal5 $net]} continue
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [load_count $net] > 7} continue
       set gap [distance [location $inst] $point]
       if {$best eq "" || $gap < $best_gap} {
         set best $net
@@ -539,7 +550,7 @@ connect $sticky RESET_B [reset_net {u_ring_node.sticky* u_ring_node.status_level
 set ring_clock ""
 foreach inst [registers {u_ring_node.ring_out_*}] {
   set net [[$inst findITerm CLK] getNet]
-  if {[load_count $net] > 7 || [on_metal5 $net]} continue
+  if {[load_count $net] > 7} continue
   set gap [distance [location $inst] [location $sticky]]
   if {$ring_clock eq "" || $gap < $ring_gap} {
     set ring_clock $net
@@ -577,6 +588,9 @@ proc stitch {flop clock} {
           error "eco: the scan description names a flop that the base lacks"
         }
         if {[on_metal5 [[$next findITerm SCD] getNet]]} continue
+
+        # a synchronizer's stages keep their own neighbours in the chain
+        if {[regexp {sync|_delay\.stage|release_} "[$previous getName] [$next getName]"]} continue
         set cost [expr {[distance [location $previous] $point] + [distance $point [location $next]] \
           - [distance [location $previous] [location $next]]}]
         if {$best eq "" || $cost < $best_cost} {
@@ -598,7 +612,7 @@ proc stitch {flop clock} {
   foreach inst [$::block getInsts] {
     set iterm [$inst findITerm SCE]
     if {$iterm eq "NULL" || $inst in $::used || [set net [$iterm getNet]] eq "NULL"} continue
-    if {[string match spare_* [$net getName]] || [load_count $net] > 7 || [on_metal5 $net]} continue
+    if {[string match spare_* [$net getName]] || [load_count $net] > 7} continue
     set gap [distance [location $inst] $point]
     if {$enable eq "" || $gap < $enable_gap} {
       set enable $net
@@ -638,62 +652,36 @@ foreach inst $used {
     if {$net ni $touched} {
       touch $net
       lappend access [$net getName]
+      puts "eco: [$net getName] covers a pin of [$inst getName]"
     }
   }
 }
 puts "eco: [llength $access] nets over the spares' pins routed again: [join $access { }]"
 
-set names [lsort [lmap net $touched { $net getName }]]
-set channel [open $::env(ECO_TOUCHED) w]
-puts $channel [join $names \n]
-close $channel
-
-# every other routed net is held as special wiring, which the router keeps
-set held_wires {}
-foreach net [$block getNets] {
+# A net that only gains loads keeps its wiring, Metal5 included, and the
+# router adds a branch to its new loads. Every other touched net loses its
+# wiring and is routed again below Metal5.
+set extended {}
+set rerouted {}
+foreach net $touched {
+  if {[$net getWire] eq "NULL" || $net in $lost || ![dict exists $gained $net]} {
+    lappend rerouted $net
+  } else {
+    lappend extended $net
+  }
+}
+foreach net $rerouted {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  if {$net in $touched} {
-    odb::dbWire_destroy $wire
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach_wire_shape shape $wire {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set box [$via getBBox]
-      odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-    } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    }
+  if {[on_metal5 $net]} {
+    error "eco: [$net getName] loses a pin and has wiring on Metal5, so it can't be routed again"
   }
   odb::dbWire_destroy $wire
-  $net setSpecial
-  lappend held_wires $special
 }
-puts "eco: [llength $held_wires] routed nets held as special wiring"
-
-set_routing_layers -signal $eco_layers -clock $eco_layers
-global_route -verbose -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-
-detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1
-
-# a further call goes on from the wires of the last one
-proc violations {file} {
-  set channel [open $file]
-  set count [regexp -all {violation type} [read $channel]]
+foreach {file nets} [list $::env(ECO_TOUCHED) $rerouted $::env(ECO_EXTENDED) $extended] {
+  set channel [open $file w]
+  puts $channel [join [lsort [lmap net $nets { $net getName }]] \n]
   close $channel
-  return $count
 }
-for {set round 1} {$round <= 2 && [violations $reports/8_droute_drc.rpt] > 0} {incr round} {
-  puts "eco: [violations $reports/8_droute_drc.rpt] router violations left, routing again"
-  detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1
-}
-
-foreach special $held_wires {
-  odb::dbSWire_destroy $special
-}
-write_def $::env(ECO_ROUTED_DEF)
+puts "eco: [llength $rerouted] nets routed again, [llength $extended] keep their wiring and gain a branch"
+write_def $::env(ECO_MAPPED_DEF)

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("touched")
     parser.add_argument("out")
+    parser.add_argument("--extended", help="nets that keep their wiring, fixed for the router, and gain a branch")
     arguments = parser.parse_args()
 
     with open(arguments.touched) as handle:
@@ -53,10 +54,24 @@ def main():
     wanted = set(touched)
     entries = [routed[name] if name in wanted else text for name, text in base]
     entries += [routed[name] for name in touched if name not in names]
+
+    # an extended net comes from the routed design, its fixed base wiring
+    # written as routed again and the branch joined to it
+    extended = []
+    if arguments.extended:
+        with open(arguments.extended) as handle:
+            extended = [line.strip() for line in handle if line.strip()]
+    position = {name: index for index, (name, _) in enumerate(base)}
+    for name in extended:
+        if name not in position or name not in routed or "+ FIXED" not in routed[name]:
+            sys.exit(f"def splice: extended net {name} is missing or lost its fixed wiring")
+        text = routed[name].replace("+ ROUTED", "NEW").replace("+ FIXED", "+ ROUTED")
+        entries[position[name]] = text
     out = lines[:start] + [f"NETS {len(entries)} ;"] + entries + lines[end:]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))
-    print(f"def splice: {len(entries)} nets, {len(wanted & names)} rerouted and {len(wanted - names)} new")
+    print(f"def splice: {len(entries)} nets, {len(wanted & names)} rerouted, {len(wanted - names)} new "
+          f"and {len(extended)} extended")
 
 
 if __name__ == "__main__":
