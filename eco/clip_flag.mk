@@ -65,7 +65,8 @@ build/$(1)/taps.txt: build/$(2)_top/final.v eco/clip_taps.py
 # the change on named spare cells, routed with every other net held, spliced
 # into the base DEF, and finished like any routed layout
 build/$(1)/stamps/eco: build/$(2)_top/final.def build/$(2)_top/final.spef build/$(2)_top/reports/scan_chains.txt \
-		build/$(1)/taps.txt $$(CLIP_RECORD) eco/clip_flag.tcl eco/clip_route.tcl flow/common/def_splice.py flow/common/finish.tcl \
+		build/$(1)/taps.txt $$(CLIP_RECORD) eco/clip_flag.tcl eco/clip_route.tcl eco/fixed_nets.py flow/common/def_splice.py \
+		flow/common/finish.tcl \
 		$$($(1)_COMMON) FORCE
 	@mkdir -p build/$(1) && $$(stamp)
 
@@ -80,7 +81,8 @@ build/$(1)/final.odb: build/$(1)/stamps/eco
 		ECO_STITCH=build/$(1)/reports/scan_chains.txt ECO_MAPPED_DEF=build/$(1)/mapped.def \
 		ECO_TOUCHED=build/$(1)/touched.txt ECO_EXTENDED=build/$(1)/extended.txt ECO_AVOID=build/$(1)/avoid.txt \
 		$$(PNR_RUN) eco/clip_flag.tcl > build/$(1)/logs/eco.log 2>&1 \
-		&& sed '/^NETS /,/^END NETS/ s/+ ROUTED/+ FIXED/' build/$(1)/mapped.def > build/$(1)/fixed.def \
+		&& $$(PYTHON) eco/fixed_nets.py build/$(2)_top/final.def build/$(1)/mapped.def build/$(1)/extended.txt \
+			build/$(1)/fixed.def \
 		&& $$($(1)_ENV) ECO_FIXED_DEF=build/$(1)/fixed.def ECO_ROUTED_DEF=build/$(1)/routed.def \
 		$$(PNR_RUN) eco/clip_route.tcl > build/$(1)/logs/eco_route.log 2>&1 && break; \
 		shut=$$$$(cat build/$(1)/logs/eco.log build/$(1)/logs/eco_route.log 2>/dev/null | $$(PNR_SHUT_INSTANCE)); \

@@ -191,13 +191,13 @@ proc net_span {net} {
 proc usable {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [on_metal5 $net]} {
+    if {$net ne "NULL" && [string match spare_*_low_* [$net getName]] && [on_metal5 $net]} {
       return -1
     }
   }
   set covering [covering_nets $inst]
   foreach net $covering {
-    if {[$net getSigType] eq "CLOCK" || [net_span $net] > 150.0 * $::micron || [on_metal5 $net]} {
+    if {[net_span $net] > 150.0 * $::micron || [on_metal5 $net]} {
       return -1
     }
   }
@@ -244,8 +244,9 @@ proc spare {kind point role {toward ""}} {
   set best ""
   foreach inst [dict get $::spares $kind] {
     if {$inst in $::used} continue
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL" && [on_metal5 [$clock getNet]]} continue
+
+    # the sticky flop's clock leaf loses it and is routed again
+    if {$role eq "u_ring_node.sticky\[3\]" && [on_metal5 [[$inst findITerm CLK] getNet]]} continue
     set gap [distance [location $inst] $point]
     if {$toward ne ""} {
       set gap [expr {$gap + [distance [location $inst] $toward]}]
@@ -253,9 +254,8 @@ proc spare {kind point role {toward ""}} {
 
     # Every base net over the cell's pins must be routed again. A short one
     # is worth 100 um of distance. A long one, such as a BIST trunk, may not
-    # find its way again through the crowded strips, and a clock net or one
-    # with Metal5 wiring belongs to the frozen layers, so a cell under any of
-    # them is left.
+    # find its way again through the crowded strips, and one with Metal5
+    # wiring belongs to the frozen layers, so a cell under either is left.
     if {$best ne "" && $gap > $best_gap} continue
     set covering [usable $inst]
     if {$covering < 0} continue
@@ -378,12 +378,14 @@ proc limit_candidates {signal} {
       set net [$::block findNet $net_name]
       if {$net eq "NULL"} continue
       set slack 1e9
+      set slew 0.0
       foreach pin [get_pins -of_objects [get_nets $net_name]] {
         if {[get_property $pin direction] eq "output"} {
           set slack [get_property $pin slack_max]
+          set slew [get_property $pin slew_max]
         }
       }
-      lappend found [list $sign $net $slack]
+      lappend found [list $sign $net $slack $slew]
     }
   }
   if {$found eq {}} {
@@ -393,10 +395,11 @@ proc limit_candidates {signal} {
 }
 
 # New wire on a tap slows its driver by about 2 ns a millimetre at drive
-# strength 1, less at higher strengths, and an inverter on a tap of the
-# wrong polarity costs about 0.15 ns.
+# strength 1, less at higher strengths, and the more so the more the driver
+# is loaded already, as its slew shows. An inverter on a tap of the wrong
+# polarity costs about 0.15 ns.
 proc score {candidate point} {
-  lassign $candidate sign net slack
+  lassign $candidate sign net slack slew
   set strength 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -404,7 +407,8 @@ proc score {candidate point} {
     }
   }
   set cost [expr {(2.0 / $strength + 0.1) / (1000.0 * $::micron)}]
-  expr {$slack - $cost * [nearest_pin $net $point]}
+  set loaded [expr {1.0 + $slew / 0.2}]
+  expr {$slack - $loaded * (0.03 + $cost * [nearest_pin $net $point])}
 }
 
 proc channel_taps {channel point} {
@@ -426,14 +430,22 @@ proc channel_taps {channel point} {
 # the accumulator goes to the spare flop from which the worse channel's taps
 # have the most time left
 set best ""
+set ranking {}
 foreach inst [dict get $spares sdfrbpq_1] {
-  if {[on_metal5 [[$inst findITerm CLK] getNet]] || [usable $inst] < 0} continue
+  if {[usable $inst] < 0} {
+    lappend ranking [list -9 [$inst getName] "under [join [lmap net [covering_nets $inst] { format %s/%.0f/%d [$net getName] [expr {[net_span $net] / $micron}] [on_metal5 $net] }]]"]
+    continue
+  }
   set point [location $inst]
   set channels [lmap channel {i q} { channel_taps $channel $point }]
   set value [expr {min([lindex $channels 0 0], [lindex $channels 1 0])}]
+  lappend ranking [list $value [$inst getName] [format "at %.0f %.0f" [expr {[lindex $point 0] / $micron}] [expr {[lindex $point 1] / $micron}]]]
   if {$best eq "" || $value > [lindex $best 0]} {
     set best [list $value $point $channels $inst]
   }
+}
+foreach entry [lsort -real -decreasing -index 0 $ranking] {
+  lappend report [format "accumulator candidate %s %.3f ns %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
 }
 lassign $best value saturation channels accumulator
 lappend report [format "saturation taps leave an estimated %.3f ns beside the accumulator" $value]
@@ -678,10 +690,32 @@ foreach net $rerouted {
   }
   odb::dbWire_destroy $wire
 }
-foreach {file nets} [list $::env(ECO_TOUCHED) $rerouted $::env(ECO_EXTENDED) $extended] {
-  set channel [open $file w]
-  puts $channel [join [lsort [lmap net $nets { $net getName }]] \n]
-  close $channel
+set channel [open $::env(ECO_TOUCHED) w]
+puts $channel [join [lsort [lmap net $rerouted { $net getName }]] \n]
+close $channel
+
+# For the router, an extended net keeps only its new loads and the base pin
+# nearest them, so that the branch runs from there and not from wherever its
+# tree would start. The spliced net gets all its pins back.
+set channel [open $::env(ECO_EXTENDED) w]
+foreach net $extended {
+  set new_pins [dict get $gained $net]
+  set point [centroid [lmap iterm $new_pins { location [$iterm getInst] }]]
+  set anchor ""
+  foreach iterm [$net getITerms] {
+    if {$iterm in $new_pins} continue
+    set place [location [$iterm getInst]]
+    if {$anchor eq "" || [distance $place $point] < $anchor_gap} {
+      set anchor $iterm
+      set anchor_gap [distance $place $point]
+    }
+  }
+  if {$anchor eq ""} {
+    error "eco: [$net getName] has no pin of its own to anchor a branch"
+  }
+  puts $channel [join [list [$net getName] [[$anchor getInst] getName] [[$anchor getMTerm] getName] \
+    [format %.1f [expr {$anchor_gap / $micron}]]]]
 }
+close $channel
 puts "eco: [llength $rerouted] nets routed again, [llength $extended] keep their wiring and gain a branch"
 write_def $::env(ECO_MAPPED_DEF)

@@ -31,6 +31,9 @@ def nets(path):
     return lines, start, end, entries
 
 
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
@@ -57,16 +60,22 @@ def main():
 
     # an extended net comes from the routed design, its fixed base wiring
     # written as routed again and the branch joined to it
+    # with all the base's pins again
     extended = []
     if arguments.extended:
         with open(arguments.extended) as handle:
-            extended = [line.strip() for line in handle if line.strip()]
+            extended = [line.split()[0] for line in handle if line.strip()]
     position = {name: index for index, (name, _) in enumerate(base)}
+    base_text = dict(base)
     for name in extended:
         if name not in position or name not in routed or "+ FIXED" not in routed[name]:
             sys.exit(f"def splice: extended net {name} is missing or lost its fixed wiring")
         text = routed[name].replace("+ ROUTED", "NEW").replace("+ FIXED", "+ ROUTED")
-        entries[position[name]] = text
+        head, plus, rest = text.partition("+")
+        pins = PIN.findall(base_text[name].partition("+")[0])
+        pins += [pin for pin in PIN.findall(head) if pin not in pins]
+        prefix = re.match(r"^\s*-\s+\S+", head).group(0)
+        entries[position[name]] = prefix + "".join(f" ( {a} {b} )" for a, b in pins) + " " + plus + rest
     out = lines[:start] + [f"NETS {len(entries)} ;"] + entries + lines[end:]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))
