@@ -208,9 +208,10 @@ clip_checks = $(CLIP_CHECKS_$(1)) CHECK_TOP=build/$(1) CHECKS=build/checks-$(1) 
 
 checks-clip: geneva16_top_eco geneva16_165_top_eco
 	@failed=; \
-	for level in geneva16_top_eco geneva16_165_top_eco; do \
-		$(MAKE) --no-print-directory checks check-drop-in $(call clip_checks,$$level) || failed="$$failed $$level-checks"; \
-	done; \
+	$(MAKE) --no-print-directory checks check-drop-in $(call clip_checks,geneva16_top_eco) \
+		|| failed="$$failed geneva16_top_eco-checks"; \
+	$(MAKE) --no-print-directory checks check-drop-in $(call clip_checks,geneva16_165_top_eco) \
+		|| failed="$$failed geneva16_165_top_eco-checks"; \
 	$(MAKE) --no-print-directory xcheck CONFIG=geneva16 CONFIG_SRC=build/geneva16_eco/src/ SIM_OUT=build/geneva16_eco/bench \
 		|| failed="$$failed clip-xcheck"; \
 	if [ -n "$$failed" ]; then echo "checks-clip: failed:$$failed"; exit 1; fi

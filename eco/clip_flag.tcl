@@ -647,7 +647,7 @@ stitch $sticky clk_ring
 set channel [open $::env(ECO_STITCH) w]
 foreach chain $chains {
   lassign $chain number clock names
-  puts $channel [concat $number $clock [llength $names] [lmap name $names { list $name }]]
+  puts $channel [concat $number $clock [llength $names] $names]
 }
 close $channel
 
