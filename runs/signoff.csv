@@ -29,6 +29,22 @@ geneva16_165_top,setup_slack_ns,0.212105
 geneva16_165_top,synth_cells,5171
 geneva16_165_top,timed_endpoints,10580
 geneva16_165_top,wire_length_um,2.24256e+06
+geneva16_165_top_eco,bench_latency_cycles,11
+geneva16_165_top_eco,bench_throughput_pct,100
+geneva16_165_top_eco,cell_area_um2,196080
+geneva16_165_top_eco,core_area_um2,2.74102e+06
+geneva16_165_top_eco,die_area_um2,2.79921e+06
+geneva16_165_top_eco,die_aspect_ratio,1.9997
+geneva16_165_top_eco,excepted_endpoints,1214
+geneva16_165_top_eco,exceptions,16
+geneva16_165_top_eco,hold_slack_ns,0.096174
+geneva16_165_top_eco,max_delays_ns,31.06
+geneva16_165_top_eco,period_ns,6.06
+geneva16_165_top_eco,power_mw,42.4021
+geneva16_165_top_eco,setup_slack_ns,0.041847
+geneva16_165_top_eco,synth_cells,5213
+geneva16_165_top_eco,timed_endpoints,10596
+geneva16_165_top_eco,wire_length_um,2.24866e+06
 geneva16_tile,bench_latency_cycles,11
 geneva16_tile,bench_throughput_pct,100
 geneva16_tile,cell_area_um2,267123
@@ -60,6 +76,23 @@ geneva16_top,setup_slack_ns,0.255262
 geneva16_top,synth_cells,4927
 geneva16_top,timed_endpoints,10580
 geneva16_top,wire_length_um,2.29013e+06
+geneva16_top_eco,bench_latency_cycles,11
+geneva16_top_eco,bench_throughput_pct,100
+geneva16_top_eco,cell_area_um2,197944
+geneva16_top_eco,core_area_um2,2.74102e+06
+geneva16_top_eco,die_area_um2,2.79921e+06
+geneva16_top_eco,die_aspect_ratio,1.9997
+geneva16_top_eco,excepted_endpoints,1214
+geneva16_top_eco,exceptions,16
+geneva16_top_eco,hold_slack_ns,0.085115
+geneva16_top_eco,max_delays_ns,31.667
+geneva16_top_eco,outline_area_um2,2.79921e+06
+geneva16_top_eco,period_ns,6.667
+geneva16_top_eco,power_mw,40.5368
+geneva16_top_eco,setup_slack_ns,0.034206
+geneva16_top_eco,synth_cells,4920
+geneva16_top_eco,timed_endpoints,10596
+geneva16_top_eco,wire_length_um,2.29607e+06
 geneva_tile,bench_latency_cycles,11
 geneva_tile,bench_throughput_pct,100
 geneva_tile,cell_area_um2,317549
