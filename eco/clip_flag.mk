@@ -95,6 +95,7 @@ build/$(1)/final.odb: build/$(1)/stamps/eco
 		build/$(1)/final.def --extended build/$(1)/extended.txt
 	$$($(1)_ENV) FINISH_DEF=build/$(1)/final.def $$(PNR_RUN) flow/common/finish.tcl > build/$(1)/logs/final.log 2>&1 \
 		|| { tail -30 build/$(1)/logs/final.log; exit 1; }
+	cp build/$(1)/reports/final_drc.rpt build/$(1)/reports/8_droute_drc.rpt
 	@grep -h '^eco: \|^def splice\|^final:' build/$(1)/logs/eco.log build/$(1)/logs/final.log
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/reports/scan_chains.txt: build/$(1)/final.odb ;
@@ -132,3 +133,24 @@ endef
 
 $(eval $(call clip_level,geneva16_top_eco,geneva16))
 $(eval $(call clip_level,geneva16_165_top_eco,geneva16_165))
+
+# the tapped nets and the new registers at the slow and fast corners, from
+# the sign-off's parasitics of the base and of the ECO
+# $(call clip_paths,LEVEL,CONFIG,REGISTERS)
+define clip_paths
+.PHONY: paths-$(1)
+paths-$(1): build/$(1)/extended.txt
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		for side in base eco; do \
+			if [ $$$$side = base ]; then def=build/$(2)_top/final.def; spef=build/signoff-run/$(2)_top/parasitics/$$$$corner.spef; \
+			else def=build/$(1)/final.def; spef=build/signoff-run/$(1)/parasitics/$$$$corner.spef; fi; \
+			echo "paths: $(1), $$$$side, $$$$corner"; \
+			$$($(1)_ENV) PATHS_CORNER=$$$${corner%%_*} PATHS_DEF=$$$$def PATHS_SPEF=$$$$spef \
+				PATHS_NETS=build/$(1)/extended.txt PATHS_REGISTERS="$(3)" \
+				$$(PNR_RUN) eco/clip_paths.tcl 2>&1 | grep '^paths:' || exit 1; \
+		done; \
+	done
+endef
+
+$(eval $(call clip_paths,geneva16_top_eco,geneva16,spare_38_sdfrbpq_1_0 spare_83_sdfrbpq_1_0 spare_84_sdfrbpq_1_0))
+$(eval $(call clip_paths,geneva16_165_top_eco,geneva16_165,spare_38_sdfrbpq_1_0 spare_84_sdfrbpq_1_0 spare_51_sdfrbpq_1_0))
