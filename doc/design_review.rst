@@ -1000,8 +1000,11 @@ test or run that covers it; the ECO's record is ``eco-04-clip-flag``.
        below it, and the plan and the specification named the layers
        differently.
      - medium
-     - No net with Metal5 wiring is touched; new wiring uses Metal2 to
-       Metal4 in both documents' sense of below Metal5.
+     - A net that only gains loads keeps its base wiring, fixed for the
+       router, and gains a branch below Metal5; a net that loses a pin is
+       routed again and must have no Metal5 wiring. The first ECO layouts
+       routed tapped nets again and lost their Metal5 wires, which the
+       frozen check found (run ``eco-04-clip-flag``).
      - the sign-off's frozen check of Metal5, TopVia1 and TopMetal1
    * - D-23
      - A core reset also drops a snapshot copied in the last four

@@ -908,3 +908,52 @@ The kit's whole DRC deck and its antenna decks on the grade's GDS are
 reported in run ``drc-04-kit-deck-geneva16_165``. Through the grade tile's
 slow view the shift-mode bound on the reset paths reads 0.534 ns optimistic,
 as the derivative's view does (the pending list gives the figures).
+
+The DAC clip flag
+-----------------
+
+Release 1.5 adds status bit 25, DAC clip, to both 16-target tops: it is set
+when the combiner saturates a result of I or Q that enters the DAC register,
+and it is sticky like bits 20 to 22 (interface description, Status word;
+specification, The DAC clip flag). Releases 1.0 to 1.4 read 0 in bit 25.
+The change is a metal-only ECO on spare cells of each released top, so a
+chip that carries release 1.3 or 1.4 takes the flag with new metal masks
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base
+     - Period of ``clk_core``
+     - Hand-off
+   * - ``geneva16_top_eco``
+     - release 1.3's ``geneva16_top``
+     - 6.667 ns
+     - ``make handoff-geneva16_top_eco``, into ``build/handoff16-eco/``
+   * - ``geneva16_165_top_eco``
+     - release 1.4's ``geneva16_165_top``
+     - 6.06 ns
+     - ``make handoff-geneva16_165_top_eco``, into ``build/handoff165-eco/``
+
+Both ECO tops keep the module and macro name ``geneva16_top``, the die,
+the pins with their order and positions, the TopMetal1 straps, and every
+base cell in its place. ``make check-drop-in`` with the base's abstract as
+the reference compares the pins and straps of each ECO top with its base.
+The tiles are those of the release, unchanged: ``geneva16_tile`` under
+release 1.3's top and ``geneva16_165_tile`` under release 1.4's, with their
+views as handed off before. Each hand-off folder therefore holds the
+release's tile files again beside the ECO top's.
+
+The change uses 22 spare cells on release 1.3's top and 23 on release
+1.4's, among them three spare flops: ``clip_seen`` and the held bit on
+``clk_core`` and the sticky bit on ``clk_ring``. The sticky bit's flop is
+moved by metal to a ``clk_ring`` leaf of the ring node, which is the one
+change to a clock tree. All three flops are on scan chains of their own
+clock, so the order of flops behind ``scan_in[17]``, ``scan_in[19]`` and
+``scan_in[20]`` changes, and each of these chains is one flop longer. The
+ECO stage writes the new order as each level's scan description, which the
+project's scan shift run follows.
+The timing views and parasitics of each ECO top are written from its own
+routed layout, and a chip that times the flag must load them in place of
+the base's.

@@ -924,7 +924,57 @@ proved by equivalence of the final netlist with the changed RTL. The held
 bit's flop has no reset, so its reset pin is driven high by a spare
 inverter whose input stays on its tie-low net.
 
-The held bit crosses to ``clk_ring`` under the bound of the other held bits,
+The change uses these spare cells, all of them from the spare modules of
+the base (Spare cells and ECOs), module numbers in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - ``geneva16_top_eco``
+     - ``geneva16_165_top_eco``
+   * - ``clip_seen``, its next value: NAND of the event, low, and the kept
+       value, low
+     - ``sdfrbpq_1``, ``nand2_1``
+     - (38), (38)
+     - (38), (38)
+   * - clip event, low: OAI of the two channels' clips and the DAC
+       register's load
+     - ``o21ai_1``
+     - (38)
+     - (38)
+   * - each channel's clip: NAND of its too-high and too-low conditions,
+       taken low, with an inverter on a tap of the other polarity
+     - ``nand2_1`` twice, ``inv_1`` where needed
+     - I (38) and inverter (38), Q (38)
+     - I (38) and inverter (38), Q (38) and inverter (38)
+   * - the kept value, low: NAND of ``clip_seen`` and the copy, low
+     - ``nand2_1``, ``inv_1``
+     - (38), (29)
+     - (38), (29)
+   * - ``status_take`` carried from the sequencer to the stage 11 logic,
+       and ``clip_seen`` back to the core port
+     - ``buf_4``, three each way
+     - (82), (71), (65); (38), (73), (72)
+     - (51), (62), (64); (38), (65), (71)
+   * - ``status_held[24]``, kept by a multiplexer, its reset held high
+     - ``sdfrbpq_1``, ``mux2_1``, ``inv_1``
+     - (83), (84), (78)
+     - (84), (83), (78)
+   * - ``sticky[3]``, its next value from two NANDs of the kept and the
+       arrived bit
+     - ``sdfrbpq_1``, ``nand2_1`` three times
+     - (84), (76), (76), (59)
+     - (51), (76), (76), (59)
+   * - the reply's bit 25: the sticky bit's next value on a status read or
+       clear, else the forwarded bit
+     - ``mux2_1``
+     - (78)
+     - (84)
+
+The ECO's record lists every cell with its distance and the nets that it
+taps. The held bit crosses to ``clk_ring`` under the bound of the other held bits,
 one ``clk_core`` period from ``clk_core`` to ``clk_ring``, and the crossing
 check of the ECO levels names the new flops among the qualified held words.
 The three flops join scan chains of their own clock domains by metal, so
@@ -935,9 +985,12 @@ under 600.
 Every base cell keeps its master and place. The pins, the outline, the
 clock trees except for the one moved sink, and the grid layers Metal5,
 TopVia1 and TopMetal1 stay as in the base. New wiring uses Metal2 to
-Metal4, and only nets that the change touches are routed again, together
-with the nets whose base wiring covers a spare pin that the change
-connects. No net with wiring on Metal5 is touched. Every touched net keeps
-at most eight loads, the kit's fanout limit. Each ECO
-level is signed off against its base and against the changed RTL at its
-own functional period, 6.667 ns or 6.06 ns.
+Metal4. A net that only gains loads, such as a tapped net, keeps its base
+wiring, which is fixed for the router, and gains a branch to its new loads.
+A net that loses a pin, such as a tie-low net of the spares or a scan link,
+is routed again, and so is a net whose base wiring covers a spare pin that
+the change connects. Such a net must have no wiring on Metal5, and a spare
+under one that has is left unused. Every touched net keeps at most eight
+loads, the kit's fanout limit. Each ECO level is signed off against its
+base and against the changed RTL at its own functional period, 6.667 ns or
+6.06 ns.
