@@ -16,7 +16,7 @@ CLIP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 # $(call clip_level,LEVEL,CONFIG)
 define clip_level
 CLEAN_DIRS += build/$(1)
-.PHONY: $(1) check-base-$(1) equiv-$(1) signoff-$(1)
+.PHONY: $(1) $(1)-layout check-base-$(1) equiv-$(1) signoff-$(1)
 
 $(1)_BASE = build/$(2)_top
 $(1)_TILE = build/$(2)_tile
@@ -26,7 +26,12 @@ $(1)_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top
 	$$(wildcard flow/top/$(2).tcl) $$(if $$(filter geneva16_165,$(2)),flow/top/geneva16.tcl)
 $(1)_RTL = $$(addprefix build/$(2)_eco/src/,$$(shell $$(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-$(1): build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.png build/$(1)/1_synth.v \
+# the base is built through its own configuration first
+$(1):
+	$$(MAKE) --no-print-directory $(2)
+	$$(MAKE) --no-print-directory $(1)-layout
+
+$(1)-layout: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.png build/$(1)/1_synth.v \
 	build/$(1)/views/geneva16_top.lef build/$(1)/views/geneva16_top_slow.lib \
 	build/$(1)/views/geneva16_top_typical.lib build/$(1)/views/geneva16_top_fast.lib
 
