@@ -916,7 +916,8 @@ released layouts stay as they are.
      - low
      - In a respin, the last gate of each DAC bit, or a buffer sized for
        the wire, stands beside the register. Not tried.
-     - run record ``review-01-release-1.4``; the ECO's record
+     - run record ``review-01-release-1.4``; run ``eco-04-clip-flag``,
+       path by path
 
 Review of the DAC clip flag
 ---------------------------

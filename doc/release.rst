@@ -1,6 +1,34 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds status bit 25, a sticky DAC clip flag, to both 16-target
+tops as a metal-only ECO on their spare cells (specification, The DAC clip
+flag): ``geneva16_top_eco`` on release 1.3's ``geneva16_top`` at 150 MHz
+and ``geneva16_165_top_eco`` on release 1.4's top at 165 MHz. The tiles are
+those of releases 1.3 and 1.4. ``make geneva16_top_eco`` and
+``make geneva16_165_top_eco`` build each base through its configuration and
+then the ECO, whose RTL, model and bench changes are patches on the
+derivative's sources:
+
+* The flag's event, its accumulator, held bit and sticky bit, and the
+  reply's bit 25 use 22 and 23 spare cells, three spare flops among them.
+  The sticky flop moves to a ``clk_ring`` leaf, the one change to a clock
+  tree, and all three flops join scan chains of their own clocks.
+* Every base cell keeps its master and place, and the pins, the outline and
+  the grid layers stay as in the base. Tapped nets keep their wiring and
+  gain a branch below Metal5.
+* The bench compares bit 25 with the model in every status check, and five
+  directed runs stand as a further bench of both ECO levels.
+
+The ECO's record is run ``eco-04-clip-flag``, and the design review's
+section on the flag gives D-15 to D-25. ``make handoff-geneva16_top_eco``
+and ``make handoff-geneva16_165_top_eco`` write the views with the
+release's tile into ``build/handoff16-eco/`` and ``build/handoff165-eco/``.
+The record ``release-1.5`` gives the sign-off of all nine levels.
+
 Release 1.4
 -----------
 

@@ -535,6 +535,26 @@ timing of each mode with that mode's constraints.
      - 0
      - 20,856 and 11,713
      - 270,841 and 196,080
+   * - ``eco-04-clip-flag``
+     - ``geneva16_top_eco``, ECO on release 1.3's top
+     - sign-off of the ECO, in the working folder
+     - +0.034
+     - 0
+     - +0.085
+     - none, only the touched nets routed
+     - 0
+     - 11,823, no cell changed
+     - 197,944
+   * - ``eco-04-clip-flag``
+     - ``geneva16_165_top_eco``, ECO on release 1.4's top
+     - sign-off of the ECO, in the working folder
+     - +0.042
+     - 0
+     - +0.096
+     - none, only the touched nets routed
+     - 0
+     - 11,713, no cell changed
+     - 196,080
    * - ``review-01-release-1.4``
      - grade and derivative tops, layouts of ``release-1.4``
      - review of the drop map, the global route (run again in a scratch
