@@ -92,6 +92,21 @@ proc load_count {net} {
 
 # Metal5 belongs to the frozen grid layers, so a net that has wiring there
 # must not be routed again, and its loads can't change.
+# a wire's layer, or a via's lower or upper one
+proc shape_layer {shape side} {
+  if {![$shape isVia]} {
+    return [[$shape getTechLayer] getName]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  if {$side eq "top"} {
+    return [[$via getTopLayer] getName]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
 proc on_metal5 {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -99,16 +114,7 @@ proc on_metal5 {net} {
   }
   set found 0
   foreach_wire_shape shape $wire {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [[$via getTopLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if {$layer eq "Metal5"} {
+    if {[shape_layer $shape top] eq "Metal5"} {
       set found 1
       break
     }
@@ -154,16 +160,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [string match spare_* [$net getName]]} continue
   foreach_wire_shape shape $wire {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [[$via getBottomLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if {$layer ni {Metal1 Metal2}} continue
+    if {[shape_layer $shape bottom] ni {Metal1 Metal2}} continue
     set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     for {set x [expr {[$shape xMin] / $bin_size}]} {$x <= [$shape xMax] / $bin_size} {incr x} {
       for {set y [expr {[$shape yMin] / $bin_size}]} {$y <= [$shape yMax] / $bin_size} {incr y} {
@@ -534,44 +531,35 @@ set reply_old [tap reply_bit + $sticky_place]
 connect $reply_register D [gate mux2_1 [location $reply_register] "reply bit 25" \
   [list A0 $reply_old A1 $sticky_next S [tap status_reply + $sticky_place]] reply_bit]
 
-# resets: the nearest leaf of the domain's reset tree with room for a load
-proc reset_net {patterns point} {
+# the net on a pin of the given cells nearest a point that has room for a load
+proc leaf_net {insts pin point what} {
   set best ""
-  foreach pattern $patterns {
-    foreach inst [registers $pattern] {
-      set iterm [$inst findITerm RESET_B]
-      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [load_count $net] > 7} continue
-      set gap [distance [location $inst] $point]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $net
-        set best_gap $gap
-      }
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $inst in $::used || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[string match spare_* [$net getName]] || [load_count $net] > 7} continue
+    set gap [distance [location $inst] $point]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
     }
   }
   if {$best eq ""} {
-    error "eco: no reset net with a free load near $point"
+    error "eco: no $what with a free load"
   }
-  return $best
+  return [list $best $best_gap]
 }
-connect $accumulator RESET_B [reset_net {u_sequencer.* u_combiner.*} [location $accumulator]]
-connect $sticky RESET_B [reset_net {u_ring_node.sticky* u_ring_node.status_level* u_ring_node.ring_out_*} [location $sticky]]
+
+# resets: the nearest leaf of the domain's reset tree
+set cells [concat [registers u_sequencer.*] [registers u_combiner.*]]
+connect $accumulator RESET_B [lindex [leaf_net $cells RESET_B [location $accumulator] "core reset leaf"] 0]
+set cells [concat [registers u_ring_node.sticky*] [registers u_ring_node.status_level*] [registers u_ring_node.ring_out_*]]
+connect $sticky RESET_B [lindex [leaf_net $cells RESET_B [location $sticky] "ring reset leaf"] 0]
 
 # The sticky flop leaves its clk_core leaf for the free-running clk_ring leaf
 # of the ring node's output register nearest to it, the one change to a
 # clock tree. Its next value holds it between events, so it needs no gate.
-set ring_clock ""
-foreach inst [registers {u_ring_node.ring_out_*}] {
-  set net [[$inst findITerm CLK] getNet]
-  if {[load_count $net] > 7} continue
-  set gap [distance [location $inst] [location $sticky]]
-  if {$ring_clock eq "" || $gap < $ring_gap} {
-    set ring_clock $net
-    set ring_gap $gap
-  }
-}
-if {$ring_clock eq ""} {
-  error "eco: no clk_ring leaf with a free load near the ring node"
-}
+lassign [leaf_net [registers {u_ring_node.ring_out_*}] CLK [location $sticky] "clk_ring leaf"] ring_clock ring_gap
 connect $sticky CLK $ring_clock
 lappend report [format "clock %s moves to %s, %.1f um away" [$sticky getName] [$ring_clock getName] [expr {$ring_gap / $micron}]]
 
@@ -620,21 +608,7 @@ proc stitch {flop clock} {
   set scan_in [[$next findITerm SCD] getNet]
   connect $flop SCD $scan_in
   connect $next SCD [[$flop findITerm Q] getNet]
-  set enable ""
-  foreach inst [$::block getInsts] {
-    set iterm [$inst findITerm SCE]
-    if {$iterm eq "NULL" || $inst in $::used || [set net [$iterm getNet]] eq "NULL"} continue
-    if {[string match spare_* [$net getName]] || [load_count $net] > 7} continue
-    set gap [distance [location $inst] $point]
-    if {$enable eq "" || $gap < $enable_gap} {
-      set enable $net
-      set enable_gap $gap
-    }
-  }
-  if {$enable eq ""} {
-    error "eco: no scan enable net with a free load"
-  }
-  connect $flop SCE $enable
+  connect $flop SCE [lindex [leaf_net [$::block getInsts] SCE $point "scan enable leaf"] 0]
   set chain [lindex $::chains $index]
   lset ::chains $index 2 [linsert [lindex $chain 2] $position [$flop getName]]
   lappend ::report [format "scan %s joins chain %d before %s, %.1f um of added wire" [$flop getName] \

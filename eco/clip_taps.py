@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import random
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow", "common"))
+import liberty_pins  # noqa: E402
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI", "GCLK"}
 VECTORS = 4096
@@ -16,22 +20,7 @@ OPERATION_CLEAR = 3
 
 
 def cell_functions(liberty):
-    functions = {}
-    cell = pin = None
-    with open(liberty) as handle:
-        for line in handle:
-            match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
-            if match:
-                cell, pin = match.group(1), None
-                continue
-            match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
-            if match and cell and pin:
-                functions[(cell, pin)] = match.group(1)
-    return functions
+    return {(cell, pin): function for cell, pin, function in liberty_pins.pin_attributes(liberty, "function")}
 
 
 def read_netlist(path):

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+import liberty_pins
+
 CLASSES = ["clock tree", "clock gates", "registers", "combinational", "SRAMs"]
 
 TOP_UNITS = [
@@ -45,21 +47,9 @@ def clean(name):
 def read_liberty_outputs(paths):
     outputs = defaultdict(set)
     for path in paths:
-        cell = None
-        pin = None
-        with open(path) as handle:
-            for line in handle:
-                found = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
-                if found:
-                    cell = found.group(1)
-                    continue
-                found = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
-                if found:
-                    pin = found.group(1)
-                    continue
-                found = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
-                if found and cell and pin and found.group(1) == "output":
-                    outputs[cell].add(pin)
+        for cell, pin, direction in liberty_pins.pin_attributes(path, "direction"):
+            if direction == "output":
+                outputs[cell].add(pin)
     return outputs
 
 
