@@ -956,4 +956,8 @@ ECO stage writes the new order as each level's scan description, which the
 project's scan shift run follows.
 The timing views and parasitics of each ECO top are written from its own
 routed layout, and a chip that times the flag must load them in place of
-the base's.
+the base's. Their ``clk_core`` latency is the base's. The moved flop adds a
+sink to a ``clk_ring`` leaf, so the views give ``clk_ring`` a latency of
+0.435 to 0.476 ns slow on release 1.3's top (0.433 to 0.475 ns in its base)
+and 0.509 to 0.613 ns on release 1.4's (0.507 to 0.533 ns), where the leaf
+reaches 132.6 um to the flop.

@@ -865,16 +865,19 @@ The event joins the other sticky events of Status to the ring:
    * - ``u_sequencer.clip_seen``
      - ``clk_core``, core reset
      - ``(clip_seen & ~status_take) | clip``
-   * - ``u_core_port.status_held[24]``
+   * - ``u_core_port.clip_held``, bit 24 of the held word
      - ``clk_core``, none
      - ``clip_seen`` when ``status_take`` is high, else held
-   * - ``u_ring_node.sticky[3]``, status bit 25
+   * - ``u_ring_node.clip_sticky``, status bit 25
      - ``clk_ring``, ring reset
-     - ``(sticky[3] & ~status_clear) | (status_held[24] & status_arrives)``
+     - ``(clip_sticky & ~status_clear) | (clip_held & status_arrives)``
 
 The snapshot copy clears the accumulator, and an event on the edge of the
 copy is kept for the next snapshot. The held bit is copied with the other
-held bits and, like them, has no reset. A status read or clear returns bit
+held bits and, like them, has no reset. The two registers of the status
+path sit on their domains' free clocks rather than behind the status gates
+of their siblings, as the spare flops that carry them do, so that the
+changed RTL and the ECO's netlist have the same registers. A status read or clear returns bit
 25 after the update of its own ring cycle, so an event that arrives with a
 clear survives it and is shown in the clear's reply. The reply's bit 25 is
 therefore the sticky bit's next value, which is the one change to a
@@ -910,7 +913,7 @@ The change
 The change is mapped onto spare cells of each base's final layout by one
 script, with about fifteen gates and three spare flops. The two
 ``clk_core`` flops keep the spare flop's clock net. The flop of
-``sticky[3]`` is moved by metal from its ``clk_core`` leaf net to an
+``clip_sticky`` is moved by metal from its ``clk_core`` leaf net to an
 ungated ``clk_ring`` leaf net of the ring node's output register, since the
 ring node's own sticky flags sit behind a clock gate. This is the one
 change to a clock tree. The flop takes the ring node's reset net. The clip
@@ -958,11 +961,11 @@ the base (Spare cells and ECOs), module numbers in parentheses:
      - ``buf_4``, three each way
      - (82), (71), (65); (38), (73), (72)
      - (51), (62), (64); (38), (65), (71)
-   * - ``status_held[24]``, kept by a multiplexer, its reset held high
+   * - ``clip_held``, kept by a multiplexer, its reset held high
      - ``sdfrbpq_1``, ``mux2_1``, ``inv_1``
      - (83), (84), (78)
      - (84), (83), (78)
-   * - ``sticky[3]``, its next value from two NANDs of the kept and the
+   * - ``clip_sticky``, its next value from two NANDs of the kept and the
        arrived bit
      - ``sdfrbpq_1``, ``nand2_1`` three times
      - (84), (76), (76), (59)

@@ -243,7 +243,7 @@ proc spare {kind point role {toward ""}} {
     if {$inst in $::used} continue
 
     # the sticky flop's clock leaf loses it and is routed again
-    if {$role eq "u_ring_node.sticky\[3\]" && [on_metal5 [[$inst findITerm CLK] getNet]]} continue
+    if {$role eq "u_ring_node.clip_sticky" && [on_metal5 [[$inst findITerm CLK] getNet]]} continue
     set gap [distance [location $inst] $point]
     if {$toward ne ""} {
       set gap [expr {$gap + [distance [location $inst] $toward]}]
@@ -508,7 +508,7 @@ foreach {pin net} [list A $seen B $take_low Y $keep_low] {
 
 # held bit, beside the other held bits
 set seen_far [repeat [gate buf_4 $saturation "accumulator buffer" [list A $seen] seen_near] $held_place seen_far]
-set held [spare sdfrbpq_1 $held_place "u_core_port.status_held\[24\]"]
+set held [spare sdfrbpq_1 $held_place "u_core_port.clip_held"]
 set held_bit [new_net held]
 connect $held Q $held_bit
 connect $held D [gate mux2_1 $held_place "held bit hold" [list A0 $held_bit A1 $seen_far S $take_near] held_next]
@@ -518,7 +518,7 @@ connect $held D [gate mux2_1 $held_place "held bit hold" [list A0 $held_bit A1 $
 connect $held RESET_B [gate inv_1 $held_place "held bit reset, high" {} high]
 
 # sticky bit on the ring side, and the reply's bit 25
-set sticky [spare sdfrbpq_1 $sticky_place "u_ring_node.sticky\[3\]"]
+set sticky [spare sdfrbpq_1 $sticky_place "u_ring_node.clip_sticky"]
 set sticky_bit [new_net sticky]
 connect $sticky Q $sticky_bit
 set clear_low [tap status_clear - $sticky_place]

@@ -43,10 +43,33 @@
 +  input  logic [24:0]           status_snapshot,
    output logic                  status_toggle,
 -  output logic [23:0]           status_held
-+  output logic [24:0]           status_held
++  output logic [24:0]           status_copy
  );
  
    localparam int REARM_CYCLES = 4;
+@@ -127,8 +127,21 @@
+     .gated_clk   (status_clk)
+   );
+ 
++  logic [23:0] status_held;
++  logic        clip_held;
++
+   always_ff @(posedge status_clk) begin
+-    status_held <= status_snapshot;
++    status_held <= status_snapshot[23:0];
+   end
+ 
++  // The clip bit came after tape-out on a spare flop of the main clock, so
++  // it is held by its enable rather than behind the snapshot's gate.
++  always_ff @(posedge clk) begin
++    if (status_take) begin
++      clip_held <= status_snapshot[24];
++    end
++  end
++
++  assign status_copy = {clip_held, status_held};
++
+ endmodule
 --- a/rtl/geneva_ring_node.sv
 +++ b/rtl/geneva_ring_node.sv
 @@ -16,7 +16,7 @@
@@ -58,25 +81,27 @@
  );
  
    localparam int REARM_CYCLES = 4;
-@@ -111,17 +111,17 @@
- 
-   // ring-domain status
-   logic [20:0] status_level;
--  logic [2:0]  sticky;
-+  logic [3:0]  sticky;
-   logic [20:0] status_level_next;
--  logic [2:0]  sticky_next;
-+  logic [3:0]  sticky_next;
-   logic [39:0] status_word_next;
- 
-   assign status_level_next = status_arrives ? {status_held[23], status_held[19:0]} : status_level;
- 
+@@ -121,7 +121,22 @@
    // an event arriving with a clear survives it
--  assign sticky_next = (sticky & ~{3{status_clear}}) | (status_held[22:20] & {3{status_arrives}});
-+  assign sticky_next = (sticky & ~{4{status_clear}}) | ({status_held[24], status_held[22:20]} & {4{status_arrives}});
+   assign sticky_next = (sticky & ~{3{status_clear}}) | (status_held[22:20] & {3{status_arrives}});
  
 -  assign status_word_next = {15'd0, status_level_next[20], core_in_reset, sticky_next, status_level_next[19:0]};
-+  assign status_word_next = {14'd0, sticky_next[3], status_level_next[20], core_in_reset, sticky_next[2:0], status_level_next[19:0]};
++  // The clip flag came after tape-out on a spare flop that the clock gate
++  // does not reach, so its next value holds it between events.
++  logic clip_sticky;
++  logic clip_sticky_next;
++
++  assign clip_sticky_next = (clip_sticky & ~status_clear) | (status_held[24] & status_arrives);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      clip_sticky <= 1'b0;
++    end else begin
++      clip_sticky <= clip_sticky_next;
++    end
++  end
++
++  assign status_word_next = {14'd0, clip_sticky_next, status_level_next[20], core_in_reset, sticky_next, status_level_next[19:0]};
  
    logic status_clk;
  
@@ -139,6 +164,15 @@
  
    geneva_ring_node u_ring_node (
      .clk            (clk_ring),
+@@ -185,7 +186,7 @@
+     .status_take     (status_take),
+     .status_snapshot (status_snapshot),
+     .status_toggle   (status_toggle),
+-    .status_held     (status_held)
++    .status_copy     (status_held)
+   );
+ 
+   // table sequencer
 @@ -224,6 +225,7 @@
      .write_data      (write_data),
      .write_high      (write_high),
