@@ -546,3 +546,14 @@ timing of each mode with that mode's constraints.
      - unchanged
      - unchanged
      - unchanged
+   * - ``drc-05-kit-deck-clip``
+     - both clip-flag tops, GDS of the ECO stage of commit ``ebe247b``
+     - the kit's whole DRC deck, density and both antenna decks, by hand
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - as at the bases: density fails; 8,192 off-grid SRAM pin shapes; 0
+       antenna violations
+     - unchanged
+     - unchanged
