@@ -556,3 +556,9 @@ Release 1.4 rebuilds from commit ``654779f`` with ``make geneva16_165`` and
 signs off with ``make signoff THREADS=8``, which signs off every earlier
 level too (run record ``release-1.4``). Releases 1.2 and 1.3 rebuild from it
 to the same DEF and GDS.
+
+Release 1.5 rebuilds from commit ``cd53e3f`` with ``make geneva16_top_eco``
+and ``make geneva16_165_top_eco``, and ``make signoff THREADS=8`` signs off
+all nine levels (run record ``release-1.5``). Releases 1.2 to 1.4 rebuild
+from it to the same DEF and GDS, and each ECO stage refuses a base that
+differs from run ``eco-03-clip-bases``.

@@ -535,6 +535,16 @@ timing of each mode with that mode's constraints.
      - 0
      - 20,856 and 11,713
      - 270,841 and 196,080
+   * - ``release-1.5``
+     - every level, commit ``cd53e3f``, clean checkout
+     - sign-off and release runs
+     - +0.034, +0.042 (ECO tops)
+     - 0
+     - +0.085, +0.096 (ECO tops)
+     - none, only the touched nets routed
+     - 0
+     - 11,823 and 11,713, no cell changed
+     - 197,944 and 196,080
    * - ``eco-04-clip-flag``
      - ``geneva16_top_eco``, ECO on release 1.3's top
      - sign-off of the ECO, in the working folder

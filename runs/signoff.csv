@@ -42,7 +42,7 @@ geneva16_165_top_eco,max_delays_ns,31.06
 geneva16_165_top_eco,period_ns,6.06
 geneva16_165_top_eco,power_mw,42.4021
 geneva16_165_top_eco,setup_slack_ns,0.041847
-geneva16_165_top_eco,synth_cells,5213
+geneva16_165_top_eco,synth_cells,5217
 geneva16_165_top_eco,timed_endpoints,10596
 geneva16_165_top_eco,wire_length_um,2.24866e+06
 geneva16_tile,bench_latency_cycles,11
@@ -90,7 +90,7 @@ geneva16_top_eco,outline_area_um2,2.79921e+06
 geneva16_top_eco,period_ns,6.667
 geneva16_top_eco,power_mw,40.5368
 geneva16_top_eco,setup_slack_ns,0.034206
-geneva16_top_eco,synth_cells,4920
+geneva16_top_eco,synth_cells,4932
 geneva16_top_eco,timed_endpoints,10596
 geneva16_top_eco,wire_length_um,2.29607e+06
 geneva_tile,bench_latency_cycles,11
