@@ -17,8 +17,8 @@ machine throughout, and every time includes that load.
 Verdicts
 --------
 
-``make signoff`` gave SIGNOFF PASS at all nine levels in 1 h 32 min, after
-the two hand-offs::
+``make signoff`` gave SIGNOFF PASS at all nine levels and passed, the
+project's checks included, in 1 h 29 min after the two hand-offs::
 
    SIGNOFF PASS geneva_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    SIGNOFF PASS geneva_top: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -37,10 +37,33 @@ figures of the working folder within 2% (``record``: 19 of 19 items)::
    SIGNOFF PASS geneva16_165_top_eco: 32 passed; not applicable: rebuilt, faults
 
 The project's checks of every configuration, the ECO levels' included
-(``make checks-clip``), run at the end of ``make signoff``; their result is
-the next paragraph's.
+(``make checks-clip``), gave PASS, or OPEN with every miss on the pending
+list (the tops' utilization and the tile views' shift-mode reset arcs). On
+both ECO levels they gave:
 
-@CHECKS@
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``geneva16_top_eco``
+     - ``geneva16_165_top_eco``
+   * - Flat timing, func setup and hold (ns)
+     - +0.214, +0.184, as the base
+     - +0.263, +0.206, as the base
+   * - clk_core insertion slow and fast, skew across the tiles (ns)
+     - 2.093, 0.895; 0.099, 0.085, as the base
+     - 1.915, 0.821; 0.101, 0.080, as the base
+   * - Scan shift
+     - PASS, 21 chains, longest 356 flops
+     - PASS, 21 chains, longest 356 flops
+   * - Pins and straps against the base (drop-in)
+     - PASS, 731 pins, 65 straps
+     - PASS, 731 pins, 65 straps
+   * - CI gate, abstract antennas
+     - PASS
+     - PASS
+
+The four-state check of the changed RTL gave ``XCHECK PASS``.
 
 Hashes
 ------
