@@ -25,6 +25,7 @@ include tools/tools.mk
 -include geneva16/geneva16.mk
 -include geneva16_165/geneva16_165.mk
 -include eco/clip_flag.mk
+-include geneva8/geneva8.mk
 include tools/checks.mk
 
 PYTHON ?= python3

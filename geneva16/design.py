@@ -24,8 +24,9 @@ def main():
     parser.add_argument("--top", required=True, help="design description of the top to write")
     parser.add_argument("--tile", required=True, help="design description of the tile to write")
     parser.add_argument("--tile-module", default=NAMES["geneva_tile"], help="the tile's module in the copy")
+    parser.add_argument("--top-module", default=NAMES["geneva_top"], help="the top's module in the copy")
     arguments = parser.parse_args()
-    names = dict(NAMES, geneva_tile=arguments.tile_module)
+    names = dict(NAMES, geneva_tile=arguments.tile_module, geneva_top=arguments.top_module)
 
     for original, target in (("design.json", arguments.top), ("designs/geneva_tile.json", arguments.tile)):
         design = derive(json.load(open(original)), arguments.source, names)
