@@ -6,6 +6,10 @@ link_design $design
 read_constraints
 
 # die, rows, tracks and pins of the level
-source flow/$level/floorplan.tcl
+if {[info exists floorplan_script]} {
+  source $floorplan_script
+} else {
+  source flow/$level/floorplan.tcl
+}
 
 save_stage 2_floorplan

@@ -16,6 +16,10 @@ set site_width 0.48
 set row_height 3.78
 if {[info exists core_size]} {
   lassign $core_size core_width core_height
+} elseif {[info exists row_pitch_steps]} {
+  lassign $core_margin bottom top left right
+  set core_width [expr {$row_pitch_steps * $top_strap_pitch / 2.0 - $channel - $left - $right}]
+  set core_height [expr {ceil($cell_area / $utilization / $core_width / $row_height) * $row_height}]
 } else {
   set core_height [expr {$core_rows * $row_height}]
   set sites [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
@@ -48,7 +52,11 @@ for {set k -2} {$top_strap_offset + $k * $half_pitch < $die_width} {incr k} {
 }
 
 set mirrored_origin [expr {$die_width + $channel}]
-foreach {orient origin} [list R0 0.0 MX 0.0 MY $mirrored_origin R180 $mirrored_origin] {
+set places [list R0 0.0 MX 0.0 MY $mirrored_origin R180 $mirrored_origin]
+if {$pin_edge eq "south"} {
+  set places [list R0 0.0 MY $mirrored_origin R0 [expr {2.0 * $mirrored_origin}] MY [expr {3.0 * $mirrored_origin}]]
+}
+foreach {orient origin} $places {
   foreach {x net} $straps {
     set global [expr {$orient in {MY R180} ? $origin + $die_width - $x : $origin + $x}]
     set phase [expr {fmod($global - $top_strap_offset + 10 * $top_strap_pitch, $top_strap_pitch)}]
@@ -62,8 +70,8 @@ foreach {orient origin} [list R0 0.0 MX 0.0 MY $mirrored_origin R180 $mirrored_o
 if {$channel > 30.0} {
   error "floorplan: the channel of $channel um is over 30 um"
 }
-puts [format "floorplan: TopMetal1 VDD offset %.3f um, pitch %.2f um, %d straps, aligned in R0 MX MY R180" \
-  $top_strap_offset $top_strap_pitch [expr {[llength $straps] / 2}]]
+puts [format "floorplan: TopMetal1 VDD offset %.3f um, pitch %.2f um, %d straps, aligned at %s" \
+  $top_strap_offset $top_strap_pitch [expr {[llength $straps] / 2}] $places]
 
 # signal pins on the west edge, grouped from south to north
 proc bus_bits {block name} {
@@ -86,20 +94,26 @@ set pin_groups {
   {advance strobe}
   {rst_core_n scan_en scan_in scan_out}
 }
-set y [expr {8 * $pin_pitch}]
+# or on the south edge, from west to east, where the tiles stand in a row
+set position [expr {8 * $pin_pitch}]
 set placed {clk_core}
 foreach group $pin_groups {
   foreach name $group {
     foreach port [bus_bits $block $name] {
       lappend placed $port
-      place_pin -pin_name $port -layer $pin_layer -location [list 0.5 $y] -pin_size {1.0 0.2} -force_to_die_boundary
-      set y [expr {$y + $pin_pitch}]
+      if {$pin_edge eq "south"} {
+        place_pin -pin_name $port -layer $pin_layer -location [list $position 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
+      } else {
+        place_pin -pin_name $port -layer $pin_layer -location [list 0.5 $position] -pin_size {1.0 0.2} -force_to_die_boundary
+      }
+      set position [expr {$position + $pin_pitch}]
     }
   }
-  set y [expr {$y + $pin_group_gap}]
+  set position [expr {$position + $pin_group_gap}]
 }
-if {$y > $die_height - $top} {
-  error "floorplan: the west edge holds no more than [expr {$die_height - $top}] um of pins"
+set edge_length [expr {$pin_edge eq "south" ? $die_width - $right - 8 * $pin_pitch : $die_height - $top}]
+if {$position > $edge_length} {
+  error "floorplan: the $pin_edge edge holds no more than $edge_length um of pins"
 }
 foreach term [$block getBTerms] {
   if {[$term getSigType] eq "SIGNAL" && [$term getName] ni $placed} {
@@ -108,5 +122,10 @@ foreach term [$block getBTerms] {
 }
 
 # clock pin at the inner corner, which the mirrored copies bring to the block centre
-place_pin -pin_name clk_core -layer $pin_layer -location [list [expr {$die_width - 0.5}] [expr {4 * $pin_pitch}]] \
-  -pin_size {1.0 0.2} -force_to_die_boundary
+if {$pin_edge eq "south"} {
+  place_pin -pin_name clk_core -layer $pin_layer -location [list [expr {$die_width - 4 * $pin_pitch}] 0.5] \
+    -pin_size {0.2 1.0} -force_to_die_boundary
+} else {
+  place_pin -pin_name clk_core -layer $pin_layer -location [list [expr {$die_width - 0.5}] [expr {4 * $pin_pitch}]] \
+    -pin_size {1.0 0.2} -force_to_die_boundary
+}

@@ -15,6 +15,7 @@ set utilization 0.68
 set core_size {696.00 601.02}
 set core_margin {3.78 3.78 4.8 4.8}
 set channel 29.76
+set pin_edge west
 set pin_layer Metal3
 set pin_pitch 2.52
 set pin_group_gap 20.16

@@ -26,6 +26,9 @@ set block_liberty(fast) [list $platform/lib/${sram_master}_fast_1p32V_m55C.lib $
 set sram_name_pattern {(\d)[^0-9]*g_bank\W*(\d)}
 
 # floorplan
+# the released arrangement: the 2 x 2 tile block, the logic column and the SRAM column
+set arrangement column
+set floorplan_script flow/top/floorplan.tcl
 set utilization 0.62
 set core_margin {7.56 7.56 9.6 9.6}
 set channel_max 30.0

@@ -16,12 +16,26 @@ foreach row [$block getRows] {
 # rows already holding a register, by the column of registers they stand in
 set taken [dict create west {} east {} west_tiles {} east_tiles {} reset {}]
 
-proc free_row {side y name} {
+# with x given, the row must reach there, since macros cut rows apart
+proc row_reaches {row_y x} {
+  if {$x eq ""} {
+    return 1
+  }
+  foreach span [dict get $::row_spans $row_y] {
+    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc free_row {side y name {x ""}} {
   set row [expr {int(round(double($y - [$::core yMin]) / $::row_step - 0.5))}]
   for {set step 0} {$step < 20} {incr step} {
     set try [expr {$row + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
     set row_y [expr {[$::core yMin] + $try * $::row_step}]
-    if {[dict exists $::row_orients $row_y] && $row_y ni [dict get $::taken $side]} {
+    if {[dict exists $::row_orients $row_y] && [row_reaches $row_y $x] &&
+        (![dict exists $::taken $side] || $row_y ni [dict get $::taken $side])} {
       dict lappend ::taken $side $row_y
       return $row_y
     }
@@ -52,12 +66,17 @@ foreach entry $strip_registers {
     if {!$found} {
       error "strips: port $pin_name of [$inst getName] has no pin"
     }
-    set y [free_row $edge $pin_y $pin_name]
-    if {$edge eq "west"} {
-      place_firm $inst [expr {[$core xMin] + $lane}] $y
-    } else {
-      place_firm $inst [expr {[$core xMax] - $lane - [[$inst getMaster] getWidth]}] $y
+    # a band with fewer rows than registers takes a second column of them
+    set column 0
+    while 1 {
+      set step [expr {$column * ([[$inst getMaster] getWidth] + [$site getWidth])}]
+      set x [expr {$edge eq "west" ? [$core xMin] + $lane + $step : [$core xMax] - $lane - $step - [[$inst getMaster] getWidth]}]
+      if {![catch {free_row $edge[expr {$column ? $column : ""}] $pin_y $pin_name $x} y]} break
+      if {[incr column] > 2} {
+        error $y
+      }
     }
+    place_firm $inst $x $y
     incr placed
   }
 }
@@ -76,7 +95,11 @@ foreach entry $tile_edge_registers {
     set tile_box [$tile getBBox]
     set pin_box [[$tile findITerm $pin] getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {[$pin_box xMin] - [$tile_box xMin] < [$tile_box xMax] - [$pin_box xMax]} {
+    if {$arrangement eq "row"} {
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
+      set y [free_row south_tile$index [expr {[$tile_box yMin] - 2 * $row_step}] u_tile$index/$pin $pin_x]
+      place_firm $inst $pin_x $y
+    } elseif {[$pin_box xMin] - [$tile_box xMin] < [$tile_box xMax] - [$pin_box xMax]} {
       set y [free_row west_tiles $pin_y u_tile$index/$pin]
       set x [tcl::mathfunc::max {*}[lmap span [dict get $row_spans $y] {
         expr {[lindex $span 1] <= [$tile_box xMin] ? [lindex $span 1] : 0}
@@ -121,19 +144,36 @@ proc cone {iterm members} {
 }
 
 set tile_right 0
+set tile_bottom [$core yMax]
 set sram_left [$core xMax]
 set sram_right 0
+set gap_left [$core xMax]
+set gap_right 0
+set grid_top 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
   if {[$master getName] eq $tile_master} {
     set tile_right [expr {max($tile_right, [$box xMax])}]
+    set tile_bottom [expr {min($tile_bottom, [$box yMin])}]
   } elseif {[$master getName] eq $sram_master} {
     set sram_left [expr {min($sram_left, [$box xMin])}]
     set sram_right [expr {max($sram_right, [$box xMax])}]
+    set gap_left [expr {min($gap_left, [$box xMax])}]
+    set gap_right [expr {max($gap_right, [$box xMin])}]
+    set grid_top [expr {max($grid_top, [$box yMax])}]
   }
 }
 set side_halo [expr {int(round($sram_side_halo * $micron))}]
+# in a row of tiles over a grid of pairs, the write registers stand in the
+# east column and the return path in the gap between the pair columns, both
+# at the south pins
+if {$arrangement eq "row"} {
+  set tile_right [expr {$gap_left + $side_halo}]
+  set sram_left $gap_right
+  set bist_fence_span [list 0.0 [expr {[lindex $bist_fence_span 1] * double($grid_top - [$core yMin]) / ([$core yMax] - [$core yMin])}]]
+  set bist_write_span [list 0.0 [expr {[lindex $bist_write_span 1] * double($grid_top - [$core yMin]) / ([$core yMax] - [$core yMin])}]]
+}
 set fences [dict create \
   west [list $tile_right [expr {[$core yMin] + int(round([lindex $bist_fence_span 0] * ([$core yMax] - [$core yMin])))}] \
     [expr {$sram_left - $side_halo}] \
@@ -189,6 +229,10 @@ foreach {name side} {bist_write east bist_return west} {
 # run to run.
 set column_x [expr {($tile_right + $sram_left - $side_halo) / 2}]
 set column_y [expr {([$core yMin] + [$core yMax]) / 2}]
+if {$arrangement eq "row"} {
+  set column_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set column_y [expr {($grid_top + $tile_bottom) / 2}]
+}
 set placed 0
 foreach inst [$block getInsts] {
   if {[regexp $reset_synchronizer [$inst getName]]} {

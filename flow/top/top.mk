@@ -43,7 +43,7 @@ $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	$(TOP_ENV) $(PNR_RUN) $(firstword $(2)) > $(TOP)/logs/$(1).log 2>&1 || { tail -30 $(TOP)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call top_stage,2_floorplan,flow/common/floorplan.tcl flow/top/floorplan.tcl,$(TOP)/1_synth.v $(TOP_TILE_VIEWS)))
+$(eval $(call top_stage,2_floorplan,flow/common/floorplan.tcl flow/top/floorplan.tcl flow/top/floorplan_parts.tcl flow/top/floorplan_row.tcl,$(TOP)/1_synth.v $(TOP_TILE_VIEWS)))
 $(eval $(call top_stage,3_scan,flow/common/scan.tcl,$(TOP)/2_floorplan.odb))
 $(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl,$(TOP)/3_scan.odb))
 $(eval $(call top_stage,5_place,flow/common/place.tcl flow/common/spares.tcl flow/common/spare_sites.py \
