@@ -307,8 +307,8 @@ Status word
      - BIST is enabled
      - level
    * - 25
-     - DAC clip: a result of the combiner was saturated (release 1.5 only,
-       zero in releases 1.0 to 1.4)
+     - DAC clip: a result of the combiner was saturated (release 1.5 and the
+       8-target configuration, zero in releases 1.0 to 1.4)
      - sticky
    * - 39:26
      - zero
@@ -432,3 +432,41 @@ Tile ports
 The tile samples ``load_valid``, ``load_index`` and ``load_word`` in its load
 register on advancing edges, and writes the shadow registers of the indexed
 scatterer on the next advancing edge.
+
+The 8-target configuration
+--------------------------
+
+The configuration ``geneva8`` has two scatterers per tile (S = 2) and the
+ports, ring word format, status word and timing of the 16-target
+configuration. Its DAC register holds the symmetric range, so ``dac_i`` and
+``dac_q`` come straight from it, and status bit 25 carries the DAC clip flag
+as in release 1.5. The fields whose values follow S are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word and field
+     - Values at S = 2
+   * - Write word, bits 41:40 and 39:32
+     - tile ``t`` holds scatterers ``2 t`` and ``2 t + 1``. Address ``2 k + s``
+       holds local scatterer ``s`` of ramp ``k``, for ramps 0 to 127, so
+       every address 0 to 255 holds an entry
+   * - Play argument, bits 7:0
+     - lengths 1 to 128 are accepted. 0 and 129 to 255 are refused and set
+       the play refused flag
+   * - Mute argument, bits 19:0
+     - bit ``n`` mutes scatterer ``n`` for bits 7:0, and bits 19:8 are
+       ignored
+   * - Status word, bits 7:0 and 15:8
+     - the ramp index runs from 0 to 127 and the length from 1 to 128
+   * - ``bist_address``
+     - as for the write word, every address holds an entry
+   * - Tile port ``load_index``
+     - 0 or 1
+
+The status word has no field for each scatterer, so it does not change with
+S. A mute word takes effect as for every S: the next entry loaded for a
+scatterer carries its enable with the mute applied, and its retune shows the
+change (specification, Mute). The earliest strobe after a table load and the
+minimum ramp length are given in the specification, The 8-target
+configuration.

@@ -30,26 +30,32 @@ The package ``geneva_pkg`` holds the sizing parameter
      - Value
      - At S = 5
      - At S = 4
+     - At S = 2
    * - Scatterers
      - 4 S
      - 20
      - 16
+     - 8
    * - Ramps per bank (R)
      - floor(256 / S)
      - 51
      - 64
+     - 128
    * - Mute bits
      - 4 S
      - 20
      - 16
+     - 8
    * - Minimum ramp length
      - S + 6 samples
      - 11
      - 10
+     - 8
 
 The released block is built at S = 5, the largest size that the
 specification accepts (2 to 5). The 16-target configuration builds it at
-S = 4 (see The 16-target configuration below). Trial synthesis gave 16,721 cells for
+S = 4 and the 8-target configuration at S = 2 (see The 16-target
+configuration and The 8-target configuration below). Trial synthesis gave 16,721 cells for
 a tile at S = 4 and 20,050 at S = 5, and the top about 4,700. The first
 estimate of 124,000 placed cells assumed a larger top. The planned size is
 therefore the measured one at S = 5, 98,729 placed cells at RTL freeze
@@ -997,3 +1003,96 @@ under one that has is left unused. Every touched net keeps at most eight
 loads, the kit's fanout limit. Each ECO level is signed off against its
 base and against the changed RTL at its own functional period, 6.667 ns or
 6.06 ns.
+
+The 8-target configuration
+--------------------------
+
+A lower-cost simulator needs eight point targets with longer tables. The
+configuration ``geneva8`` builds the block at S = 2, the smallest size that
+the specification accepts: four tiles of two scatterers, each bank holding
+128 ramps. Its function is that of release 1.5 at that size, with the
+symmetric DAC range of The 16-target configuration and the clip flag of
+The DAC clip flag, both as ordinary RTL. The tile is the module and macro
+``geneva8_tile`` and the top ``geneva8_top``. Instances, ports, clocks,
+resets, modes, the I/O budgets and the eight 256 x 64 SRAMs are those of the
+16-target configuration, and ``clk_core`` runs at 150 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At S = 2
+   * - Scatterer ``n``, tile and local scatterer
+     - ``n / 2``, ``n % 2``
+   * - SRAM address of local scatterer ``s`` in ramp ``k``
+     - ``2 k + s``, 0 to 255
+   * - Ramps per bank, play lengths accepted
+     - 128, lengths 1 to 128
+   * - Table load complete at advancing edge
+     - 6
+   * - Earliest strobe after a load, at advancing edge
+     - 7
+   * - Minimum ramp length that never overruns
+     - 8 samples
+   * - Mute argument bits that are read
+     - 7:0, bits 19:8 ignored
+   * - Flops per tile
+     - 861
+   * - Tile scan chains and their length
+     - four, the length set by the layout's scan stitching and given in the
+       run record
+
+The load reads local scatterers 0 and 1 of all four tiles at advancing edges
+1 and 2 after the boundary, and the prepared increment of scatterer 1 is
+loaded at edge 6, which completes the load (Table load). A ramp of seven
+samples therefore retunes at its next boundary only if a non-valid cycle lies
+before that boundary, and a ramp of two to six samples always overruns. A
+play request of length 0 or 129 to 255 is refused and sets the play refused
+flag. The last ramp of a full bank reads addresses 254 and 255, so every
+word of every SRAM can hold an entry.
+
+Synthesis of the tile at S = 2 gave 10,580 cells and 861 registers, in
+134,395 um2 before the flops are replaced by scan flops. No layout of the
+configuration has been built, so its outline, scan chain lengths and the
+arrangement of its SRAMs are given by its run records once they exist.
+
+The clip flag keeps the function of The DAC clip flag, its events, age
+bounds and losses around the resets included, at 150 MHz. Here it is
+ordinary RTL, synthesized with the rest of the top, and no spare cell or
+metal change is involved. Its three registers keep the form that release 1.5
+gave them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Form
+   * - ``u_sequencer.clip_seen``
+     - a flop on ``clk_core`` with the core reset, beside the other event
+       accumulators
+   * - ``u_core_port.clip_held``
+     - a flop on the free ``clk_core`` without a reset, loaded by
+       ``status_take`` through its own enable rather than behind the gate of
+       the held status word
+   * - ``u_ring_node.clip_sticky``
+     - a flop on the free ``clk_ring`` with the ring reset, held by its next
+       value rather than behind the gate of the other sticky flags
+
+The held bit crosses to ``clk_ring`` under the bound of the other held bits,
+and the crossing check names it as a qualified held word. The flops join the
+scan chains of their own domains in the normal stitching.
+
+The rest does not follow S. The latency stays 11 advancing cycles and the
+throughput one sample per cycle. The port list and widths, the ring word
+format (the mute argument keeps its 20-bit field), the status word with bit
+25, the BIST port and the scan ports with their 21 chains are those of the
+16-target configuration. The tile keeps its port widths, so ``load_index``
+carries only 0 and 1, and the 17-bit tone sums and 25-bit tile outputs have
+room to spare.
+
+The configuration is a patch applied to a copy of the sources after those of
+the 16-target configuration and the clip flag. It sets S and renames the two
+modules. A second patch adapts the testbench runs that assumed at least four
+scatterers per tile and adds the runs of the configuration's sizes. The
+sources and the earlier patches stay as they are, so that releases 1.0 to 1.5
+still rebuild from them.
