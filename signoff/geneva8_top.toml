@@ -15,8 +15,9 @@ scheme = "qualified"
 from = ["u_core_port.clip_held"]
 reason = "the snapshot's clip bit, loaded with the other held bits and taken only on a change of the synchronized status toggle"
 
-# The clip flag's runs, a further bench of the same top, since the released
-# runs fill the twelve that the design's bench may hold.
+# The clip flag's runs and the runs of the sizes at S = 2, a further bench of
+# the same top, since the released runs fill the twelve that the design's
+# bench may hold.
 [[extra_bench]]
 top = "geneva_tb"
 files = ["build/geneva8/src/tb/geneva_model.sv", "build/geneva8/src/tb/geneva_tb.sv"]
@@ -26,6 +27,8 @@ plusargs = [
   "+test=clip_take +seed=16",
   "+test=clip_clear +seed=17 +ring_period_ns=40.7",
   "+test=clip_resets +seed=18",
+  "+test=full_bank +seed=19",
+  "+test=mute_bits +seed=20",
 ]
 
 # the tile's own sign-off, as make signoff-geneva8 writes it, vouches for its GDS
