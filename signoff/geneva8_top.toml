@@ -9,12 +9,6 @@ synth = "build/geneva8_top/1_synth.v"
 def = "$layout.def"
 gds = "build/geneva8_top/final.gds"
 
-# the held bit of the clip flag has a register of its own beside the held status word
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_port.clip_held"]
-reason = "the snapshot's clip bit, loaded with the other held bits and taken only on a change of the synchronized status toggle"
-
 # The clip flag's runs and the runs of the sizes at S = 2, a further bench of
 # the same top, since the released runs fill the twelve that the design's
 # bench may hold.

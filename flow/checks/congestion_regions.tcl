@@ -6,7 +6,10 @@
 #                       the one after the repairs
 # A gcell counts in the region of its centre. The SRAM column is split into
 # the pair mouths (strip and pin-side halos, each with a west end, middle and
-# east end of 100 um), the SRAM bodies and the gaps between the pairs.
+# east end of 100 um), the SRAM bodies and the gaps between the pairs. A top
+# with its tiles in a row over a grid of pairs is split the same way, with
+# the strip under the tiles, the west region, the gap between the pair
+# columns and the east column in place of the strips and the logic column.
 # Overflow at gcells that a clock net crosses is given beside the total.
 read_db $::env(CONGESTION_DB)
 set block [ord::get_db_block]
@@ -43,7 +46,50 @@ proc inside {x y box} {
   expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
+# in a row of tiles over a grid of pairs, the regions of that floorplan
+set tile_bottom [tcl::mathfunc::min {*}[lmap t $tiles { lindex $t 1 }]]
+set grid_top [tcl::mathfunc::max {*}[lmap s $srams { lindex $s 3 }]]
+set row [expr {$tile_bottom >= $grid_top}]
+set pair_boxes {}
+foreach sram $srams {
+  lassign $sram x0 y0 x1 y1 pair
+  if {[dict exists $pair_boxes $pair]} {
+    lassign [dict get $pair_boxes $pair] a0 b0 a1 b1
+    dict set pair_boxes $pair [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}] \
+      [expr {min($b1, $y1)}] [expr {max($b0, $y0)}]]
+  } else {
+    dict set pair_boxes $pair [list $x0 $y0 $x1 $y1]
+  }
+}
+set grid_west [tcl::mathfunc::min {*}[lmap s $srams { lindex $s 0 }]]
+set grid_east [tcl::mathfunc::max {*}[lmap s $srams { lindex $s 2 }]]
+
+proc row_region {x y} {
+  foreach tile $::tiles { if {[inside $x $y $tile]} { return "over the tiles" } }
+  if {$y >= $::tile_bottom} {
+    return [expr {$x > $::tile_east ? "corner east of the tiles" : "tile channels"}]
+  }
+  if {$y > $::grid_top + $::side} { return "strip under the tiles" }
+  if {$x < $::grid_west - $::side} { return "west region" }
+  if {$x > $::grid_east + $::side} { return "east column" }
+  set column 0
+  dict for {pair box} $::pair_boxes {
+    lassign $box x0 - x1 - low high
+    if {$x < $x0 - $::side || $x > $x1 + $::side} continue
+    set column 1
+    if {$y >= $low && $y <= $high} {
+      if {$x < $x0 + $::end} { return "pair $pair mouth, west end" }
+      if {$x > $x1 - $::end} { return "pair $pair mouth, east end" }
+      return "pair $pair mouth, middle"
+    }
+  }
+  if {!$column} { return "gap between the pair columns" }
+  foreach sram $::srams { if {[inside $x $y $sram]} { return "over the SRAMs" } }
+  return "pair grid, halos and margins"
+}
+
 proc region {x y} {
+  if {$::row} { return [row_region $x $y] }
   if {$x < $::tile_west} { return "west strip" }
   if {$x < $::tile_east} {
     foreach tile $::tiles { if {[inside $x $y $tile]} { return "over the tiles" } }

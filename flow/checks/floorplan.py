@@ -13,6 +13,8 @@ SRAM_HALO_UM = {"pin": 10.0, "back": 2.4, "side": 5.0}
 EDGE_UM = 1.0
 MAX_CHAIN = 600
 TILE_ORIENTATION = {"u_tile0": "R0", "u_tile1": "MY", "u_tile2": "MX", "u_tile3": "R180"}
+ROW_ORIENTATION = ["R0", "MY", "R0", "MY"]
+MAX_CHANNEL_UM = 30.0
 BANK_ORIENTATION = {0: "R0", 1: "MX"}
 TOP_SIGNAL_LAYER = {"tile": "Metal4", "top": "Metal5"}
 FORBIDDEN_LAYER = "TopMetal2"
@@ -184,8 +186,9 @@ def pins(facts, failures, interface):
         failures.append(f"{facts.level}: no port has a pin")
         return ports
     signals = [name for name, shapes in ports.items() if shapes[0][0] not in ("POWER", "GROUND")]
+    pin_edge = facts.settings.get("pin_edge", "west")
     print(f"{facts.level}: {len(signals)} signal ports, sides checked against "
-          f"{'the west edge and the clock corner' if facts.level == 'tile' else 'the interface description'}")
+          f"{f'the {pin_edge} edge and the clock corner' if facts.level == 'tile' else 'the interface description'}")
     for name, shapes in sorted(ports.items()):
         signal = shapes[0][0]
         if signal in ("POWER", "GROUND"):
@@ -193,13 +196,18 @@ def pins(facts, failures, interface):
         sides = set().union(*(edges(box, die) for _, _, box in shapes))
         base = name.split("[")[0]
         if facts.level == "tile":
-            if name == "clk_core":
+            if name == "clk_core" and pin_edge == "south":
+                box = shapes[0][2]
+                middle = (box[0] + box[2]) / 2.0
+                if "south" not in sides or die[2] - middle > 0.1 * (die[2] - die[0]):
+                    failures.append(f"tile: clk_core is not at the south-east corner of the south edge")
+            elif name == "clk_core":
                 box = shapes[0][2]
                 middle = (box[1] + box[3]) / 2.0
                 if "east" not in sides or middle - die[1] > 0.1 * (die[3] - die[1]):
                     failures.append(f"tile: clk_core is not at the south-east corner of the east edge")
-            elif sides != {"west"}:
-                failures.append(f"tile: {name} is on the {'/'.join(sorted(sides)) or 'inside'} edge, not the west")
+            elif sides != {pin_edge}:
+                failures.append(f"tile: {name} is on the {'/'.join(sorted(sides)) or 'inside'} edge, not the {pin_edge}")
         else:
             wanted = interface.get(base)
             if wanted is None:
@@ -209,9 +217,52 @@ def pins(facts, failures, interface):
     return ports
 
 
+def tile_row(facts, failures, blocks):
+    order = [f"u_tile{index}" for index in facts.settings.get("tile_order", "0 1 2 3").split()]
+    orientation = dict(zip(order, ROW_ORIENTATION))
+    for name in order:
+        if name not in blocks:
+            failures.append(f"top: no tile {name}")
+            return orientation, []
+    boxes = [blocks[name]["box"] for name in order]
+    for left, right, name in zip(boxes, boxes[1:], order[1:]):
+        if right[0] <= left[2] or right[0] - left[2] > MAX_CHANNEL_UM:
+            failures.append(f"top: {name} stands {right[0] - left[2]:.2f} um east of its western neighbour, "
+                            f"not in a row with channels of at most {MAX_CHANNEL_UM} um")
+    if any(abs(box[3] - facts.core[3]) > 0.01 for box in boxes):
+        failures.append("top: the tiles do not stand against the core's north edge")
+    return orientation, [order[0:2], order[2:4]]
+
+
+def pair_grid(facts, failures, pairs):
+    columns = [column.split() for column in re.findall(r"\{([^{}]*)\}", facts.settings.get("pair_columns", ""))]
+    if len(columns) != 2:
+        failures.append("top: the flow names no two columns of pairs")
+        return
+    edges = []
+    for column in columns:
+        lefts = {round(pairs[int(pair)][0]["box"][0], 2) for pair in column if int(pair) in pairs}
+        tops = [pairs[int(pair)][0]["box"][3] for pair in column if int(pair) in pairs]
+        if len(lefts) != 1 or len(tops) != 2 or tops[0] <= tops[1]:
+            failures.append(f"top: pairs {' and '.join(column)} do not stand in one column, the first north")
+            return
+        edges.append(lefts.pop())
+    width = max(block["box"][2] - block["box"][0] for banks in pairs.values() for block in banks.values())
+    gap = edges[1] - edges[0] - width - 2 * SRAM_HALO_UM["side"]
+    wanted = float(facts.settings.get("pair_gap", 0.0))
+    print(f"top: pairs {columns[0]} west of {columns[1]}, {gap:.2f} um between the columns' halos")
+    if gap < 0.9 * wanted:
+        failures.append(f"top: the pair columns leave {gap:.2f} um between their halos, under 90% of {wanted} um")
+
+
 def macros(facts, failures):
     blocks = tiles(facts)
-    for name, orient in TILE_ORIENTATION.items():
+    row = facts.settings.get("arrangement") == "row"
+    meeting = [list(TILE_ORIENTATION)]
+    orientation = TILE_ORIENTATION
+    if row:
+        orientation, meeting = tile_row(facts, failures, blocks)
+    for name, orient in orientation.items():
         if name not in blocks:
             failures.append(f"top: no tile {name}")
         elif blocks[name]["orient"] != orient:
@@ -240,20 +291,29 @@ def macros(facts, failures):
             failures.append(f"top: pair {pair} has bank A {gap:.2f} um above bank B, not above their strip")
     print("top: " + ", ".join(f"{name} {block['orient']}" for name, block in sorted(blocks.items()))
           + f"; {len(memories)} SRAMs in " + ", ".join(sorted({block["orient"] for block in memories.values()})))
+    if row:
+        pair_grid(facts, failures, pairs)
     for name, block in list(blocks.items()) + list(memories.items()):
         if block["status"] not in ("FIRM", "LOCKED", "COVER", "PLACED"):
             failures.append(f"top: {name} is {block['status']}")
+    # the clock pins of the 2 x 2 block meet at its centre, those of a row
+    # at the channel of each two neighbours
     clocks = {row[0]: [float(value) for value in row[1:5]] for row in facts.rows.get("tile_clock_pin", [])}
-    if len(clocks) == 4:
-        centres = [((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0) for box in clocks.values()]
-        middle = (sum(x for x, _ in centres) / 4.0, sum(y for _, y in centres) / 4.0)
-        reach = max(math.dist(centre, middle) for centre in centres)
-        print(f"top: tile clock pins lie within {reach:.1f} um of ({middle[0]:.1f}, {middle[1]:.1f})")
-        if reach > TILE_CLOCK_REACH_UM:
-            failures.append(f"top: the tile clock pins lie up to {reach:.1f} um from their centre, "
-                            f"over {TILE_CLOCK_REACH_UM} um")
-    else:
+    if len(clocks) != 4:
         failures.append(f"top: {len(clocks)} tile clock pins found, not 4")
+        return
+    for group in meeting:
+        centres = [((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+                   for name, box in clocks.items() if name.split("/")[0] in group]
+        if len(centres) != len(group):
+            failures.append(f"top: the clock pins of {', '.join(group)} are not all found")
+            continue
+        middle = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+        reach = max(math.dist(centre, middle) for centre in centres)
+        print(f"top: clock pins of {', '.join(group)} lie within {reach:.1f} um of ({middle[0]:.1f}, {middle[1]:.1f})")
+        if reach > TILE_CLOCK_REACH_UM:
+            failures.append(f"top: the clock pins of {', '.join(group)} lie up to {reach:.1f} um from their centre, "
+                            f"over {TILE_CLOCK_REACH_UM} um")
 
 
 def sram_halo(block):

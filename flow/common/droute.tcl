@@ -11,4 +11,12 @@ check_placement
 
 detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1
 
+# Long runs on one layer can break the antenna rule only once they are
+# routed in detail, so such a level repairs them and routes again, a few
+# rounds at most.
+for {set round 0} {$round < $droute_antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode -ratio_margin 10
+  detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1
+}
+
 save_stage 8_droute

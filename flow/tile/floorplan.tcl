@@ -102,7 +102,7 @@ foreach group $pin_groups {
     foreach port [bus_bits $block $name] {
       lappend placed $port
       if {$pin_edge eq "south"} {
-        place_pin -pin_name $port -layer $pin_layer -location [list $position 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
+        place_pin -pin_name $port -layer $pin_layer -location [list $position 1.0] -pin_size {0.2 2.0} -force_to_die_boundary
       } else {
         place_pin -pin_name $port -layer $pin_layer -location [list 0.5 $position] -pin_size {1.0 0.2} -force_to_die_boundary
       }
@@ -123,8 +123,8 @@ foreach term [$block getBTerms] {
 
 # clock pin at the inner corner, which the mirrored copies bring to the block centre
 if {$pin_edge eq "south"} {
-  place_pin -pin_name clk_core -layer $pin_layer -location [list [expr {$die_width - 4 * $pin_pitch}] 0.5] \
-    -pin_size {0.2 1.0} -force_to_die_boundary
+  place_pin -pin_name clk_core -layer $pin_layer -location [list [expr {$die_width - 4 * $pin_pitch}] 1.0] \
+    -pin_size {0.2 2.0} -force_to_die_boundary
 } else {
   place_pin -pin_name clk_core -layer $pin_layer -location [list [expr {$die_width - 0.5}] [expr {4 * $pin_pitch}]] \
     -pin_size {1.0 0.2} -force_to_die_boundary

@@ -178,3 +178,4 @@ puts [format "floorplan: top cells %.0f um2 over %.0f um2 free, utilization %.1f
 puts [format "floorplan: TopMetal1 pitch %.2f um, VDD phase %.3f um, VSS phase %.3f um, worst miss %.3f um over %d straps" \
   $tile_strap_pitch $vdd_phase $vss_phase $strap_miss [expr {4 * ([llength $tile_vdd] + [llength $tile_vss])}]]
 puts [format "floorplan: Metal5 over each tile %d of %d tracks free" $metal5_free $metal5_tracks]
+report_pair_distances

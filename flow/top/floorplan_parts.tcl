@@ -266,3 +266,35 @@ for {set track 0} {$track < $metal5_tracks} {incr track} {
   }
   incr metal5_free $free
 }
+
+# distance from each pair's strip to the load pins of its tile, along x and y
+proc report_pair_distances {} {
+  foreach tile $::tiles {
+    regexp {(\d+)$} [$tile getName] -> pair
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$tile getITerms] {
+      if {![string match load_* [[$iterm getMTerm] getName]]} continue
+      set box [$iterm getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $::micron}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
+      incr count
+    }
+    set edges {}
+    foreach sram $::srams {
+      if {[regexp $::sram_name_pattern [$sram getName] -> sram_pair bank] && $sram_pair == $pair} {
+        set box [$sram getBBox]
+        lappend edges [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+      }
+    }
+    set ys [lsort -integer [concat {*}[lmap {x0 x1 y0 y1} $edges { list $y0 $y1 }]]]
+    set strip_y [expr {([lindex $ys 1] + [lindex $ys 2]) / 2.0 / $::micron}]
+    set strip_x [expr {([lindex $edges 0] + [lindex $edges 1]) / 2.0 / $::micron}]
+    set pins_x [expr {$sum_x / $count}]
+    set pins_y [expr {$sum_y / $count}]
+    puts [format "floorplan: pair %d strip centre to the load pins of %s, %.0f um (%.0f across, %.0f up or down)" \
+      $pair [$tile getName] [expr {abs($strip_x - $pins_x) + abs($strip_y - $pins_y)}] [expr {abs($strip_x - $pins_x)}] \
+      [expr {abs($strip_y - $pins_y)}]]
+  }
+}

@@ -9,20 +9,23 @@ set grid_height [expr {2 * $pair_height + 2 * $sram_back_gap}]
 set grid_width [expr {2 * $pair_width + $pair_gap}]
 set sram_keepout [expr {8 * $pair_width * ($sram_height + $sram_pin_halo + $sram_back_gap)}]
 
-# die at 2:1, grown by rows until the east column and the west region have
-# their widths and the top's cells fit the free area at the target
+# die at 2:1, grown by rows until the tile row, the west region and the
+# east column fit and the top's cells fit the free area at the target. a
+# corner east of the tiles, a channel away, is the east column's top end.
 lassign $core_margin bottom top left right
 set rows [expr {int(ceil(($tile_height + $tile_strip_min + $grid_height) / $row_height - 1e-6))}]
 while 1 {
   set core_height [expr {$rows * $row_height}]
   set die_height [expr {$bottom + $core_height + $top}]
   set core_width [expr {floor((2.0 * $die_height - $left - $right) / $site_width) * $site_width}]
-  set east_column [expr {$core_width - $tile_row_width - $vertical_channel}]
+  set corner [expr {$core_width - $tile_row_width - $vertical_channel}]
+  set east_column [expr {max($east_column_min, $corner)}]
   set west_region [expr {$core_width - $east_column - $grid_width}]
   set free_area [expr {$core_width * $core_height - 4 * $tile_width * $tile_height - $sram_keepout}]
-  if {$east_column >= $east_column_min && $west_region >= $west_region_min && $cell_area <= $utilization * $free_area} break
+  if {$tile_row_width <= $core_width && $west_region >= $west_region_min && $cell_area <= $utilization * $free_area} break
   incr rows
 }
+set ring_corner [expr {$corner >= $ring_corner_min}]
 set die_width [expr {$left + $core_width + $right}]
 set tile_strip [expr {$core_height - $tile_height - $grid_height}]
 
@@ -34,22 +37,30 @@ set core_right [expr {$left + $core_width}]
 set core_top [expr {$bottom + $core_height}]
 
 # tiles in a row along the north edge, R0 and MY in turn, so that the clock
-# pins of u_tile0 and u_tile1, and of u_tile2 and u_tile3, meet at their channels
+# pins of each two neighbours meet at their channel. the order puts the
+# tiles that the combiner's stage 10 adds, and the feeder's west copies,
+# side by side.
 set tile_y [on_grid [expr {$core_top - $tile_height}] 0.005]
 set tile_step [expr {$tile_width + $vertical_channel}]
-foreach index {0 1 2 3} orient {R0 MY R0 MY} {
-  place_macro -macro_name u_tile$index -location [list [on_grid [expr {$left + $index * $tile_step}] 0.005] $tile_y] \
+foreach index $tile_order orient {R0 MY R0 MY} position {0 1 2 3} {
+  place_macro -macro_name u_tile$index -location [list [on_grid [expr {$left + $position * $tile_step}] 0.005] $tile_y] \
     -orientation $orient -exact
 }
 
 align_tile_straps
 
-# pair grid in the south-east, pairs 0 and 1 in its west column under the
-# west tiles, 2 and 3 in its east column, the lower pair of each flush with
-# the core's south edge. bank A (R0) stands above its strip and bank B (MX)
+# pair grid in the south-east, each column holding the pairs of the tiles
+# above it, north pair first, the lower pair of each column flush with the
+# core's south edge. bank A (R0) stands above its strip and bank B (MX)
 # below. a column moves west by whole sites until no TopMetal1 strap lies
 # over an SRAM edge, since the SRAMs' Metal5 straps end there.
 set east_column_x [expr {$core_right - $east_column}]
+set pair_places [dict create]
+foreach pairs $pair_columns column {0 1} {
+  foreach pair $pairs level {1 0} {
+    dict set pair_places $pair [list $column $level]
+  }
+}
 set column_xs {}
 foreach offset [list [expr {$pair_width + $pair_gap}] 0.0] {
   set x [on_grid [expr {$east_column_x - $pair_width - $offset + $sram_side_halo}] $site_width]
@@ -67,8 +78,9 @@ foreach sram $srams {
     error "floorplan: [$sram getName] names no free pair and bank"
   }
   lappend taken "$pair,$bank"
-  set x [lindex $column_xs [expr {$pair / 2}]]
-  set pair_bottom [expr {$bottom + (1 - $pair % 2) * ($pair_height + $sram_back_gap)}]
+  lassign [dict get $pair_places $pair] column level
+  set x [lindex $column_xs $column]
+  set pair_bottom [expr {$bottom + $level * ($pair_height + $sram_back_gap)}]
   if {$bank == 0} {
     set y [on_grid [expr {$pair_bottom + $pair_height - $sram_height}] 0.005]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0 -exact
@@ -92,9 +104,11 @@ cut_rows
 # SRAM halos are hard. the channels between the tiles are soft, so that the
 # clock tree and repair may still put buffers where the clock pins meet.
 sram_halos
-foreach index {0 1 2} {
-  set x [expr {$left + $index * $tile_step + $tile_width}]
+set channels {}
+foreach position {0 1 2} {
+  set x [expr {$left + $position * $tile_step + $tile_width}]
   create_blockage -soft -region [list $x $tile_y [expr {$x + $vertical_channel}] $core_top]
+  lappend channels $x
 }
 
 # west and east: the capture bus crosses the pair grid on Metal5 over the
@@ -107,11 +121,22 @@ place_edge [concat [port_bits adc_i*] [port_bits adc_q*] adc_valid adc_ramp_star
 place_over_srams [port_bits cap_out*] east $bottom $strip_low
 place_edge [concat [port_bits dac_i*] [port_bits dac_q*] dac_valid] east $strip_low $strip_high
 
-# north: the ring over the ring node in the east column
-set ring_span [expr {($core_right - $east_column_x - 20.0) / 2.0}]
-place_edge [concat ring_in_valid [port_bits ring_in_data*]] north $east_column_x [expr {$east_column_x + $ring_span}]
-place_edge {clk_ring rst_ring_n} north [expr {$east_column_x + $ring_span}] [expr {$east_column_x + $ring_span + 20.0}]
-place_edge [concat ring_out_valid [port_bits ring_out_data*]] north [expr {$core_right - $ring_span}] $core_right
+# north: the ring over the ring node in the corner east of the tiles, or
+# where the tiles fill the edge, down the two eastern channels to the ring
+# node in the strip
+set ring_inputs [concat ring_in_valid [port_bits ring_in_data*]]
+set ring_outputs [concat ring_out_valid [port_bits ring_out_data*]]
+if {$ring_corner} {
+  set corner_x [expr {$core_right - $corner}]
+  set ring_span [expr {($corner - 20.0) / 2.0}]
+  place_edge $ring_inputs north $corner_x [expr {$corner_x + $ring_span}]
+  place_edge {clk_ring rst_ring_n} north [expr {$corner_x + $ring_span}] [expr {$corner_x + $ring_span + 20.0}]
+  place_edge $ring_outputs north [expr {$core_right - $ring_span}] $core_right
+} else {
+  lassign [lrange $channels 1 2] inputs_x outputs_x
+  place_edge [concat $ring_inputs clk_ring] north $inputs_x [expr {$inputs_x + $vertical_channel}]
+  place_edge [concat rst_ring_n $ring_outputs] north $outputs_x [expr {$outputs_x + $vertical_channel}]
+}
 
 # south: the lower pairs stand on the core's edge, so the pins keep to the
 # west region, the gap between the pair columns and the east column. scan
@@ -139,3 +164,4 @@ puts [format "floorplan: top cells %.0f um2 over %.0f um2 free, utilization %.1f
 puts [format "floorplan: TopMetal1 pitch %.2f um, VDD phase %.3f um, VSS phase %.3f um, worst miss %.3f um over %d straps" \
   $tile_strap_pitch $vdd_phase $vss_phase $strap_miss [expr {4 * ([llength $tile_vdd] + [llength $tile_vss])}]]
 puts [format "floorplan: Metal5 over each tile %d of %d tracks free" $metal5_free $metal5_tracks]
+report_pair_distances

@@ -7,19 +7,23 @@ proc remove_mouth_stacks {} {
   set micron [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set pair_edges [dict create]
+  set mouth_wests [dict create]
+  set mouth_easts [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::sram_master} continue
     regexp $::sram_name_pattern [$inst getName] -> pair bank
     set box [$inst getBBox]
     dict lappend pair_edges $pair [$box yMin] [$box yMax]
-    set mouth_west [expr {[$box xMin] - round($::sram_side_halo * $micron)}]
-    set mouth_east [expr {[$box xMax] + round($::sram_side_halo * $micron)}]
+    dict set mouth_wests $pair [expr {[$box xMin] - round($::sram_side_halo * $micron)}]
+    dict set mouth_easts $pair [expr {[$box xMax] + round($::sram_side_halo * $micron)}]
   }
   set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
   set rail_band [expr {round(0.3 * $micron)}]
   set removed 0
   dict for {pair edges} $pair_edges {
     lassign [lrange [lsort -integer $edges] 1 2] mouth_low mouth_high
+    set mouth_west [dict get $mouth_wests $pair]
+    set mouth_east [dict get $mouth_easts $pair]
     foreach net_name {VDD VSS} {
       foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {

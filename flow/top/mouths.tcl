@@ -10,7 +10,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend srams [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set srams [lsort -integer -index 2 $srams]
+# by column, then from south to north, so that each two make a pair
+set srams [lsort -integer -index 1 [lsort -integer -index 2 $srams]]
 
 foreach {below above} $srams {
   lassign $below below_name x_low - x_high strip_low
@@ -78,8 +79,6 @@ proc read_congestion {file} {
   return $cells
 }
 
-set column_low [expr {[lindex $srams 0 1] / $micron - $sram_side_halo}]
-set column_high [expr {[lindex $srams 0 3] / $micron + $sram_side_halo}]
 set end_length 100.0
 foreach {report label} [list $::env(STAGE)_congestion.rpt "first route" $::env(STAGE)_congestion_final.rpt "after repair"] {
   if {![file exists $reports/$report]} {
@@ -91,6 +90,8 @@ foreach {report label} [list $::env(STAGE)_congestion.rpt "first route" $::env(S
   foreach {below above} $srams {
     set low [expr {[lindex $below 4] / $micron}]
     set high [expr {[lindex $above 2] / $micron}]
+    set column_low [expr {[lindex $below 1] / $micron - $sram_side_halo}]
+    set column_high [expr {[lindex $below 3] / $micron + $sram_side_halo}]
     set west 0
     set along 0
     set east 0
@@ -106,6 +107,9 @@ foreach {report label} [list $::env(STAGE)_congestion.rpt "first route" $::env(S
       }
     }
     lappend line [format "%.0f um %d/%d/%d" $low $west $along $east]
+    if {$column_low != [expr {[lindex $srams 0 1] / $micron - $sram_side_halo}]} {
+      set line [lreplace $line end end [format "%.0f um east %d/%d/%d" $low $west $along $east]]
+    }
     incr counted [expr {$west + $along + $east}]
   }
   set total 0

@@ -130,6 +130,7 @@ set limit_margin 15
 # tracks.
 set layer_adjustment {Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05}
 set groute_hooks {}
+set droute_antenna_rounds 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 

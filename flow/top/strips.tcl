@@ -165,15 +165,6 @@ foreach inst [$block getInsts] {
   }
 }
 set side_halo [expr {int(round($sram_side_halo * $micron))}]
-# in a row of tiles over a grid of pairs, the write registers stand in the
-# east column and the return path in the gap between the pair columns, both
-# at the south pins
-if {$arrangement eq "row"} {
-  set tile_right [expr {$gap_left + $side_halo}]
-  set sram_left $gap_right
-  set bist_fence_span [list 0.0 [expr {[lindex $bist_fence_span 1] * double($grid_top - [$core yMin]) / ([$core yMax] - [$core yMin])}]]
-  set bist_write_span [list 0.0 [expr {[lindex $bist_write_span 1] * double($grid_top - [$core yMin]) / ([$core yMax] - [$core yMin])}]]
-}
 set fences [dict create \
   west [list $tile_right [expr {[$core yMin] + int(round([lindex $bist_fence_span 0] * ([$core yMax] - [$core yMin])))}] \
     [expr {$sram_left - $side_halo}] \
@@ -182,6 +173,20 @@ set fences [dict create \
     [expr {[$core yMin] + int(round([lindex $bist_write_span 0] * ([$core yMax] - [$core yMin])))}] \
     [expr {[$core xMax] - $lane}] \
     [expr {[$core yMin] + int(round([lindex $bist_write_span 1] * ([$core yMax] - [$core yMin])))}]]]
+
+# In a row of tiles over a grid of pairs, the write registers stand in the
+# east column at the BIST pins and the return path in the gap between the
+# pair columns, each over a share of the grid's height. Both begin two
+# lanes above the south edge, since the port buffers of the pins below
+# were otherwise pushed out of the fences into the pair strips.
+if {$arrangement eq "row"} {
+  set grid_height [expr {$grid_top - [$core yMin]}]
+  set fence_bottom [expr {[$core yMin] + 2 * $lane}]
+  dict set fences west [list [expr {$gap_left + $side_halo}] $fence_bottom [expr {$gap_right - $side_halo}] \
+    [expr {[$core yMin] + int(round([lindex $bist_fence_span 1] * $grid_height))}]]
+  dict set fences east [list [expr {$sram_right + $side_halo}] $fence_bottom [expr {[$core xMax] - $lane}] \
+    [expr {[$core yMin] + int(round([lindex $bist_write_span 1] * $grid_height))}]]
+}
 
 set bist_return {}
 set bist_write {}

@@ -1,0 +1,2 @@
+source flow/tile/settings.tcl
+set pin_edge south
