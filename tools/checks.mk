@@ -42,14 +42,14 @@ CHECK_ABSTRACT_top ?= $(CHECK_TOP)/views/$(CHECK_TOP_MODULE).lef
 CHECK_LEVELS ?= tile top
 CHECK_PENDING ?= signoff/pending
 # the derivative's pair mouths take pin-side halos of 5 um (Top-level floorplan, The 16-target derivative)
-CHECK_PIN_HALO ?= $(if $(filter geneva16 geneva16_165,$(CONFIG)),5.0,10.0)
+CHECK_PIN_HALO ?= $(if $(filter geneva16 geneva16_165 geneva8,$(CONFIG)),5.0,10.0)
 
 # module names and flow configuration
 CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_NAME) TOP_MODULE=$(CHECK_TOP_MODULE)
 CHECK_CONFIG ?= $(CONFIG)
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
-	check-ci-gate check-abstract-antennas compare-views check-drop-in test-checks
+	check-ci-gate check-abstract-antennas compare-views check-drop-in test-checks test-checks-row
 
 checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate \
 	check-abstract-antennas compare-views $(if $(filter geneva16_165,$(CONFIG)),check-drop-in)
@@ -210,3 +210,14 @@ test-checks:
 	$(call expect_failure,drop-in-moved-pin,check-drop-in,CHECK_DROP_IN_REFERENCE=$(CHECK_CASES)/pin_compare/reference.lef \
 		CHECK_ABSTRACT_top=$(CHECK_CASES)/pin_compare/moved.lef,pin dac_i[0] is at Metal3)
 	@echo "test-checks: every bad input was caught"
+
+# the row of tiles over a grid of pairs, on the 8-target derivative's placed top
+test-checks-row:
+	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
+	$(call expect_failure,floorplan-south-pins,check-floorplan,CHECK_LEVELS=tile \
+		CHECK_DATABASE_tile=$(CHECK_CASES)/floorplan/geneva_tile.def \
+		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/tile_south_pins.tcl,advance is on the north edge, not the south)
+	$(call expect_failure,floorplan-row-order,check-floorplan,CHECK_LEVELS=top CONFIG=geneva8 CHECK_CONFIG=geneva8 \
+		CHECK_TILE_NAME=geneva8_tile CHECK_TOP_NAME=geneva8_top \
+		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/top_row_order.tcl,u_tile1 is in R0, not MY)
+	@echo "test-checks-row: every bad input was caught"
