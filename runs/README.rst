@@ -587,3 +587,13 @@ timing of each mode with that mode's constraints.
        antenna violations
      - unchanged
      - unchanged
+   * - ``geneva8-01-function``
+     - 8-target tile and top at S = 2, RTL only
+     - bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
