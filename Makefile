@@ -196,7 +196,7 @@ ECO_CHECKS = CHECK_TOP=$(ECO) CHECK_DATABASE_top=$(TOP)/5_place.odb CHECK_TOP_ST
 # Every level and both configurations' checks run even where one fails, so
 # that one run gives every miss; the target fails at the end if any did.
 SIGNOFF_LEVELS = geneva_tile geneva_top geneva_top_eco geneva16_tile geneva16_top geneva16_165_tile geneva16_165_top \
-	geneva16_top_eco geneva16_165_top_eco
+	geneva16_top_eco geneva16_165_top_eco geneva8_tile geneva8_top
 
 # the project's checks of the clip flag's ECO levels, on their own layouts
 # with their bases' placement, scan order and pins
@@ -217,7 +217,7 @@ checks-clip: geneva16_top_eco geneva16_165_top_eco
 		|| failed="$$failed clip-xcheck"; \
 	if [ -n "$$failed" ]; then echo "checks-clip: failed:$$failed"; exit 1; fi
 
-signoff: tile top eco geneva16 geneva16_165 geneva16_top_eco geneva16_165_top_eco
+signoff: tile top eco geneva16 geneva16_165 geneva16_top_eco geneva16_165_top_eco geneva8
 	@failed=; \
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/$$level || failed="$$failed $$level"; \
@@ -226,6 +226,7 @@ signoff: tile top eco geneva16 geneva16_165 geneva16_top_eco geneva16_165_top_ec
 	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16 || failed="$$failed geneva16-checks"; \
 	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16_165 || failed="$$failed geneva16_165-checks"; \
 	$(MAKE) --no-print-directory checks-clip || failed="$$failed clip-checks"; \
+	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva8 CHECKS=build/checks8 || failed="$$failed geneva8-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
 # the quarter-wave tables against their formula
@@ -237,44 +238,60 @@ check-tables:
 
 # Continuous integration. The views of the derivative and of its grade are
 # built into the CI folder from whatever the work tree holds, and their
-# manifests say so.
+# manifests say so. Once every configuration's sources stand, the sign-off's
+# function checks of all configurations (four threads) run beside the
+# layouts (eight, the release runs' count, at which the bases of the ECO
+# levels repeat their recorded hashes), so that both lanes stay within the
+# cores. The function lane runs no make step, so it never rebuilds a source
+# stamp that the layout lane reads.
 CI = build/ci
-.PHONY: ci
+CI_SIGNOFF = signoff run -j 4
+.PHONY: ci ci-prelude ci-function ci-layout
 
 ci:
+	$(MAKE) ci-prelude
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+
+ci-prelude:
 	$(MAKE) test
 	$(MAKE) check-sram-pins test-sram-pins prove-mutants
-	signoff run signoff/geneva_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function-top
-	signoff run signoff/geneva_tile.toml --only lock,design -j 4 --out $(CI)/function-tile
+	$(MAKE) geneva16-sources geneva16_165-sources geneva16_eco-sources geneva16_165_eco-sources geneva8-sources
+
+ci-function:
+	$(CI_SIGNOFF) signoff/geneva_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-top
+	$(CI_SIGNOFF) signoff/geneva_tile.toml --only lock,design --out $(CI)/function-tile
+	$(CI_SIGNOFF) signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-eco
+	$(CI_SIGNOFF) signoff/geneva16_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-top
+	$(CI_SIGNOFF) signoff/geneva16_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-tile
+	$(CI_SIGNOFF) signoff/geneva16_165_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-top
+	$(CI_SIGNOFF) signoff/geneva16_165_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-tile
+	$(CI_SIGNOFF) signoff/geneva16_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-eco
+	$(CI_SIGNOFF) signoff/geneva16_165_top_eco.toml --only lock,design --out $(CI)/function165-eco
+	$(CI_SIGNOFF) signoff/geneva8_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function8-top
+	$(CI_SIGNOFF) signoff/geneva8_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function8-tile
+
+ci-layout:
 	$(MAKE) tile top
 	$(MAKE) early-ci
 	$(MAKE) equiv-tile equiv-top
 	$(MAKE) check-floorplan check-ci-gate test-checks check-tables
 	$(MAKE) eco
-	signoff run signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function-eco
 	$(MAKE) equiv-eco
 	$(MAKE) check-ci-gate $(ECO_CHECKS)
-	$(MAKE) geneva16-sources
-	signoff run signoff/geneva16_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function16-top
-	signoff run signoff/geneva16_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function16-tile
 	$(MAKE) geneva16
 	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate
 	$(MAKE) handoff-geneva16 HANDOFF_DIRTY=1 HANDOFF_geneva16=$(CI)/handoff16
-	$(MAKE) geneva16_165-sources
-	signoff run signoff/geneva16_165_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function165-top
-	signoff run signoff/geneva16_165_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function165-tile
 	$(MAKE) geneva16_165
 	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in
 	$(MAKE) handoff-geneva16_165 HANDOFF_DIRTY=1 HANDOFF_geneva16_165=$(CI)/handoff165
-	$(MAKE) geneva16_eco-sources geneva16_165_eco-sources
-	signoff run signoff/geneva16_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/function16-eco
-	signoff run signoff/geneva16_165_top_eco.toml --only lock,design -j 8 --out $(CI)/function165-eco
 	$(MAKE) geneva16_top_eco geneva16_165_top_eco
-	signoff run signoff/geneva16_top_eco.toml --only frozen -j 8 --out $(CI)/frozen16-eco
-	signoff run signoff/geneva16_165_top_eco.toml --only frozen -j 8 --out $(CI)/frozen165-eco
+	$(CI_SIGNOFF) signoff/geneva16_top_eco.toml --only frozen --out $(CI)/frozen16-eco
+	$(CI_SIGNOFF) signoff/geneva16_165_top_eco.toml --only frozen --out $(CI)/frozen165-eco
 	$(MAKE) equiv-geneva16_top_eco equiv-geneva16_165_top_eco
 	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_top_eco)
 	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_165_top_eco)
+	$(MAKE) geneva8
+	$(MAKE) CONFIG=geneva8 CHECKS=build/checks8 early-ci equiv-tile equiv-top check-floorplan check-ci-gate test-checks-row
 
 # the early sign-off on each level's placed design, into the CI folder
 .PHONY: early-ci

@@ -1030,3 +1030,127 @@ test or run that covers it; the ECO's record is ``eco-04-clip-flag``.
      - The specification gives 19.4 MHz and 21.3 MHz as the least ring
        clock; it runs at 25 MHz.
      - not simulated below 25 MHz
+
+Review of the 8-target derivative
+---------------------------------
+
+The requirements, the plan's section on the 8-target derivative and the
+specification's sizing, table sequencer, clip flag and 16-target sections,
+with the released floorplan document, were given to a reviewer who had no
+part in them before any layout of the derivative. The report arrived after
+one trial placement (run ``geneva8-02-floorplan``). The findings were checked
+against the RTL and the layouts, and the specification and the floorplan
+document were corrected. Row D-34 was found by that trial placement, not by
+the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-26
+     - Two columns of pairs with their side halos touching merge the strips
+       of each row into one channel of 1,589 um, open only at its outer
+       ends, where about 700 nets meet 488 tracks.
+     - high
+     - A gap of 119.92 um between the pair columns gives every strip two
+       mouths of its own. The floorplan check holds the gap to at least 90%
+       of the flow's setting.
+     - ``make mouths-top CONFIG=geneva8``; the floorplan check; run
+       ``geneva8-02-floorplan``
+   * - D-27
+     - Strip rails fed only at the row's outer ends would span 1,589 um, and
+       a rail's drop grows with the square of its span (estimate 2.2% on
+       VSS).
+     - medium
+     - The rails keep their stacks in the gap, since the mouth stacks are
+       taken out only within each pair's own width, so no rail spans more
+       than 794 um between feeds.
+     - the sign-off's static IR drop of ``geneva8_top``; run
+       ``geneva8-03-first-pass``
+   * - D-28
+     - The plan's row reaches about 2.39 mm2 at best, against the 2.19 mm2
+       that the targets give, because the tiles' row and the pair grid set
+       the height and the 2:1 rule the width.
+     - medium
+     - The floorplan document derives every candidate's die. The adopted die
+       is 2.589 mm2, 18% over the outline at the targets, which stays open
+       until the outline goal joins the limits.
+     - run ``geneva8-02-floorplan``; the README's open items
+   * - D-29
+     - The 160-bit pass-through bus in the strip under the tiles would need
+       about 102 um of strip in place of about 60, and its first stage has
+       no room at the tiles' height.
+     - medium
+     - The bus keeps its pins over the SRAM bodies of the pair grid, 6 um
+       inside each, its stages in the west and east lanes there, and crosses
+       on Metal5. The strip under the tiles is 44.40 um.
+     - the floorplan check of the port sides; the sign-off's timing of the
+       capture paths
+   * - D-30
+     - West-edge tile pins in a row of R0 and MY tiles put two tiles' 314
+       nets into one channel, the four clock pins cannot meet at one point,
+       and MX or R180 would turn the pins north.
+     - medium
+     - The tile's signal pins stand on its south edge, the tiles in R0 and
+       MY in turn, width plus channel a whole number of half strap pitches,
+       and each two neighbours' clock pins meet at their channel. The clock
+       port stands under the gap, which leads it north to the strip between
+       the two meeting points.
+     - the floorplan check and its bad inputs (``make test-checks-row``);
+       the clock-tree check
+   * - D-31
+     - A register added in the load path or the BIST read path, which the
+       plan's wording allows, would move the load's completion to edge 7,
+       so ramps of 8 samples would overrun, and the BIST read data to
+       c + 4.
+     - high
+     - No stage is added. The floorplan document names the existing
+       registers, the pair read register in its strip and the tile load
+       register in the tile, and the specification's edges stand.
+     - bench runs at S = 2 (``prepared``, ``sequence``, ``bist``); flat
+       timing of the load paths
+   * - D-32
+     - Stage 10 of the combiner adds tiles 0 and 2, and 1 and 3, and the
+       feeder's west copies go to tiles 0 and 2, so a row ordered 0 to 3
+       would join each pair of sums across 1,094 um.
+     - low
+     - The row is ordered 0, 2, 1, 3 from west to east. The RTL keeps its
+       pairing.
+     - the floorplan check of the tile order; flat timing
+   * - D-33
+     - The clip flag's held bit, as release 1.5's own register, would be a
+       crossing that the shared crossing list does not name.
+     - low
+     - As ordinary RTL the held bit is bit 24 of the held status word and
+       the sticky bit a fourth bit of the sticky vector, both behind their
+       gates, so the shared crossing entry covers it. The specification
+       and the interface description say so.
+     - the sign-off's crossing check; bench runs ``clip_channels`` to
+       ``clip_resets``
+   * - D-34
+     - The clip event taken straight from the stage 10 sums reached
+       ``clip_seen`` in the sequencer at -0.600 ns at placement, since the
+       rounding and range test take 5.4 ns before the wire.
+     - high
+     - The combiner registers the event beside the DAC register, and the
+       sequencer counts it one edge late and adds it to the snapshot, so
+       the status is the same in every cycle.
+     - the sign-off's timing; bench runs ``clip_take`` and ``clip_clear``;
+       equivalence of both netlists
+
+The review also worked these cases through and found them to hold at S = 2:
+a play of 128 ramps, a refused request of 129 and a play of length 1; the
+load's completion at edge 6 against the shortest ramp of 8 samples and the
+earliest strobe after a load; a swap after the 128th ramp and an overrun;
+ring writes to every address from 0 to 255; mute bits 7:0 with bits 19:8
+ignored; the clip flag's cases D-16, D-17 and D-23 to D-25 (D-15 and D-19 to
+D-22 concern spare cells and lapse); the straps of the tile on the top's
+grid; the BIST write trees; the clock insertion and skew; the SRAM inputs
+from the sequencer; and the ring's budgets. The bench runs of the
+configuration cover the function cases, and run ``geneva8-03-first-pass``
+the layout ones.

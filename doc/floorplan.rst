@@ -1029,3 +1029,229 @@ of it outside the mouths (368 and 177) and the rest at the west ends of the
 three upper mouths (``make mouths-top CONFIG=geneva16_165``). Detailed
 routing ends with no violation. The cause of the larger overflow was not
 traced.
+
+The 8-target derivative
+-----------------------
+
+The derivative ``geneva8`` (specification, The 8-target configuration)
+builds the tile at two scatterers, and the tile shrinks to about 62% of the
+16-target tile's area. The released arrangement keeps its die, because the
+column of four pairs needs 1,163.76 um of core height whatever the tiles
+become. The derivative therefore stands its four tiles in a row along the
+north edge and its four pairs in a 2 x 2 grid in the south-east. The figures
+below come from the first full pass (run ``geneva8-03-first-pass``) unless
+they are marked planned, and the candidates are compared in run
+``geneva8-02-floorplan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flops
+     - Cell area
+     - With scan flops
+   * - ``geneva8_tile``
+     - 10,580 (plan 10,700)
+     - 861
+     - 134,395 um2
+     - 146,934 um2
+   * - ``geneva8_top``, without its macros
+     - 4,938 (plan 5,000)
+     - 1,519
+     - 
+     - 127,663 um2
+
+Outline at the targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The utilization targets give the outline that the derivative's limits will
+hold. The tile at 68% needs a core of 146,934 / 0.68 = 216,079 um2, a die of
+about 224,400 um2 with its margins. Eight SRAMs with 20 um halos take
+8 x 824.48 x 158.78 = 1,047,287 um2, and the top's cells at 62% of the area
+left free take 127,663 / 0.62 = 205,908 um2:
+
+    4 x 224,400 + 1,047,287 + 205,908 = 2,150,800 um2, or about 2,194,000 um2 with 2% for whole rows and sites
+
+A 2:1 die of that area is about 2,095 x 1,047 um. No column of eight SRAMs
+stands in 1,047 um, so the SRAMs stand in two columns of pairs.
+
+A pair is two SRAMs of 784.48 x 118.78 um facing each other across their
+strip, with 5 um halos at the pins and the sides and a back gap of 2.40 um:
+
+    pair = 2 x 118.78 + 2 x 5.00 + strip,  794.48 um wide
+
+Candidates
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Arrangement
+     - Die (planned)
+   * - ``column``, the baseline
+     - the released 2 x 2 tile block in the west, the logic column, the
+       column of four pairs and the east strip; tiles of 149 rows
+     - 2,365.92 x 1,183.14 um, 2.799 mm2, set by the SRAM column
+   * - ``row``, adopted
+     - the tiles in a row along the north edge, a strip under them, a west
+       region, two columns of two pairs with a gap between them, and an
+       east column whose north end, east of the tiles, holds the ring node
+     - 2,275.20 x 1,137.78 um, 2.589 mm2
+   * - ``row-wide``
+     - as ``row``, with wider tiles that fill the north edge and the ring
+       node in the strip under them, its pins down the two eastern channels
+     - 2,230.08 x 1,115.10 um, 2.487 mm2
+
+In a row the die's height is the tile, the strip under the tiles and the
+pair grid, and its width twice that. The tiles stand in R0 and MY in turn,
+so each tile's width plus its channel must be a whole number of half strap
+pitches (36.48 um), and every second tile repeats the first one's straps:
+
+    row:       14 x 36.48 = 510.72 um,  tile 490.56 um wide,  channel 20.16 um
+    row-wide:  15 x 36.48 = 547.20 um,  tile 517.44 um wide,  channel 29.76 um
+
+The tile's rows then follow from its 68%: 121 rows (457.38 um) for the
+``row`` tile and 115 rows (434.70 um) for the ``row-wide`` one. With strips
+of 16 rows the pair grid is
+
+    2 x (2 x 118.78 + 2 x 5.00 + 16 x 3.78) + 2 x 2.40 = 634.20 um
+
+and with a strip of at least 42 um under the tiles the core of ``row`` takes
+297 rows, 1,122.66 um, and the die 2,275.20 x 1,137.78 um. The row of four
+tiles and three channels is 2,022.72 um wide, which leaves 213.24 um at the
+north-east corner for the ring node and the east column. South of the strip
+the width holds the west region (333.88 um), two pair columns (794.48 um
+each), the gap between them (119.92 um) and the east column (213.24 um).
+
+Each candidate was placed and routed globally with the same settings (run
+``geneva8-02-floorplan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``column``
+     - ``row``
+     - ``row-wide``
+   * - Die
+     - 2.799 mm2
+     - 2.589 mm2
+     - 2.487 mm2
+   * - Setup at placement, ideal clocks (ns)
+     - -0.984
+     - -0.314
+     - -0.132
+   * - Setup after the clock tree (ns)
+     - +0.613
+     - +0.467
+     - +0.245
+   * - Setup at global route (ns)
+     - +0.540
+     - +0.480
+     - +0.173
+   * - Overflow over the adjusted capacity, first route and after repair
+     - 134, 131
+     - 22, 5
+     - 407, 427
+   * - Pair strip to the load pins of its tile
+     - 1,098 to 1,971 um
+     - 598 to 749 um
+     - 616 to 794 um
+
+The ``row`` candidate is adopted. It is 0.21 mm2 smaller than the baseline,
+its pairs stand nearest their tiles, and it is the only candidate whose
+global route leaves no more than a few tracks over the adjusted capacity,
+all of them on edges with free tracks. The ``row-wide`` die is 0.10 mm2
+smaller still, but its narrower east column sends the BIST trunks and the
+east pairs' nets through the gap between the pair columns (167 tracks of
+vertical overflow there) and its ring nets down the tile channels. The
+adopted die is 18% over the outline that the targets give: the strip rows
+that the mouths need (below) and the corner for the ring node each take
+height that the 2:1 rule doubles into width.
+
+Adopted floorplan
+~~~~~~~~~~~~~~~~~
+
+The floorplan follows the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Tile row, north edge
+     - ``u_tile0``, ``u_tile2``, ``u_tile1``, ``u_tile3`` from west to east,
+       in R0, MY, R0 and MY, with plain channels of 20.16 um
+   * - Strip under the tiles, 44.40 um
+     - the sample broadcast from the west pins, the advance, strobe and
+       reset copies at each tile's pins, the tile outputs to the combiner,
+       the load buses and the DAC word to the east pins
+   * - West region, 333.88 um
+     - the feeder and its port registers, the first stage of the pass-through
+       bus, the sequencer and the scan pins
+   * - Pair columns
+     - pairs 0 (north) and 2 under the western tiles, 1 and 3 under the
+       eastern ones, each with its pair read register and the BIST
+       repeaters in its strip
+   * - Gap between the pair columns, 119.92 um
+     - the BIST return path in a fence over the grid's lower half, the core
+       clock and its controls and the BIST read data at the south pins
+   * - East column, 213.24 um
+     - the combiner, the DAC registers and the second stage of the
+       pass-through bus, the BIST write registers and trunks in a fence at
+       the BIST input pins, and at its north end the ring node under the
+       ring pins
+
+The order of the tiles puts the two tiles that stage 10 of the combiner
+adds side by side (0 with 2, 1 with 3), and the tiles that take the feeder's
+west copies in the west, so the RTL keeps its pairing. The load path keeps
+the specification's registers and adds none: the pair read register in its
+strip and the tile load register in the tile, so the load still completes
+on advancing edge 6. The pass-through bus crosses the pair grid on Metal5
+over the SRAM bodies, with its pins at least 6 um inside each body's height
+and its two stages at the west and east lanes, as in the released block.
+
+The tile keeps 68% at the size that the row gives it: 490.56 x 457.38 um,
+67.9% at the floorplan. Its signal pins stand on its south edge on Metal4 at
+a pitch of 1.92 um, 2 um deep, and its clock pin near the east end of that
+edge, so that the clock pins of each two neighbours meet at their channel,
+1,021.5 um apart. Its 13 TopMetal1 straps are symmetric about the middle of
+the channel (VDD offset 62.880 um), and the top's floorplan finds all 52 on
+its grid with a worst miss of 0.000 um.
+
+Pair mouths
+~~~~~~~~~~~
+
+Each pair's nets leave its strip at the two mouths: the table words and the
+SRAM controls from the sequencer, the 138 BIST trunks, the load bus to its
+tile and the read data to the BIST return. The first route of strips of 11
+rows left 275 tracks of overflow, most of it at the mouths that face the gap
+and the east column. Two changes cleared them:
+
+* The BIST fences begin two buffer lanes above the south edge. Over the
+  pins, the fences had pushed the port buffers of the BIST read data into
+  the strip of pair 2, whose mouth then carried 237 nets east.
+* The strips take 16 rows, which gives each mouth 70.48 um and 167 tracks
+  a layer on Metal3 and Metal5. At 14 rows 54 tracks were still over.
+
+``make mouths-top CONFIG=geneva8`` gives, after the repairs, no more than one
+track over at any mouth, and ``flow/checks/congestion_regions.tcl`` 5 tracks
+over the adjusted capacity in the whole top, every edge still with free
+tracks. The mouth stacks from the strip rails to TopMetal1 are taken out only
+within each pair's own width, so the rails are fed from the stacks in the
+west region, the gap and the east column, at most 794 um apart.
+
+Clock tree and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builds as in the 16-target derivative: each pair's SRAM clocks hang
+on one buffer fed from its capture gate's clock input, and each tile clock
+pin has a ``sg13g2_buf_4`` of its own. The clock port stands under the gap
+between the pair columns, which leads north to the strip between the two
+meeting points. The spare cells follow the rule of release 1.2 (35 modules
+in the tile, 143 in the top, at least two within 100 um of every sample),
+and the core reset synchronizer stands at the middle of the strip under the
+tiles. The tile's four chains hold at most 216 flops, the top's four at most
+347 and its ring chain 133.

@@ -709,6 +709,13 @@ layout) and against the changed RTL. The changed RTL and testbench are kept
 as patches, which the build applies to a copy of the sources, so that the
 base still builds from the sources as they stand.
 
+A net of the base that an ECO taps keeps its driver, and its branch to the
+new logic is carried by a spare buffer placed at the tap, so that the base
+path sees one more input pin and not the new wire. Release 1.5 branched the
+I too-low condition of release 1.3's top straight to the accumulator, which
+took 0.21 ns from the base path into ``dac_i[12]`` (+0.318 to +0.105 ns,
+design review, R-24).
+
 The 16-target configuration
 ---------------------------
 
@@ -1039,8 +1046,7 @@ resets, modes, the I/O budgets and the eight 256 x 64 SRAMs are those of the
    * - Flops per tile
      - 861
    * - Tile scan chains and their length
-     - four, the length set by the layout's scan stitching and given in the
-       run record
+     - four, of at most 216 flops in the first layout
 
 The load reads local scatterers 0 and 1 of all four tiles at advancing edges
 1 and 2 after the boundary, and the prepared increment of scatterer 1 is
@@ -1052,35 +1058,46 @@ flag. The last ramp of a full bank reads addresses 254 and 255, so every
 word of every SRAM can hold an entry.
 
 Synthesis of the tile at S = 2 gave 10,580 cells and 861 registers, in
-134,395 um2 before the flops are replaced by scan flops. No layout of the
-configuration has been built, so its outline, scan chain lengths and the
-arrangement of its SRAMs are given by its run records once they exist.
+134,395 um2 before the flops are replaced by scan flops, and of the top 4,938
+cells and 1,519 registers. The released column of SRAMs would keep the
+16-target die, so the tiles stand in a row along the north edge and the
+pairs in a 2 x 2 grid (Top-level floorplan, The 8-target derivative). The
+load path keeps its registers, the pair read register in its strip and the
+tile load register in the tile, so the edges above stand.
 
 The clip flag keeps the function of The DAC clip flag, its events, age
 bounds and losses around the resets included, at 150 MHz. Here it is
 ordinary RTL, synthesized with the rest of the top, and no spare cell or
-metal change is involved. Its three registers keep the form that release 1.5
-gave them:
+metal change is involved. Its registers stand as the other status bits do,
+with one stage added for timing:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Form
+   * - ``u_combiner.clip``
+     - a flop on ``clk_core`` with the core reset, beside the DAC register,
+       which holds the event of the last edge
    * - ``u_sequencer.clip_seen``
-     - a flop on ``clk_core`` with the core reset, beside the other event
-       accumulators
-   * - ``u_core_port.clip_held``
-     - a flop on the free ``clk_core`` without a reset, loaded by
-       ``status_take`` through its own enable rather than behind the gate of
-       the held status word
-   * - ``u_ring_node.clip_sticky``
-     - a flop on the free ``clk_ring`` with the ring reset, held by its next
-       value rather than behind the gate of the other sticky flags
+     - the accumulator, ``(clip_seen | clip) & ~status_take``, with the core
+       reset
+   * - ``u_core_port.status_held[24]``
+     - a bit of the held status word behind its gate, loaded on
+       ``status_take`` with ``clip_seen | clip``
+   * - ``u_ring_node.sticky[3]``
+     - a bit of the sticky vector behind its gate, with the ring reset
 
-The held bit crosses to ``clk_ring`` under the bound of the other held bits,
-and the crossing check names it as a qualified held word. The flops join the
-scan chains of their own domains in the normal stitching.
+The event is registered beside the DAC register because the rounding and
+range test of the stage 10 sums leave no time for the wire to the sequencer.
+The accumulator therefore counts an event one edge late, and the snapshot
+takes ``clip_seen | clip``, which equals in every cycle the accumulator of
+The DAC clip flag that counts the event on its own edge: an event on the
+edge before the copy is in the snapshot, and one on the copy's edge is kept
+for the next. A core reset clears both registers. The held bit crosses to
+``clk_ring`` with the rest of the held word, under its bound, and the
+sticky bit is updated with the other sticky flags on an arrival or a clear.
+Bit 25 of a reply is the sticky bit's next value, as bits 20 to 22 are.
 
 The rest does not follow S. The latency stays 11 advancing cycles and the
 throughput one sample per cycle. The port list and widths, the ring word
