@@ -167,15 +167,9 @@ place_edge rst_core_n south $return_start [expr {$return_start + 10.0}]
 place_edge $bist_inputs south [expr {$column_x + $sram_width + $sram_side_halo}] [expr {$core_right - $strip_buffer_lane}]
 place_edge [port_bits bist_rdata*] south $return_start $column_edge
 
-puts [format "floorplan: die %.2f x %.2f um (%.3f mm2, aspect %.3f), core %.2f x %.2f um" \
-  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] $core_width $core_height]
+report_die
 puts [format "floorplan: tile %.2f x %.2f um, block %.2f x %.2f um, channels %.2f um vertical and %.2f um horizontal" \
   $tile_width $tile_height $block_width $block_height $vertical_channel $horizontal_channel]
 puts [format "floorplan: west strip %.2f um, logic column %.2f um, SRAM column %.2f um, east strip %.2f um, pair strip %.2f um" \
   $west_strip $logic_column $column_width $east_strip $strip_height]
-puts [format "floorplan: top cells %.0f um2 over %.0f um2 free, utilization %.1f%%" \
-  $cell_area $free_area [expr {100.0 * $cell_area / $free_area}]]
-puts [format "floorplan: TopMetal1 pitch %.2f um, VDD phase %.3f um, VSS phase %.3f um, worst miss %.3f um over %d straps" \
-  $tile_strap_pitch $vdd_phase $vss_phase $strap_miss [expr {4 * ([llength $tile_vdd] + [llength $tile_vss])}]]
-puts [format "floorplan: Metal5 over each tile %d of %d tracks free" $metal5_free $metal5_tracks]
-report_pair_distances
+report_cells_and_straps

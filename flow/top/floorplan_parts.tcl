@@ -298,3 +298,19 @@ proc report_pair_distances {} {
       [expr {abs($strip_y - $pins_y)}]]
   }
 }
+
+# the figures that every arrangement reports
+proc report_die {} {
+  puts [format "floorplan: die %.2f x %.2f um (%.3f mm2, aspect %.3f), core %.2f x %.2f um" \
+    $::die_width $::die_height [expr {$::die_width * $::die_height / 1e6}] [expr {$::die_width / $::die_height}] \
+    $::core_width $::core_height]
+}
+
+proc report_cells_and_straps {} {
+  puts [format "floorplan: top cells %.0f um2 over %.0f um2 free, utilization %.1f%%" \
+    $::cell_area $::free_area [expr {100.0 * $::cell_area / $::free_area}]]
+  puts [format "floorplan: TopMetal1 pitch %.2f um, VDD phase %.3f um, VSS phase %.3f um, worst miss %.3f um over %d straps" \
+    $::tile_strap_pitch $::vdd_phase $::vss_phase $::strap_miss [expr {4 * ([llength $::tile_vdd] + [llength $::tile_vss])}]]
+  puts [format "floorplan: Metal5 over each tile %d of %d tracks free" $::metal5_free $::metal5_tracks]
+  report_pair_distances
+}

@@ -153,15 +153,9 @@ set bist_inputs [concat bist_en [port_bits bist_select*] [port_bits bist_address
   [port_bits bist_wdata*] [port_bits bist_mask*]]
 place_edge $bist_inputs south [expr {$core_right - $east_column + $sram_side_halo}] [expr {$core_right - $strip_buffer_lane}]
 
-puts [format "floorplan: die %.2f x %.2f um (%.3f mm2, aspect %.3f), core %.2f x %.2f um" \
-  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] $core_width $core_height]
+report_die
 puts [format "floorplan: tile %.2f x %.2f um, row %.2f um with channels of %.2f um, strip under the tiles %.2f um" \
   $tile_width $tile_height $tile_row_width $vertical_channel $tile_strip]
 puts [format "floorplan: west region %.2f um, pair columns %.2f um with a gap of %.2f um, east column %.2f um, pair strip %.2f um" \
   $west_region $pair_width $pair_gap $east_column $strip_height]
-puts [format "floorplan: top cells %.0f um2 over %.0f um2 free, utilization %.1f%%" \
-  $cell_area $free_area [expr {100.0 * $cell_area / $free_area}]]
-puts [format "floorplan: TopMetal1 pitch %.2f um, VDD phase %.3f um, VSS phase %.3f um, worst miss %.3f um over %d straps" \
-  $tile_strap_pitch $vdd_phase $vss_phase $strap_miss [expr {4 * ([llength $tile_vdd] + [llength $tile_vss])}]]
-puts [format "floorplan: Metal5 over each tile %d of %d tracks free" $metal5_free $metal5_tracks]
-report_pair_distances
+report_cells_and_straps
