@@ -93,6 +93,36 @@ geneva16_top_eco,setup_slack_ns,0.034206
 geneva16_top_eco,synth_cells,4932
 geneva16_top_eco,timed_endpoints,10596
 geneva16_top_eco,wire_length_um,2.29607e+06
+geneva8_tile,bench_latency_cycles,11
+geneva8_tile,bench_throughput_pct,100
+geneva8_tile,cell_area_um2,166700
+geneva8_tile,core_area_um2,216345
+geneva8_tile,die_area_um2,224372
+geneva8_tile,excepted_endpoints,0
+geneva8_tile,exceptions,2
+geneva8_tile,hold_slack_ns,0.057787
+geneva8_tile,period_ns,6.667
+geneva8_tile,power_mw,5.00122
+geneva8_tile,setup_slack_ns,0.29574
+geneva8_tile,synth_cells,10580
+geneva8_tile,timed_endpoints,4284
+geneva8_tile,wire_length_um,354860
+geneva8_top,bench_latency_cycles,11
+geneva8_top,bench_throughput_pct,100
+geneva8_top,cell_area_um2,212951
+geneva8_top,core_area_um2,2.53272e+06
+geneva8_top,die_area_um2,2.58868e+06
+geneva8_top,die_aspect_ratio,1.99968
+geneva8_top,excepted_endpoints,1202
+geneva8_top,exceptions,16
+geneva8_top,hold_slack_ns,0.094022
+geneva8_top,max_delays_ns,31.667
+geneva8_top,period_ns,6.667
+geneva8_top,power_mw,34.7076
+geneva8_top,setup_slack_ns,0.476001
+geneva8_top,synth_cells,4926
+geneva8_top,timed_endpoints,10555
+geneva8_top,wire_length_um,2.1418e+06
 geneva_tile,bench_latency_cycles,11
 geneva_tile,bench_throughput_pct,100
 geneva_tile,cell_area_um2,317549
