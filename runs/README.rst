@@ -597,3 +597,23 @@ timing of each mode with that mode's constraints.
      - not run
      - not run
      - not run
+   * - ``geneva8-02-floorplan``
+     - 8-target top, three floorplan candidates
+     - global route
+     - column +0.540, row +0.480, row-wide +0.173 (flow's own)
+     - 0
+     - +0.100 to +0.102
+     - column 134, 131; row 22, 5; row-wide 407, 427
+     - not routed
+     - 13,736, 12,851 and 12,463
+     - not measured
+   * - ``geneva8-03-first-pass``
+     - 8-target tile and top, commit ``fea70ad``
+     - sign-off, working folder
+     - +0.296, +0.476
+     - 0
+     - +0.058, +0.094
+     - top 22, 5
+     - 0
+     - 12,700 and 13,259
+     - 166,700 and 212,951
