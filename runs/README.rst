@@ -617,3 +617,14 @@ timing of each mode with that mode's constraints.
      - 0
      - 12,700 and 13,259
      - 166,700 and 212,951
+   * - ``drc-06-kit-deck-geneva8``
+     - 8-target top's GDS of run ``geneva8-03``
+     - the kit's decks, by hand
+     - not run
+     - not run
+     - not run
+     - not run
+     - density 42 items in 19 classes (AFil.g one more than 16 targets);
+       8,192 off-grid SRAM pin shapes; 0 antenna violations in either deck
+     - unchanged
+     - unchanged
