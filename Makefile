@@ -36,9 +36,10 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT THREADS
 
 # A stamp holds the sums of its inputs and keeps its date while they stay the
-# same, so that a stage is redone only when what it reads has changed.
-stamp = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
-	{ cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+# same, so that a stage is redone only when what it reads has changed. Each
+# make writes its own new sums, since CI's lanes may look at one stamp at once.
+stamp = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	{ cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@; }
 
 .PHONY: tile top test xcheck signoff-tile early-tile clean FORCE
 
@@ -238,35 +239,38 @@ check-tables:
 
 # Continuous integration. The views of the derivative and of its grade are
 # built into the CI folder from whatever the work tree holds, and their
-# manifests say so. Once every configuration's sources stand, the sign-off's
-# function checks of all configurations (four threads) run beside the
-# layouts (eight, the release runs' count, at which the bases of the ECO
-# levels repeat their recorded hashes), so that both lanes stay within the
-# cores. The function lane runs no make step, so it never rebuilds a source
-# stamp that the layout lane reads.
+# manifests say so. Once every configuration's sources stand, the layouts
+# (eight threads, the release runs' count, at which the bases of the ECO
+# levels repeat their recorded hashes) run beside three lanes of the
+# sign-off's function checks (four threads each). The layouts are mostly
+# single-threaded, so the four lanes keep the load under the cores.
 CI = build/ci
 CI_SIGNOFF = signoff run -j 4
-.PHONY: ci ci-prelude ci-function ci-layout
+.PHONY: ci ci-sources ci-function-block ci-function-16 ci-function-165-8 ci-layout
 
 ci:
-	$(MAKE) ci-prelude
-	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+	$(MAKE) ci-sources
+	$(MAKE) -j 4 --output-sync=recurse ci-layout ci-function-block ci-function-16 ci-function-165-8
 
-ci-prelude:
-	$(MAKE) test
-	$(MAKE) check-sram-pins test-sram-pins prove-mutants
+ci-sources:
 	$(MAKE) geneva16-sources geneva16_165-sources geneva16_eco-sources geneva16_165_eco-sources geneva8-sources
 
-ci-function:
+ci-function-block:
+	$(MAKE) test
+	$(MAKE) check-sram-pins test-sram-pins prove-mutants
 	$(CI_SIGNOFF) signoff/geneva_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-top
 	$(CI_SIGNOFF) signoff/geneva_tile.toml --only lock,design --out $(CI)/function-tile
 	$(CI_SIGNOFF) signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-eco
+
+ci-function-16:
 	$(CI_SIGNOFF) signoff/geneva16_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-top
 	$(CI_SIGNOFF) signoff/geneva16_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-tile
-	$(CI_SIGNOFF) signoff/geneva16_165_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-top
-	$(CI_SIGNOFF) signoff/geneva16_165_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-tile
 	$(CI_SIGNOFF) signoff/geneva16_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-eco
 	$(CI_SIGNOFF) signoff/geneva16_165_top_eco.toml --only lock,design --out $(CI)/function165-eco
+
+ci-function-165-8:
+	$(CI_SIGNOFF) signoff/geneva16_165_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-top
+	$(CI_SIGNOFF) signoff/geneva16_165_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-tile
 	$(CI_SIGNOFF) signoff/geneva8_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function8-top
 	$(CI_SIGNOFF) signoff/geneva8_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function8-tile
 

@@ -224,5 +224,10 @@ Not run or not checked
   made on an earlier form of the changed RTL, in which the held bit and the
   sticky bit were bits of the gated held word and sticky vector. They were
   simulated outside the sign-off, and were not run again on the final form.
+  On the released form, the sign-off's own mutant check was run later with
+  seeds 2 to 6 at both ECO levels (run ``mutants-02-clip-flag``): three
+  distinct mutants fell in the flag's logic at each level, and all were
+  caught, one of them only by the further bench. None was drawn in the held
+  bit, the sticky bit or bit 25.
 * No ECO layout was made on the 20-target block, and no base layer of
   either 16-target top was changed.
