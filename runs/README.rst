@@ -628,3 +628,13 @@ timing of each mode with that mode's constraints.
        8,192 off-grid SRAM pin shapes; 0 antenna violations in either deck
      - unchanged
      - unchanged
+   * - ``mutants-02-clip-flag``
+     - both ECO tops of release 1.5, RTL only
+     - mutants, seeds 2 to 6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged

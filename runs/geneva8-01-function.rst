@@ -9,7 +9,10 @@ per tile. This run took its sources from ``make geneva8-sources`` on commit
    signoff run signoff/geneva8_tile.toml --only lock,design,bench,coverage,mutants -j 4
 
 No synthesis, layout, gate-level simulation or equivalence was run, and no
-figure here depends on an SRAM timing model.
+figure here depends on an SRAM timing model. The sources of that commit
+still held the clip flag's registers in release 1.5's form. The sign-off of
+the first layout (run ``geneva8-03-first-pass``) ran the same checks on the
+final form and gave the same verdicts and mutant counts.
 
 The released runs at S = 2
 --------------------------
@@ -203,9 +206,11 @@ starts, give::
 Open points
 -----------
 
-* No synthesis or layout of the configuration was run, so gate-level
-  simulation, equivalence, the crossing check of the clip flag's held bit
-  and every check of timing and layout remain to be run.
-* The scan shift run needs the stitched chains, and the tile's chain
-  lengths are known only after that stitching.
+* No synthesis or layout of the configuration was run for this record.
+  Gate-level simulation, equivalence, the crossing check, the scan shift
+  and every check of timing and layout were run on the first layout (run
+  ``geneva8-03-first-pass``), after the clip flag's registers took the form
+  that the specification gives (The 8-target configuration), in which the
+  held bit is part of the held status word and needs no crossing entry of
+  its own.
 * The SRAM pin check does not cover the further bench of the top.
