@@ -246,11 +246,11 @@ check-tables:
 # single-threaded, so the four lanes keep the load under the cores.
 CI = build/ci
 CI_SIGNOFF = signoff run -j 4
-.PHONY: ci ci-sources ci-function-block ci-function-16 ci-function-165-8 ci-layout
+.PHONY: ci ci-sources ci-function-block ci-function-16 ci-function-8 ci-layout
 
 ci:
 	$(MAKE) ci-sources
-	$(MAKE) -j 4 --output-sync=recurse ci-layout ci-function-block ci-function-16 ci-function-165-8
+	$(MAKE) -j 4 --output-sync=recurse ci-layout ci-function-block ci-function-16 ci-function-8
 
 ci-sources:
 	$(MAKE) geneva16-sources geneva16_165-sources geneva16_eco-sources geneva16_165_eco-sources geneva8-sources
@@ -261,6 +261,7 @@ ci-function-block:
 	$(CI_SIGNOFF) signoff/geneva_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-top
 	$(CI_SIGNOFF) signoff/geneva_tile.toml --only lock,design --out $(CI)/function-tile
 	$(CI_SIGNOFF) signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-eco
+	$(CI_SIGNOFF) signoff/geneva16_165_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-tile
 
 ci-function-16:
 	$(CI_SIGNOFF) signoff/geneva16_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-top
@@ -268,9 +269,8 @@ ci-function-16:
 	$(CI_SIGNOFF) signoff/geneva16_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function16-eco
 	$(CI_SIGNOFF) signoff/geneva16_165_top_eco.toml --only lock,design --out $(CI)/function165-eco
 
-ci-function-165-8:
+ci-function-8:
 	$(CI_SIGNOFF) signoff/geneva16_165_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-top
-	$(CI_SIGNOFF) signoff/geneva16_165_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function165-tile
 	$(CI_SIGNOFF) signoff/geneva8_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function8-top
 	$(CI_SIGNOFF) signoff/geneva8_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/function8-tile
 
