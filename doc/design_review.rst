@@ -1031,6 +1031,58 @@ test or run that covers it; the ECO's record is ``eco-04-clip-flag``.
        clock; it runs at 25 MHz.
      - not simulated below 25 MHz
 
+Review of release 1.5
+---------------------
+
+Three points of release 1.5 were taken up after its release. The released
+layouts stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-23
+     - On the released form the sign-off's default draw put no mutant in
+       the flag's logic, and the 71 hand-made mutants ran on an earlier form,
+       outside the project, so the bench's strength on the flag was
+       unmeasured.
+     - medium
+     - The sign-off's check ran with seeds 2 to 6 at both ECO levels. Three
+       distinct mutants fell in the flag's logic, the same at both levels,
+       and all were caught, one (``~negative`` stuck at 0 in the rounding)
+       only by the further bench, which does not count at a release. None
+       fell in the held bit, the sticky bit or bit 25. Listed as weaknesses.
+     - run ``mutants-02-clip-flag``; the release record's line on the
+       hand-made mutants
+   * - R-24
+     - On release 1.3's ECO top the I too-low tap ``net4288`` keeps its
+       base driver and gains a branch, which takes 0.21 ns from the base
+       path into ``dac_i[12]`` (+0.318 to +0.105 ns). The new path into the
+       accumulator has +0.034 ns.
+     - low
+     - For the next metal-only ECO a spare buffer at the tap carries the
+       branch, so the base path sees one pin. The specification's section
+       Spare cells and ECOs gives the rule.
+     - the specification; run ``eco-04-clip-flag``
+   * - R-25
+     - A dry run of CI at ``cd53e3f`` took 41.6 min on a loaded machine, and
+       the 8-target derivative adds two levels. Alone on the machine the
+       same CI at ``9c69f6c`` took 3,055 s (50.9 min) with a mean load
+       average of 2.9 on 15 cores, since every step ran in turn.
+     - medium
+     - Once every configuration's sources stand, the layouts run at eight
+       threads beside three lanes of the sign-off's function checks at four
+       threads each. No check is dropped, and the layouts keep the thread
+       count at which the released bases repeat their hashes. With
+       ``geneva8`` in, CI took 1,566 s (26.1 min), with a mean load of 7.2
+       and at most 14.1.
+     - run ``ci-01-lanes``
+
 Review of the 8-target derivative
 ---------------------------------
 

@@ -638,3 +638,13 @@ timing of each mode with that mode's constraints.
      - not run
      - unchanged
      - unchanged
+   * - ``ci-01-lanes``
+     - CI of every level, clean clones, alone on the machine
+     - ``.ci/run``, passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged
