@@ -561,7 +561,7 @@ in the other (specification, section Reset).
    * - ``rst_ring_n``
      - ``clk_ring``
      - 160 ns
-     - from the fourth ``clk_ring`` edge after ``rst_ring_n`` rises
+     - from the fifth ``clk_ring`` edge after ``rst_ring_n`` rises
 
 At power-up both resets are held low together for 160 ns with both clocks
 running and can then be released in either order. From the third

@@ -315,7 +315,9 @@ Status word
      -
 
 Level fields come from the latest status snapshot. After a core reset the
-index, length and bank fields read 0 until a bank plays. The pending bank is
+level fields keep their values from before the reset until the first
+snapshot after it arrives, and the index, length and playing bank fields
+then read 0 until a bank plays. The pending bank is
 meaningful only while bit 18 is set. Sticky flags are set by events in the
 snapshots and cleared by a status clear or the ring reset. The specification
 gives the clip event in The DAC clip flag.
@@ -369,7 +371,7 @@ Outcome of meeting requests
        normally
    * - First command after a ring reset ends
      - the node forwards nothing while its own reset is being released, and
-       replies not accepted to writes, plays and mutes until the fourth
+       replies not accepted to writes, plays and mutes through the fourth
        ``clk_ring`` edge after ``rst_ring_n`` rises, then executes normally
    * - First sample after the core reset ends
      - captured normally, its result is the first with ``dac_valid`` high

@@ -443,14 +443,20 @@ ring reset. In a cycle in which a snapshot with an event arrives together with
 a status clear, the new event survives the clear.
 
 Status reads are answered from the ring-domain copy. Its level fields are at
-most 32 ``clk_core`` cycles plus four ``clk_ring`` cycles old (373 ns), and an
-event reaches the sticky flags within the same time. After either reset, and
-after the core sees the ring leave reset, the first snapshot waits 64
-``clk_core`` cycles, so that it arrives after the ring side has finished
-re-arming. Events keep accumulating meanwhile, and the status may then be up
-to 587 ns old. A status read in any ring
-cycle after a status clear shows only events that reached the ring domain
-after the clear.
+most 33 ``clk_core`` cycles plus four ``clk_ring`` cycles old, the held word's
+crossing of one ``clk_core`` period included (380 ns at 150 MHz, 360 ns at
+165 MHz), and an event reaches the sticky flags within the same time. After
+either reset, and after the core sees the ring leave reset, the first snapshot
+waits 64 ``clk_core`` cycles, so that it arrives after the ring side has
+finished re-arming. Events keep accumulating meanwhile. No snapshot is taken
+during a core reset, so the bound does not hold then. A read shows the first
+snapshot within 66 ``clk_core`` cycles plus four ``clk_ring`` cycles of the
+first ``clk_core`` edge at which the core runs after a core reset, the third
+after ``rst_core_n`` rises or the fourth if the release flop resolves late
+(600 ns at 150 MHz, 560 ns at 165 MHz), and within 70 ``clk_core`` cycles plus
+four ``clk_ring`` cycles of the rise of ``rst_ring_n`` (627 ns and 584 ns),
+the crossing included in both. A status read in any ring cycle after a status
+clear shows only events that reached the ring domain after the clear.
 
 Reset
 -----
@@ -478,8 +484,8 @@ A reset of the core domain alone:
   returns every scatterer to disabled,
 * leaves the SRAM contents unchanged,
 * makes the ring node reply "not accepted" to every write, play and mute
-  command from the third ``clk_ring`` edge after ``rst_core_n`` falls until
-  four ``clk_ring`` edges after it rises; status reads and clears are still
+  command from the third ``clk_ring`` edge after ``rst_core_n`` falls through
+  the fourth ``clk_ring`` edge after it rises; status reads and clears are still
   answered,
 * loses a command that was accepted up to two ``clk_ring`` edges before the
   node sees the flag, or whose crossing was still in flight when
@@ -491,7 +497,7 @@ A reset of the ring domain alone:
 
 * clears the ring node's registers, the ring-domain status and its sticky
   flags, and holds ``ring_out_valid`` low,
-* makes the node reply "not accepted" to write, play and mute commands until
+* makes the node reply "not accepted" to write, play and mute commands through
   the fourth ``clk_ring`` edge after ``rst_ring_n`` rises, because its
   core-in-reset flag restarts in the in-reset state,
 * leaves the core's play state, tables and mute unchanged, and creates no
@@ -896,18 +902,11 @@ clear survives it and is shown in the clear's reply. The reply's bit 25 is
 therefore the sticky bit's next value, which is the one change to a
 register of the base besides the three new flops.
 
-Bit 25 obeys the age bounds of the other sticky flags. An event waits at
-most 32 ``clk_core`` cycles for its copy, the held word crosses within one
-``clk_core`` period, and the ring side takes it within four ``clk_ring``
-cycles, so an event reaches bit 25 within 380 ns at 150 MHz and 360 ns at
-165 MHz (the figure of 373 ns in Status to the ring leaves out the
-crossing). After either reset the first copy waits 64 cycles, and an event
-during a ring reset reaches bit 25 within 70 ``clk_core`` cycles and four
-``clk_ring`` cycles of the ring reset's release (627 ns and 584 ns). The
-copy is stable when the ring side takes it only while four ``clk_ring``
-periods are shorter than 31 ``clk_core`` periods, which holds for a ring
-clock of at least 19.4 MHz at 150 MHz and 21.3 MHz at 165 MHz. The ring
-clock runs at 25 MHz.
+Bit 25 obeys the age bounds of the other sticky flags, after either reset too
+(Status to the ring). The copy is stable when the ring side takes it only
+while four ``clk_ring`` periods are shorter than 31 ``clk_core`` periods,
+which holds for a ring clock of at least 19.4 MHz at 150 MHz and 21.3 MHz at
+165 MHz. The ring clock runs at 25 MHz.
 
 A core reset clears the accumulator, so an event since the last snapshot is
 lost, and leaves bit 25 as it is. A snapshot that was copied in the last
