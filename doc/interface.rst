@@ -120,7 +120,7 @@ Top ports
      - 1 each
      - clk_core
      - south
-     - write or read in this cycle
+     - write or read in this cycle, never both high in one cycle
    * - ``bist_wdata``, ``bist_mask``
      - in
      - 64 each
@@ -212,7 +212,7 @@ Control operations:
      - Crosses to the core
    * - 0
      - play
-     - 8 bank, 7:0 length
+     - 8 bank, 7:0 length, 39:9 ignored
      - yes
    * - 1
      - mute

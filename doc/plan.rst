@@ -353,16 +353,18 @@ register takes the data at edge ``2 + s``, the tile load register at
 ``3 + s``, the shadow registers at ``4 + s`` and the prepared increment at
 ``5 + s``. The load is complete at advancing edge ``S + 4``, which sets the
 sequencer's ``load_ready`` flag, unless BIST has stopped it (see BIST). A new
-boundary clears it while a load starts.
+boundary clears it while a load starts. After a core reset the load counts as
+complete, so the first boundary is no overrun unless BIST makes it one.
 
 The stage 2 strobe copies are loaded with ``adc_valid AND adc_ramp_start AND
 load_ready`` from stage 1. A ramp of at least S + 6 samples therefore never
 overruns. A ramp of S + 5 samples overruns unless at least one non-valid cycle
 lies between its samples S + 4 and S + 5 (counting the boundary sample as 0).
-A ramp of 2 to S + 4 samples always overruns. A ramp of one sample does not
-overrun, because its boundary is strobed before the previous boundary clears
-``load_ready``: it retunes again with the same shadow entries, so the boundary
-phase step is added a second time.
+A ramp of 2 to S + 4 samples always overruns. A ramp of one sample whose next
+sample follows in the next cycle does not overrun, because its boundary is
+strobed before the previous boundary clears ``load_ready``: it retunes again
+with the same shadow entries, so the boundary phase step is added a second
+time. With a non-valid cycle between them it overruns.
 
 While no bank plays, the sequencer still starts an empty load of S + 4
 advancing edges at each boundary, so the overrun rule applies unchanged.
@@ -546,7 +548,7 @@ word. The selected SRAM's read data passes the pair read register
 and a second register selects the pair. With ``c`` the edge at which the port
 registers sample ``bist_read``, the SRAM reads at ``c + 1`` and
 ``bist_rdata`` holds the word from edge ``c + 3`` until the next read
-changes it.
+changes it. A core reset clears ``bist_rdata`` to zero.
 
 Clocks and modes
 ----------------
