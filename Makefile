@@ -41,6 +41,10 @@ export FLOW_HOME PDK_ROOT THREADS
 stamp = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
 	{ cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@; }
 
+# the same with a line of options, which counts as an input too
+stamp_with = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) && echo '$(1)'; } > $@.new.$$$$ && \
+	{ cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@; }
+
 .PHONY: tile top test xcheck signoff-tile early-tile clean FORCE
 
 signoff-tile: tile

@@ -4,7 +4,7 @@ CLIP_PATCHES = eco/clip_flag_rtl.patch eco/clip_flag_model.patch eco/clip_flag_t
 # tile name applies last. The bench keeps the released runs; the flag's own
 # runs stand in the sign-off configurations as a further bench.
 $(eval $(call patched_sources,geneva16_eco,$(GENEVA16_PATCHES) $(CLIP_PATCHES)))
-$(eval $(call patched_sources,geneva16_165_eco,$(GENEVA16_PATCHES) $(CLIP_PATCHES) geneva16_165/rtl.patch,--tile-module geneva16_165_tile))
+$(eval $(call patched_sources,geneva16_165_eco,$(GENEVA16_PATCHES) $(CLIP_PATCHES) geneva16_165/rtl.patch,--tile-module geneva16_165_tile --core-period $(CORE_PERIOD_geneva16_165)))
 
 # The flag as a metal-only ECO on each 16-target top, from the routed base of
 # its release, which must equal the recorded one.

@@ -9,7 +9,7 @@ CLEAN_DIRS += build/$(1) build/$(1)_tile build/$(1)_top
 .PHONY: $(1)-sources
 
 build/$(1)/stamps/sources: $$(GENEVA16_INPUTS) $(2) geneva16/design.py FORCE
-	@$$(stamp)
+	@$$(call stamp_with,options $(3))
 
 build/$(1)/design.json: build/$(1)/stamps/sources
 	rm -rf build/$(1)/src && mkdir -p build/$(1)/src
