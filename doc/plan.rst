@@ -469,6 +469,16 @@ the synchronized core reset. In shift mode (``scan_mode`` high) the reset
 ports bypass the synchronizers. Each reset must be held low for at least
 160 ns (four ``clk_ring`` periods) with both clocks running.
 
+The feeder, the table sequencer, the BIST port and the core side of the
+crossings drive the SRAM pins or the registers that do. They take a second
+copy of the core reset, whose assertion passes two more ``clk_core`` flops and
+which releases on the same edge as the synchronized reset. These units run on
+for two or three ``clk_core`` edges after ``rst_core_n`` falls and are cleared
+just after an edge, so that no SRAM pin changes between ``clk_core`` edges and
+an access that is on the pins or presented in those edges is made whole. From
+the release on, every unit runs exactly as if the whole core had been reset
+at once.
+
 Each side holds a flag that the other domain is in reset. It is set
 asynchronously by the other domain's reset port, released by two flops of its
 own clock, and then passed through two more flops of its own clock before any
@@ -490,9 +500,11 @@ A reset of the core domain alone:
   the fourth ``clk_ring`` edge after it rises; status reads and clears are still
   answered,
 * loses a command that was accepted up to two ``clk_ring`` edges before the
-  node sees the flag, or whose crossing was still in flight when
-  ``rst_core_n`` fell. A command accepted less than 46.7 ns before it fell
-  may be executed or lost, and one accepted earlier is executed.
+  node sees the flag, or whose crossing had not reached the sequencer when
+  the core side of the crossings was cleared. A command accepted less than
+  46.7 ns before ``rst_core_n`` fell may be executed or lost, and one
+  accepted earlier is executed. A table write that is executed is written
+  whole, and no other word is written.
 * loses the events that occurred since the last status snapshot.
 
 A reset of the ring domain alone:
@@ -548,7 +560,9 @@ word. The selected SRAM's read data passes the pair read register
 and a second register selects the pair. With ``c`` the edge at which the port
 registers sample ``bist_read``, the SRAM reads at ``c + 1`` and
 ``bist_rdata`` holds the word from edge ``c + 3`` until the next read
-changes it. A core reset clears ``bist_rdata`` to zero.
+changes it. A core reset clears ``bist_rdata`` to zero. An access that the
+port registers take in the two or three ``clk_core`` edges after
+``rst_core_n`` falls is made whole (see Reset).
 
 Clocks and modes
 ----------------

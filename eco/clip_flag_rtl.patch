@@ -47,7 +47,7 @@
  );
  
    localparam int REARM_CYCLES = 4;
-@@ -127,8 +127,21 @@
+@@ -128,8 +128,21 @@
      .gated_clk   (status_clk)
    );
  
@@ -81,7 +81,7 @@
  );
  
    localparam int REARM_CYCLES = 4;
-@@ -121,7 +121,22 @@
+@@ -122,7 +122,22 @@
    // an event arriving with a clear survives it
    assign sticky_next = (sticky & ~{3{status_clear}}) | (status_held[22:20] & {3{status_arrives}});
  
@@ -148,7 +148,7 @@
      write_refused_seen,
 --- a/rtl/geneva_top.sv
 +++ b/rtl/geneva_top.sv
-@@ -148,12 +148,13 @@
+@@ -157,12 +157,13 @@
    logic                  request_toggle;
    logic [RING_WIDTH-4:0] held_command;
    logic                  status_toggle;
@@ -164,7 +164,7 @@
  
    geneva_ring_node u_ring_node (
      .clk            (clk_ring),
-@@ -185,7 +186,7 @@
+@@ -194,7 +195,7 @@
      .status_take     (status_take),
      .status_snapshot (status_snapshot),
      .status_toggle   (status_toggle),
@@ -173,7 +173,7 @@
    );
  
    // table sequencer
-@@ -224,6 +225,7 @@
+@@ -233,6 +234,7 @@
      .write_data      (write_data),
      .write_high      (write_high),
      .mute            (mute),
@@ -181,7 +181,7 @@
      .status_take     (status_take),
      .status_snapshot (status_snapshot)
    );
-@@ -350,7 +352,8 @@
+@@ -359,7 +361,8 @@
      .tile_out_q (tile_out_q),
      .dac_i      (dac_i),
      .dac_q      (dac_q),

@@ -26,10 +26,11 @@ module geneva_core_port
   logic ring_in_reset_released;
 
   geneva_reset_sync u_ring_reset_release (
-    .clk        (clk),
-    .rst_n      (rst_ring_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (ring_running)
+    .clk           (clk),
+    .rst_n         (rst_ring_n),
+    .scan_mode     (scan_mode),
+    .rst_n_sync    (ring_running),
+    .rst_n_clocked ()
   );
 
   assign ring_in_reset_released = ~ring_running;

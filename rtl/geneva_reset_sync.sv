@@ -1,8 +1,11 @@
-module geneva_reset_sync (
+module geneva_reset_sync #(
+  parameter bit CLOCKED_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_clocked
 );
 
   logic release_first;
@@ -20,5 +23,22 @@ module geneva_reset_sync (
 
   // shift mode hands the raw port to the flops it resets
   assign rst_n_sync = scan_mode ? rst_n : release_second;
+
+  // The same reset asserted on a clock edge as well: two more flops take its
+  // assertion, and the second clears on the edge that releases rst_n_sync,
+  // since release_first tells a cycle ahead.
+  if (CLOCKED_ASSERT) begin : g_clocked
+    logic assert_first;
+    logic assert_second;
+
+    always_ff @(posedge clk) begin
+      assert_first <= ~release_second;
+      assert_second <= assert_first & ~release_first;
+    end
+
+    assign rst_n_clocked = scan_mode ? rst_n : ~assert_second;
+  end else begin : g_released
+    assign rst_n_clocked = rst_n_sync;
+  end
 
 endmodule

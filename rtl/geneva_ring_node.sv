@@ -27,10 +27,11 @@ module geneva_ring_node
   logic core_in_reset;
 
   geneva_reset_sync u_core_reset_release (
-    .clk        (clk),
-    .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (core_running)
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .scan_mode     (scan_mode),
+    .rst_n_sync    (core_running),
+    .rst_n_clocked ()
   );
 
   assign core_in_reset_released = ~core_running;

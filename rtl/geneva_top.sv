@@ -45,11 +45,19 @@ module geneva_top
   logic core_rst_n;
   logic ring_rst_n;
 
-  geneva_reset_sync u_core_reset_sync (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (core_rst_n)
+  // The feeder, the sequencer, the BIST port and the core port drive the SRAM
+  // pins or the registers that do. They take table_rst_n, whose assertion is
+  // clocked as well, so that a core reset moves no SRAM pin between edges.
+  logic table_rst_n;
+
+  geneva_reset_sync #(
+    .CLOCKED_ASSERT (1'b1)
+  ) u_core_reset_sync (
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .scan_mode     (scan_mode),
+    .rst_n_sync    (core_rst_n),
+    .rst_n_clocked (table_rst_n)
   );
 
   // one release register per tile, placed at its pins, so that the reset tree
@@ -70,10 +78,11 @@ module geneva_top
   end
 
   geneva_reset_sync u_ring_reset_sync (
-    .clk        (clk_ring),
-    .rst_n      (rst_ring_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (ring_rst_n)
+    .clk           (clk_ring),
+    .rst_n         (rst_ring_n),
+    .scan_mode     (scan_mode),
+    .rst_n_sync    (ring_rst_n),
+    .rst_n_clocked ()
   );
 
   // feeder
@@ -88,7 +97,7 @@ module geneva_top
 
   geneva_feeder u_feeder (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (table_rst_n),
     .scan_en            (scan_en),
     .adc_i              (adc_i),
     .adc_q              (adc_q),
@@ -120,7 +129,7 @@ module geneva_top
 
   geneva_bist u_bist (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n),
     .scan_en         (scan_en),
     .bist_en         (bist_en),
     .bist_select     (bist_select),
@@ -173,7 +182,7 @@ module geneva_top
 
   geneva_core_port u_core_port (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n),
     .scan_en         (scan_en),
     .rst_ring_n      (rst_ring_n),
     .scan_mode       (scan_mode),
@@ -203,7 +212,7 @@ module geneva_top
 
   geneva_sequencer u_sequencer (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (table_rst_n),
     .scan_en         (scan_en),
     .advance         (sequencer_advance),
     .boundary        (sequencer_boundary),

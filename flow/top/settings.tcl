@@ -63,7 +63,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk_core {16 17 18 19} clk_ring {20}}
 set scan_max_length 600
-set synchronizer_first_stages {*_sync.stage\[0\]* *.release_first*}
+set synchronizer_first_stages {*_sync.stage\[0\]* *.release_first* *.assert_first*}
 
 # placement
 set strip_buffer_lane 10.08
