@@ -36,6 +36,7 @@ class Module:
         self.ranges = {}
         self.instances = []
         self.aliases = []
+        self.ties = []
 
     def bits(self, name):
         if name not in self.ranges:
@@ -76,9 +77,10 @@ class Parser:
         found = {}
         while self.peek() is not None:
             word = self.take()
-            if word == "module":
-                module = self.module()
-                found[module.name] = module
+            if word != "module":
+                raise NetlistError(f"expected 'module', found {word!r}")
+            module = self.module()
+            found[module.name] = module
         return found
 
     def module(self):
@@ -156,6 +158,7 @@ class Parser:
             if len(left) != len(right):
                 raise NetlistError(f"assign of {len(right)} bits to {len(left)} in {module.name}")
             module.aliases += [(net, source) for net, source in zip(left, right) if not source.startswith("1'b")]
+            module.ties += [(net, source) for net, source in zip(left, right) if source.startswith("1'b")]
             if self.take() == ";":
                 return
 
@@ -228,7 +231,10 @@ class Cell:
         self.functions = {}
         self.clock = None
         self.is_flop = False
+        self.is_latch = False
         self.is_clock_gate = False
+        self.pins = {}
+        self.state = {}
 
     def inputs(self):
         return [pin for pin, way in self.directions.items() if way == "input"]
@@ -278,6 +284,7 @@ def read_liberty(paths):
                         for pin in label.replace('"', "").split(","):
                             pin = pin.strip()
                             cell.directions[pin] = values.get("direction", "").strip()
+                            cell.pins[pin] = values
                             if "function" in values:
                                 cell.functions[pin] = values["function"].strip()
                             if values.get("clock_gate_clock_pin") == "true":
@@ -286,6 +293,10 @@ def read_liberty(paths):
                         cell.is_flop = True
                         values = dict(ATTRIBUTE.findall(part))
                         cell.clock = values.get("clocked_on", "").strip()
+                        cell.state = values
+                    elif inner == "latch":
+                        cell.is_latch = True
+                        cell.state = dict(ATTRIBUTE.findall(part))
                 cell.is_clock_gate = re.search(r"clock_gating_integrated_cell\s*:", body) is not None
                 cells[name] = cell
     if not cells:
