@@ -49,7 +49,8 @@ CHECK_MODULES = TILE_MODULE=$(CHECK_TILE_NAME) TOP_MODULE=$(CHECK_TOP_MODULE)
 CHECK_CONFIG ?= $(CONFIG)
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
-	check-ci-gate check-abstract-antennas compare-views check-drop-in test-checks test-checks-row
+	check-ci-gate check-abstract-antennas compare-views check-drop-in test-checks test-checks-row \
+	check-sram-resets test-sram-resets
 
 checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate \
 	check-abstract-antennas compare-views $(if $(filter geneva16_165,$(CONFIG)),check-drop-in)
@@ -137,6 +138,17 @@ CHECK_DROP_IN_MACRO ?= geneva16_top
 check-drop-in:
 	@$(CHECK_PYTHON) flow/checks/pin_compare.py $(CHECK_DROP_IN_REFERENCE) $(CHECK_ABSTRACT_top) --macro $(CHECK_DROP_IN_MACRO)
 
+# Every register behind an SRAM input pin, up to the ports, the macros, the
+# ring domain and the reset synchronizer, is reset by the clocked table reset
+# or not at all, so that a core reset moves no SRAM pin between clock edges.
+CHECK_SRAM_RESETS_NETLIST ?= $(CHECK_TOP_NETLIST)
+CHECK_SRAM_RESETS_LIBERTY ?= $(CHECK_LIBERTY) $(CHECK_TILE_VIEW_slow)
+
+check-sram-resets:
+	@mkdir -p $(CHECKS)/sram_resets
+	@$(CHECK_PYTHON) flow/checks/sram_resets.py $(CHECK_SRAM_RESETS_NETLIST) --liberty $(CHECK_SRAM_RESETS_LIBERTY) \
+		--top-module $(CHECK_TOP_MODULE) --block $(CHECK_TILE_NAME) --registers $(CHECKS)/sram_resets/registers.tsv
+
 # antenna figures of each level's abstract against the cells behind its pins
 abstract_antennas = CHECK_LEVEL=$(1) CHECK_DATABASE=$(CHECK_FINAL_$(1)) CHECK_ABSTRACT=$(CHECK_ABSTRACT_$(1)) \
 	CHECK_RESULTS=$(CHECKS) TILE_LEF=$(CHECK_TILE_LEF) \
@@ -221,3 +233,29 @@ test-checks-row:
 		CHECK_TILE_NAME=geneva8_tile CHECK_TOP_NAME=geneva8_top \
 		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/top_row_order.tcl,u_tile1 is in R0, not MY)
 	@echo "test-checks-row: every bad input was caught"
+
+# The clean case must pass, and each sed edit of it must fail: a register and
+# a clock gate moved to the core reset, a clock gate on the reset port, the
+# ring-in-reset flag taken without its delay flops, a cell that no library has
+# and a stray statement.
+sram_resets_case = CHECK_SRAM_RESETS_NETLIST=$(1) CHECK_TILE_VIEW_slow= CHECK_TOP_MODULE=geneva_top CHECK_TILE_NAME=geneva_tile
+
+sram_resets_edit = sed -f $(CHECK_CASES)/sram_resets/$(1).sed $(CHECK_CASES)/sram_resets/geneva_top.v \
+	> $(CHECKS)/cases/sram_resets/$(1).v;
+
+test-sram-resets:
+	@rm -rf $(CHECKS)/cases/sram_resets $(CHECKS)/cases/sram-resets-* && mkdir -p $(CHECKS)/cases/sram_resets
+	@$(foreach edit,core-reset gate-enable port-enable ring-flag unknown-cell unparsed,$(call sram_resets_edit,$(edit)))
+	@echo "case sram-resets-clean: check-sram-resets on the clean case"
+	@$(MAKE) --no-print-directory -f tools/checks.mk check-sram-resets CHECKS=$(CHECKS)/cases/sram-resets-clean \
+		$(call sram_resets_case,$(CHECK_CASES)/sram_resets/geneva_top.v) > $(CHECKS)/cases/sram-resets-clean.log 2>&1 \
+		|| { tail -n 20 $(CHECKS)/cases/sram-resets-clean.log; echo "case sram-resets-clean: FAIL, the clean case did not pass"; exit 1; }
+	@echo "case sram-resets-clean: $$(tail -n 1 $(CHECKS)/cases/sram-resets-clean.log)"
+	$(call expect_failure,sram-resets-core-reset,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/core-reset.v),offender u_sequencer.write_valid)
+	$(call expect_failure,sram-resets-gate-enable,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/gate-enable.v),offender u_sequencer.u_play_gate.u_cell takes u_core_reset_sync.release_second)
+	$(call expect_failure,sram-resets-port-enable,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/port-enable.v),offender u_sequencer.u_play_gate.u_cell takes port rst_core_n)
+	$(call expect_failure,sram-resets-ring-flag,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/ring-flag.v),takes the crossing u_core_port.u_ring_reset_release.release_second)
+	$(call expect_failure,sram-resets-unknown-cell,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/unknown-cell.v),unknown cell sg13g2_buf_9)
+	$(call expect_failure,sram-resets-unparsed,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/unparsed.v),expected 'module')
+	$(call expect_failure,sram-resets-missing,check-sram-resets,$(call sram_resets_case,$(CHECK_CASES)/sram_resets/absent.v),No such file or directory)
+	@echo "test-sram-resets: every bad input was caught"
