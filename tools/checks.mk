@@ -53,7 +53,7 @@ CHECK_CONFIG ?= $(CONFIG)
 	check-sram-resets test-sram-resets
 
 checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate \
-	check-abstract-antennas compare-views $(if $(filter geneva16_165,$(CONFIG)),check-drop-in)
+	check-abstract-antennas compare-views check-sram-resets $(if $(filter geneva16_165,$(CONFIG)),check-drop-in)
 
 # flat timing: both netlists linked, each tile's parasitics under its instance, one session a mode and corner
 flat_session = echo "$(3): $(1) mode, $(2) corner" && \
