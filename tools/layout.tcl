@@ -54,9 +54,3 @@ proc foreach_wire_shape {name wire body} {
     uplevel 1 $body
   }
 }
-
-# the weight of cell area against slack in the repairs, in percent of area
-# for one percent of the period
-proc repair_area_weight {percent} {
-  set_opt_config -area_per_period $percent
-}
