@@ -24,19 +24,27 @@ module geneva_reset_sync #(
   // shift mode hands the raw port to the flops it resets
   assign rst_n_sync = scan_mode ? rst_n : release_second;
 
-  // The same reset asserted on a clock edge as well: two more flops take its
-  // assertion, and the second clears on the edge that releases rst_n_sync,
-  // since release_first tells a cycle ahead.
+  // The same reset asserted on a clock edge as well. Two more flops take its
+  // assertion, and they are cleared while rst_n_sync is released, so that the
+  // copy releases with rst_n_sync and can never assert between edges.
   if (CLOCKED_ASSERT) begin : g_clocked
+    logic assert_clear;
     logic assert_first;
     logic assert_second;
 
-    always_ff @(posedge clk) begin
-      assert_first <= ~release_second;
-      assert_second <= assert_first & ~release_first;
+    assign assert_clear = release_second & ~scan_mode;
+
+    always_ff @(posedge clk or posedge assert_clear) begin
+      if (assert_clear) begin
+        assert_first <= 1'b0;
+        assert_second <= 1'b0;
+      end else begin
+        assert_first <= 1'b1;
+        assert_second <= assert_first;
+      end
     end
 
-    assign rst_n_clocked = scan_mode ? rst_n : ~assert_second;
+    assign rst_n_clocked = scan_mode ? rst_n : release_second | ~assert_second;
   end else begin : g_released
     assign rst_n_clocked = rst_n_sync;
   end
