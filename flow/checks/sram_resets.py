@@ -255,7 +255,7 @@ class Check:
         self.reset_ports = set(reset_ports)
         self.other_resets = set(other_resets)
         self.synchronizer = synchronizer
-        self.clocked_reset = clocked_reset
+        self.clocked_reset = frozenset(clocked_reset)
         self.clock_roots = {}
         self.reset_roots = {}
         self.registers = {}
@@ -334,6 +334,31 @@ class Check:
         self.reset_roots[net] = frozenset(found)
         return self.reset_roots[net]
 
+    # A net of logic whose registers are exactly those of the clocked reset is
+    # that reset or its inverse, which changes only on clock edges.
+    def is_clocked_reset(self, net):
+        found = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            name, pin = self.design.driver(current)
+            if name in ("constant", "port"):
+                return False
+            kind, _ = self.design.instances[name]
+            if kind.kind == "logic":
+                stack += self.design.relevant(name, kind.functions[pin])
+            elif kind.kind == "register":
+                found.add(register_name(name))
+            else:
+                return False
+            if len(found) > len(self.clocked_reset) or not found <= self.clocked_reset:
+                return False
+        return found == self.clocked_reset
+
     def classify_reset(self, name):
         kind, connections = self.design.instances[name]
         sources = set()
@@ -373,6 +398,8 @@ class Check:
             if name in ("constant", "port"):
                 continue
             kind, _ = self.design.instances[name]
+            if kind.kind == "logic" and self.is_clocked_reset(net):
+                continue
             if kind.kind == "logic":
                 for source in self.design.relevant(name, kind.functions[pin]):
                     queue.append((source, label, consumer))
@@ -409,7 +436,7 @@ class Check:
             return []
         if not sources:
             state = "none"
-        elif sources == {self.clocked_reset}:
+        elif sources == self.clocked_reset:
             state = "clocked"
         else:
             state = "offender"
@@ -436,7 +463,8 @@ def main():
     parser.add_argument("--other-reset", nargs="*", default=["rst_ring_n"])
     parser.add_argument("--functional", nargs="*", default=["scan_mode=0", "scan_en=0"])
     parser.add_argument("--synchronizer", default="u_core_reset_sync")
-    parser.add_argument("--clocked-reset", default="u_core_reset_sync.g_clocked.assert_second")
+    parser.add_argument("--clocked-reset", nargs="+",
+                        default=["u_core_reset_sync.g_clocked.assert_second", "u_core_reset_sync.release_second"])
     parser.add_argument("--registers")
     arguments = parser.parse_args()
 
@@ -505,10 +533,11 @@ def main():
             for register, (sources, label, _) in sorted(check.crossings.items()):
                 handle.write(f"{register}\tcrossing\t{','.join(sorted(sources))}\t-\t{label}\n")
 
-    if arguments.clocked_reset not in flops:
-        failures.append(f"the clocked reset {arguments.clocked_reset} is not a register of {arguments.top_module}")
+    clocked = " and ".join(sorted(arguments.clocked_reset))
+    for register in sorted(set(arguments.clocked_reset) - flops):
+        failures.append(f"the clocked reset's register {register} is not a register of {arguments.top_module}")
     if offenders:
-        failures.append(f"registers in the SRAM cones reset from other than {arguments.clocked_reset}: {len(offenders)}")
+        failures.append(f"registers in the SRAM cones reset from other than {clocked}: {len(offenders)}")
     if check.data_offenders:
         failures.append(f"inputs in the SRAM cones that take a reset port or an asynchronously reset flop of "
                         f"{arguments.synchronizer}: {len(check.data_offenders)}")
