@@ -72,7 +72,7 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_SPREAD_slow = 1.12
 HANDOFF_SPREAD_typical = 1.0
 HANDOFF_SPREAD_fast = 0.88
-# the released top is handed off as the ECO on its base, the derivative's and the grade's as built
+# the 20-target top is handed off with the DAC range, the derivative's and the grade's as built
 HANDOFF_SOURCE_$(TILE_NAME) = $(TILE)
 HANDOFF_SOURCE_geneva_top = $(ECO)
 HANDOFF_SOURCE_geneva16_top = $(TOP)
@@ -193,23 +193,19 @@ handoff-geneva16_165_top_eco: geneva16_165-sources geneva16_165_top_eco
 # sign-off of every level from RTL, then the project's own checks
 .PHONY: signoff
 
-# The top's release layout is the ECO on the base, so the project's checks
-# read the ECO's netlist, views and reports, and the base's placement and
-# scan chains, which the ECO keeps.
-ECO_CHECKS = CHECK_TOP=$(ECO) CHECK_DATABASE_top=$(TOP)/5_place.odb CHECK_TOP_STITCH=$(TOP)/reports/scan_chains.txt
+# the project's checks of the top with the DAC range
+ECO_CHECKS = CHECK_TOP=$(ECO)
 
 # Every level and both configurations' checks run even where one fails, so
 # that one run gives every miss; the target fails at the end if any did.
 SIGNOFF_LEVELS = geneva_tile geneva_top geneva_top_eco geneva16_tile geneva16_top geneva16_165_tile geneva16_165_top \
 	geneva16_top_eco geneva16_165_top_eco geneva8_tile geneva8_top
 
-# the project's checks of the clip flag's ECO levels, on their own layouts
-# with their bases' placement, scan order and pins
+# the project's checks of the tops with the clip flag, whose pins must be
+# those of their configurations' tops
 CLIP_CHECKS_geneva16_top_eco = CONFIG=geneva16 CHECK_DROP_IN_REFERENCE=build/geneva16_top/views/geneva16_top.lef
 CLIP_CHECKS_geneva16_165_top_eco = CONFIG=geneva16_165 CHECK_DROP_IN_REFERENCE=build/geneva16_165_top/views/geneva16_top.lef
-clip_checks = $(CLIP_CHECKS_$(1)) CHECK_TOP=build/$(1) CHECKS=build/checks-$(1) \
-	CHECK_DATABASE_top=build/$(firstword $(subst _top_eco, ,$(1)))_top/5_place.odb \
-	CHECK_TOP_STITCH=build/$(1)/reports/scan_chains.txt
+clip_checks = $(CLIP_CHECKS_$(1)) CHECK_TOP=build/$(1) CHECKS=build/checks-$(1)
 .PHONY: checks-clip
 
 checks-clip: geneva16_top_eco geneva16_165_top_eco
@@ -261,7 +257,7 @@ ci-sources:
 
 ci-function-block:
 	$(MAKE) test
-	$(MAKE) check-sram-pins test-sram-pins prove-mutants
+	$(MAKE) check-sram-pins test-sram-pins test-sram-resets prove-mutants
 	$(CI_SIGNOFF) signoff/geneva_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-top
 	$(CI_SIGNOFF) signoff/geneva_tile.toml --only lock,design --out $(CI)/function-tile
 	$(CI_SIGNOFF) signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-eco
@@ -293,8 +289,6 @@ ci-layout:
 	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in
 	$(MAKE) handoff-geneva16_165 HANDOFF_DIRTY=1 HANDOFF_geneva16_165=$(CI)/handoff165
 	$(MAKE) geneva16_top_eco geneva16_165_top_eco
-	$(CI_SIGNOFF) signoff/geneva16_top_eco.toml --only frozen --out $(CI)/frozen16-eco
-	$(CI_SIGNOFF) signoff/geneva16_165_top_eco.toml --only frozen --out $(CI)/frozen165-eco
 	$(MAKE) equiv-geneva16_top_eco equiv-geneva16_165_top_eco
 	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_top_eco)
 	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_165_top_eco)

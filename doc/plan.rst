@@ -731,6 +731,12 @@ layout) and against the changed RTL. The changed RTL and testbench are kept
 as patches, which the build applies to a copy of the sources, so that the
 base still builds from the sources as they stand.
 
+Releases 1.2 and 1.5 were made in this way. Since the clocked table reset
+(Reset) changes every top, the tops with the DAC range and with the clip
+flag are laid out from their own patched sources through the top's flow,
+like their bases. The ECO scripts of both releases stay in ``eco/`` and run
+at commit ``057b6a7``, on the released bases.
+
 A net of the base that an ECO taps keeps its driver, and its branch to the
 new logic is carried by a spare buffer placed at the tap, so that the base
 path sees one more input pin and not the new wire. Release 1.5 branched the
@@ -937,6 +943,10 @@ zero.
 
 The change
 ~~~~~~~~~~
+
+Release 1.5 made the change as a metal-only ECO, as this section describes.
+The current sources lay out both tops with the flag from their RTL (Spare
+cells and ECOs).
 
 The change is mapped onto spare cells of each base's final layout by one
 script, with about fifteen gates and three spare flops. The two

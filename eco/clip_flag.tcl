@@ -550,9 +550,8 @@ proc leaf_net {insts pin point what} {
   return [list $best $best_gap]
 }
 
-# resets: the nearest leaf of the domain's reset tree, for the accumulator
-# the sequencer's, whose assertion is clocked
-set cells [registers u_sequencer.*]
+# resets: the nearest leaf of the domain's reset tree
+set cells [concat [registers u_sequencer.*] [registers u_combiner.*]]
 connect $accumulator RESET_B [lindex [leaf_net $cells RESET_B [location $accumulator] "core reset leaf"] 0]
 set cells [concat [registers u_ring_node.sticky*] [registers u_ring_node.status_level*] [registers u_ring_node.ring_out_*]]
 connect $sticky RESET_B [lindex [leaf_net $cells RESET_B [location $sticky] "ring reset leaf"] 0]

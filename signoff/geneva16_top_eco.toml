@@ -9,18 +9,10 @@ synth = "build/geneva16_top_eco/1_synth.v"
 def = "$layout.def"
 gds = "build/geneva16_top_eco/final.gds"
 
-# the DAC clip flag as a metal-only ECO on spare cells of release 1.3's top
-[frozen]
-start = "build/geneva16_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal5", "TopMetal1", "TopVia1"]
-except = ["spare_84_sdfrbpq_1_0"]
-reason = "the change rewires spare cells and routes on Metal2 to Metal4 only; the sticky flag's spare flop moves from its clk_core leaf to a clk_ring leaf of the ring node, the one change to a clock tree"
-
 # the held bit of the clip flag crosses like the other held bits
 [[crossing]]
 scheme = "qualified"
-from = ["spare_83_sdfrbpq_1_0"]
+from = ["u_core_port.clip_held"]
 reason = "the snapshot's clip bit, held with the other held bits and taken only on a change of the synchronized status toggle"
 
 # The flag's directed runs, a further bench of the same top. The released

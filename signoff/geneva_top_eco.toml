@@ -9,13 +9,6 @@ synth = "build/geneva_top_eco/1_synth.v"
 def = "$layout.def"
 gds = "build/geneva_top_eco/final.gds"
 
-# the DAC range change as a metal-only ECO on spare cells of the signed-off base
-[frozen]
-start = "build/geneva_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal5", "TopMetal1", "TopVia1"]
-reason = "the change may rewire spare cells and route on Metal1 to Metal4 only; the cells, the pins, the clock tree and the grid layers stay as in the base"
-
 # the tile's own sign-off, as make signoff-tile writes it, vouches for its GDS
 [[macro]]
 name = "geneva_tile"

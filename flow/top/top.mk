@@ -1,7 +1,8 @@
 TOP_NAME = $(CONFIG_NAME)_top
 TOP_MODULE = $(CONFIG_TOP_MODULE)
 TOP = build/$(TOP_NAME)
-TOP_RTL := $(addprefix $(CONFIG_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+TOP_SRC ?= $(CONFIG_SRC)
+TOP_RTL := $(addprefix $(TOP_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc tools/layout.tcl \
 	$(if $(CONFIG),$(wildcard flow/top/$(CONFIG).tcl)) $(if $(filter geneva16_165,$(CONFIG)),flow/top/geneva16.tcl)
 TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_CONFIG=$(CONFIG) FLOW_TOP_MODULE=$(TOP_MODULE) TILE_RESULTS=$(TILE)
