@@ -25,7 +25,7 @@
  
 --- a/rtl/geneva_sequencer.sv
 +++ b/rtl/geneva_sequencer.sv
-@@ -338,7 +338,7 @@
+@@ -339,7 +339,7 @@
        overrun_seen <= (overrun_seen & ~status_take) | overrun;
        write_refused_seen <= (write_refused_seen & ~status_take) | write_refused;
        play_refused_seen <= (play_refused_seen & ~status_take) | play_refused;
@@ -34,7 +34,7 @@
      end
    end
  
-@@ -366,7 +366,7 @@
+@@ -367,7 +367,7 @@
    assign status_take = status_warm & ~ring_in_reset & (status_count == 5'(STATUS_PERIOD - 1));
  
    assign status_snapshot = {

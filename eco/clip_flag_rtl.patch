@@ -107,7 +107,7 @@
  
 --- a/rtl/geneva_sequencer.sv
 +++ b/rtl/geneva_sequencer.sv
-@@ -30,7 +30,8 @@
+@@ -31,7 +31,8 @@
    output logic [SCATTERERS-1:0]  mute,
  
    output logic                   status_take,
@@ -117,7 +117,7 @@
  );
  
    localparam int LOAD_STEPS = SCATTERERS_PER_TILE + 4;
-@@ -320,6 +321,7 @@
+@@ -321,6 +322,7 @@
    logic overrun_seen;
    logic write_refused_seen;
    logic play_refused_seen;
@@ -125,7 +125,7 @@
    logic write_refused;
    logic play_refused;
  
-@@ -331,10 +333,12 @@
+@@ -332,10 +334,12 @@
        overrun_seen <= 1'b0;
        write_refused_seen <= 1'b0;
        play_refused_seen <= 1'b0;
@@ -138,7 +138,7 @@
      end
    end
  
-@@ -362,6 +366,7 @@
+@@ -363,6 +367,7 @@
    assign status_take = status_warm & ~ring_in_reset & (status_count == 5'(STATUS_PERIOD - 1));
  
    assign status_snapshot = {
@@ -173,7 +173,7 @@
    );
  
    // table sequencer
-@@ -233,6 +234,7 @@
+@@ -234,6 +235,7 @@
      .write_data      (write_data),
      .write_high      (write_high),
      .mute            (mute),
@@ -181,7 +181,7 @@
      .status_take     (status_take),
      .status_snapshot (status_snapshot)
    );
-@@ -359,7 +361,8 @@
+@@ -360,7 +362,8 @@
      .tile_out_q (tile_out_q),
      .dac_i      (dac_i),
      .dac_q      (dac_q),

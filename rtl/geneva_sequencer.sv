@@ -3,6 +3,7 @@ module geneva_sequencer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   core_rst_n,
   input  logic                   scan_en,
   input  logic                   advance,
   input  logic                   boundary,
@@ -374,10 +375,12 @@ module geneva_sequencer
     ramp_index
   };
 
-  // written to pass before the first reset edge in four-state runs, and
-  // held off while in reset, where a random start state may break them
-  assert property (@(posedge clk) disable iff (!rst_n) (boundary === 1'b1) |-> advance);
-  assert property (@(posedge clk) disable iff (!rst_n) (swap === 1'b1) |-> pending);
-  assert property (@(posedge clk) disable iff (!rst_n) (play_accepted === 1'b1) |-> !swap);
+  // Written to pass before the first reset edge in four-state runs, and held
+  // off while in reset, where a random start state may break them. The
+  // clocked reset takes the sequencer only at the second edge of a power-up,
+  // so the synchronized reset holds them off from the start.
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) (boundary === 1'b1) |-> advance);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) (swap === 1'b1) |-> pending);
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) (play_accepted === 1'b1) |-> !swap);
 
 endmodule

@@ -213,6 +213,7 @@ module geneva_top
   geneva_sequencer u_sequencer (
     .clk             (clk_core),
     .rst_n           (table_rst_n),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .advance         (sequencer_advance),
     .boundary        (sequencer_boundary),
