@@ -19,3 +19,8 @@ set sram_pin_buffer sg13g2_buf_2
 # the timing repairs left a scan net of 268 fF behind a sg13g2_buf_1, whose
 # limit of 300 fF it passed at the slow corner's spread
 set eco_limit_repair 1
+
+# The tree's third level left a sg13g2_buf_2 on 208 fF with a 0.66 ns edge,
+# which made u_tile1's strobe register late by 0.4 ns and its flat setup
+# -0.016 ns. The routed repair gives such clock buffers a stronger size.
+set eco_clock_slew 0.4

@@ -138,6 +138,7 @@ set antenna_diode sg13g2_antennanp
 set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 set eco_wire_share 0.0
+set eco_clock_slew {}
 set eco_limit_repair 0
 set routed_stage 9_eco
 
