@@ -19,4 +19,22 @@ for {set round 0} {$round < $droute_antenna_rounds && [check_antennas]} {incr ro
   detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1
 }
 
+# Nets that the router leaves shorted or too close are routed again from new
+# global routes, a few rounds at most.
+for {set round 0} {$round < $droute_repair_rounds} {incr round} {
+  set channel [open $reports/8_droute_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  if {$names eq {}} break
+  global_route -start_incremental
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/8_droute_drc.rpt -verbose 1
+}
+
 save_stage 8_droute

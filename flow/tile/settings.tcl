@@ -56,6 +56,7 @@ set signal_layers Metal2-Metal4
 set layer_adjustment 0.3
 set groute_hooks {}
 set droute_antenna_rounds 0
+set droute_repair_rounds 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 

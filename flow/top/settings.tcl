@@ -131,6 +131,7 @@ set limit_margin 15
 set layer_adjustment {Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05}
 set groute_hooks {}
 set droute_antenna_rounds 0
+set droute_repair_rounds 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
@@ -149,7 +150,7 @@ set eco_layers Metal2-Metal4
 set abstract_bloat 10
 set abstract_exact_layers {Metal5 TopMetal1}
 
-# the derivative's own settings
+# the configuration's own settings
 if {[file exists flow/top/$config.tcl]} {
   source flow/top/$config.tcl
 }

@@ -4,7 +4,7 @@ TOP = build/$(TOP_NAME)
 TOP_SRC ?= $(CONFIG_SRC)
 TOP_RTL := $(addprefix $(TOP_SRC),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 TOP_COMMON = flow/common/setup.tcl flow/top/settings.tcl constraints/geneva_top.func.sdc tools/layout.tcl \
-	$(if $(CONFIG),$(wildcard flow/top/$(CONFIG).tcl)) $(if $(filter geneva16_165,$(CONFIG)),flow/top/geneva16.tcl)
+	$(wildcard flow/top/$(CONFIG_NAME).tcl) $(if $(filter geneva16_165,$(CONFIG)),flow/top/geneva16.tcl)
 TOP_ENV = FLOW_LEVEL=top FLOW_RESULTS=$(TOP) FLOW_CONFIG=$(CONFIG) FLOW_TOP_MODULE=$(TOP_MODULE) TILE_RESULTS=$(TILE)
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -50,7 +50,7 @@ $(eval $(call top_stage,4_pdn,flow/top/pdn.tcl flow/top/strips.tcl,$(TOP)/3_scan
 $(eval $(call top_stage,5_place,flow/common/place.tcl flow/common/spares.tcl flow/common/spare_sites.py \
 	flow/top/bist_repeaters.tcl,$(TOP)/4_pdn.odb))
 $(eval $(call top_stage,6_cts,flow/common/cts.tcl flow/top/clock.tcl,$(TOP)/5_place.odb))
-$(eval $(call top_stage,7_groute,flow/common/groute.tcl flow/top/mouth_capacity.tcl flow/top/mouth_stacks.tcl \
+$(eval $(call top_stage,7_groute,flow/common/groute.tcl flow/top/mouth_capacity.tcl flow/top/mouth_stacks.tcl flow/top/tile_input_diodes.tcl \
 	flow/top/sram_pin_buffers.tcl,$(TOP)/6_cts.odb))
 $(eval $(call top_stage,8_droute,flow/common/droute.tcl,$(TOP)/7_groute.odb))
 $(eval $(call top_stage,9_eco,flow/top/eco.tcl,$(TOP)/8_droute.odb))
