@@ -1206,3 +1206,58 @@ grid; the BIST write trees; the clock insertion and skew; the SRAM inputs
 from the sequencer; and the ring's budgets. The bench runs of the
 configuration cover the function cases, and run ``geneva8-03-first-pass``
 the layout ones.
+
+Review of the core reset at the SRAM pins
+-----------------------------------------
+
+A reset of the core domain alone must leave every SRAM word as it was, and
+the grade's function must be checked at its own clock. These faults of
+release 1.5's sources were found against those rules, with one that the
+new layouts brought up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-26
+     - The synchronized core reset cleared the sequencer's write and read
+       registers, the BIST port registers, the feeder's advance and the core
+       port's command registers as soon as ``rst_core_n`` fell. With a ring
+       write on the pins and the reset 300 ps before the edge that samples
+       them, every pin group of that SRAM moved between edges, inside its
+       setup and hold window, so that a half word, another word or another
+       SRAM could be written. A register whose input was cleared so close to
+       its edge could also take a wrong value and pass it to the pins one
+       cycle later. No flag reports such a change.
+     - high
+     - Those units take a copy of the core reset whose assertion passes two
+       more ``clk_core`` flops and which releases on the synchronized
+       reset's edge (specification, Reset). They run on for two or three
+       edges after ``rst_core_n`` falls, so an access on the pins is made
+       whole, and behave from the release on as before.
+     - the bench's check that no SRAM input pin moves off a ``clk_core``
+       edge, in every run; the ``core_reset`` run's resets at offsets
+       within the cycle; the SRAM reset check on every top's netlist; the
+       sign-off's crossing check
+   * - R-27
+     - The grade's design descriptions copied the derivative's, so its
+       bench, gate-level, coverage and mutant runs ran ``clk_core`` at
+       6.667 ns, and the rules that depend on the ratio of the clocks were
+       never run at 6.06 ns.
+     - medium
+     - The grade's descriptions give ``clk_core`` at 6.06 ns, period and
+       target.
+     - run ``bench-02-grade-clock``
+   * - R-28
+     - Laid out from RTL with the clip event taken straight from the stage
+       10 sums, the form of release 1.5's ECO, the grade's top with the flag
+       ended its routed repair at -0.168 ns into the DAC register.
+     - medium
+     - The combiner registers the event, as at 8 targets (D-34), and the
+       status is the same in every cycle.
+     - the flag's further bench runs; the sign-off's timing

@@ -1255,3 +1255,22 @@ in the tile, 143 in the top, at least two within 100 um of every sample),
 and the core reset synchronizer stands at the middle of the strip under the
 tiles. The tile's four chains hold at most 216 flops, the top's four at most
 347 and its ring chain 133.
+
+The layouts with the clocked table reset
+----------------------------------------
+
+With the clocked table reset (specification, Reset) every top is laid out
+again with its release's floorplan, die, pins and TopMetal1 straps, and the
+tiles keep their released layouts. The synchronizer's second output,
+``table_rst_n``, reaches the feeder, the sequencer, the BIST port and the
+core port. Its two assertion flops are not fixed, and the placer puts them
+near their loads. Three changes to the layout steps came from the new runs
+(run ``reset-01-sram-pins``):
+
+* The 20-target tops put an antenna diode outside each tile's edge beside
+  every signal input, since the tile of releases 1.0 to 1.2 has none, and a
+  net that the router leaves shorted is routed again from new global routes.
+* The 20-target tops hang each pair's SRAM clocks on a buffer fed from its
+  capture gate's clock, as the 16-target tops do.
+* The grade's routed repair gives a clock buffer whose edge is slower than
+  0.4 ns the next stronger size.

@@ -1,6 +1,32 @@
 Releases
 ========
 
+After release 1.5
+-----------------
+
+Release 1.5 stands as released. Its RTL let a core reset move the table
+SRAMs' pins between ``clk_core`` edges, inside the SRAM's setup and hold
+window, since the registers that drive them were cleared asynchronously
+(design review, R-26). The sources now give those units a copy of the core
+reset whose assertion is clocked (specification, Reset), in every
+configuration, and every top was laid out again:
+
+* The tiles keep the layouts of their releases, and the tops keep their
+  dies, pins and TopMetal1 straps.
+* The tops with the DAC range and with the clip flag are laid out from
+  their own patched sources through the top's flow, like their bases. The
+  ECO scripts of releases 1.2 and 1.5 stay in ``eco/`` and run at commit
+  ``057b6a7``, where ``make eco``, ``make geneva16_top_eco`` and
+  ``make geneva16_165_top_eco`` apply them to the released bases.
+* The clip event is registered in the combiner, as at 8 targets, so that
+  the grade's top with the flag meets its period. The status is the same in
+  every cycle.
+* The 165 MHz grade's design descriptions give ``clk_core`` at 6.06 ns, so
+  its bench, coverage and mutant runs run at the grade's clock.
+
+These levels are not released. Run ``reset-01-sram-pins`` records their
+sign-off, and ``bench-02-grade-clock`` the grade's function checks.
+
 Release 1.5
 -----------
 

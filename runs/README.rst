@@ -648,3 +648,23 @@ timing of each mode with that mode's constraints.
      - not run
      - unchanged
      - unchanged
+   * - ``reset-01-sram-pins``
+     - every level, the tops laid out again with the clocked table reset
+     - sign-off, ten PASS and the 8-target top OPEN on its outline goal
+     - +0.042 (20-target base) to +0.642 (20-target tile)
+     - 0
+     - +0.043 (20-target tile)
+     - not recorded
+     - 0
+     - see the record
+     - see the record
+   * - ``bench-02-grade-clock``
+     - the grade's three levels, function checks at 6.06 ns
+     - sign-off's bench, gate-level, coverage and mutants, passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged
