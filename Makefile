@@ -278,22 +278,22 @@ ci-layout:
 	$(MAKE) tile top
 	$(MAKE) early-ci
 	$(MAKE) equiv-tile equiv-top
-	$(MAKE) check-floorplan check-ci-gate test-checks check-tables
+	$(MAKE) check-floorplan check-ci-gate check-sram-resets test-checks check-tables
 	$(MAKE) eco
 	$(MAKE) equiv-eco
-	$(MAKE) check-ci-gate $(ECO_CHECKS)
+	$(MAKE) check-ci-gate check-sram-resets $(ECO_CHECKS)
 	$(MAKE) geneva16
-	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate
+	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-sram-resets
 	$(MAKE) handoff-geneva16 HANDOFF_DIRTY=1 HANDOFF_geneva16=$(CI)/handoff16
 	$(MAKE) geneva16_165
-	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in
+	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in check-sram-resets
 	$(MAKE) handoff-geneva16_165 HANDOFF_DIRTY=1 HANDOFF_geneva16_165=$(CI)/handoff165
 	$(MAKE) geneva16_top_eco geneva16_165_top_eco
 	$(MAKE) equiv-geneva16_top_eco equiv-geneva16_165_top_eco
-	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_top_eco)
-	$(MAKE) check-ci-gate check-drop-in $(call clip_checks,geneva16_165_top_eco)
+	$(MAKE) check-ci-gate check-drop-in check-sram-resets $(call clip_checks,geneva16_top_eco)
+	$(MAKE) check-ci-gate check-drop-in check-sram-resets $(call clip_checks,geneva16_165_top_eco)
 	$(MAKE) geneva8
-	$(MAKE) CONFIG=geneva8 CHECKS=build/checks8 early-ci equiv-tile equiv-top check-floorplan check-ci-gate test-checks-row
+	$(MAKE) CONFIG=geneva8 CHECKS=build/checks8 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-sram-resets test-checks-row
 
 # the early sign-off on each level's placed design, into the CI folder
 .PHONY: early-ci
