@@ -13,9 +13,19 @@ module geneva_sram_pins (
   int unsigned writes = 0;
   int unsigned misses = 0;
 
+  // The clocked reset reaches the sequencer only at the second edge of a
+  // power-up, and until then the write enable and the pins are unknown. The
+  // check starts at the first edge that finds the enable known.
+  bit started = 1'b0;
+
   always @(posedge clk) begin
     cycles <= cycles + 1;
-    if (write_enable === 1'b1) begin
+    if (!$isunknown(write_enable)) begin
+      started = 1'b1;
+    end
+    if (!started) begin
+      // start state
+    end else if (write_enable === 1'b1) begin
       writes <= writes + 1;
       if (bit_mask !== {32'h0, 32'hffffffff} && bit_mask !== {32'hffffffff, 32'h0}) begin
         misses <= misses + 1;
