@@ -62,6 +62,12 @@ sign-off's bench refuses a check bound into the design, so its own
 every released netlist (90 offenders each) and each of its bad inputs
 (``make test-sram-resets``).
 
+The project's check of the SRAMs' write pins (``make check-sram-pins``)
+judged every edge from the first, and in a clean build every run failed on
+the unknown pins of the two edges before the clocked reset takes the
+sequencer. It now starts at the first edge that finds the write enable known,
+and its three bad inputs are still caught, each by its own fault.
+
 Layouts
 -------
 
