@@ -202,6 +202,12 @@ top has 0.086 ns less setup slack than at release 1.4, on the combiner's
 path into ``dac_q[5]``, and the 20-target base's worst path is the
 ``bist_write`` input into the BIST port register, at +0.042 ns.
 
+CI (``.ci/run``) passed on a clean clone of commit ``3df5616`` in 1,439 s,
+and its build gave the GDS of every level bit for bit as the signed-off one
+(tops ``aeea7075...``, ``79dee93b...``, ``ac1a9387...``, ``3ec5b35c...``,
+``4797dd22...``, ``bb4cd7b8...`` and ``9a0cc32b...`` in the order of the
+table above).
+
 Not run
 -------
 
