@@ -47,7 +47,7 @@
  );
  
    localparam int REARM_CYCLES = 4;
-@@ -128,8 +128,21 @@
+@@ -130,8 +130,21 @@
      .gated_clk   (status_clk)
    );
  
@@ -57,16 +57,16 @@
    always_ff @(posedge status_clk) begin
 -    status_held <= status_snapshot;
 +    status_held <= status_snapshot[23:0];
-   end
- 
++  end
++
 +  // The clip bit came after tape-out on a spare flop of the main clock, so
 +  // it is held by its enable rather than behind the snapshot's gate.
 +  always_ff @(posedge clk) begin
 +    if (status_take) begin
 +      clip_held <= status_snapshot[24];
 +    end
-+  end
-+
+   end
+ 
 +  assign status_copy = {clip_held, status_held};
 +
  endmodule
@@ -148,7 +148,7 @@
      write_refused_seen,
 --- a/rtl/geneva_top.sv
 +++ b/rtl/geneva_top.sv
-@@ -157,12 +157,13 @@
+@@ -158,12 +158,13 @@
    logic                  request_toggle;
    logic [RING_WIDTH-4:0] held_command;
    logic                  status_toggle;
@@ -164,7 +164,7 @@
  
    geneva_ring_node u_ring_node (
      .clk            (clk_ring),
-@@ -194,7 +195,7 @@
+@@ -195,7 +196,7 @@
      .status_take     (status_take),
      .status_snapshot (status_snapshot),
      .status_toggle   (status_toggle),
@@ -173,7 +173,7 @@
    );
  
    // table sequencer
-@@ -234,6 +235,7 @@
+@@ -235,6 +236,7 @@
      .write_data      (write_data),
      .write_high      (write_high),
      .mute            (mute),
@@ -181,7 +181,7 @@
      .status_take     (status_take),
      .status_snapshot (status_snapshot)
    );
-@@ -360,7 +362,8 @@
+@@ -361,7 +363,8 @@
      .tile_out_q (tile_out_q),
      .dac_i      (dac_i),
      .dac_q      (dac_q),

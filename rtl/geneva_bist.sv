@@ -2,7 +2,7 @@ module geneva_bist
   import geneva_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                 rst_n,  // the clocked table reset, a synchronous clear
   input  logic                 scan_en,
 
   input  logic                 bist_en,
@@ -33,7 +33,7 @@ module geneva_bist
   localparam int PAIR_WIDTH = 2;
 
   // enable, registered twice
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_first <= 1'b0;
       enable_second <= 1'b0;
@@ -49,7 +49,7 @@ module geneva_bist
   // port registers, which drive the sram bist pins
   logic [2:0] select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable <= '0;
       write_enable <= 1'b0;
@@ -102,7 +102,7 @@ module geneva_bist
   logic                  return_valid;
   logic [PAIR_WIDTH-1:0] return_pair;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture <= '0;
       capture_bank <= 1'b0;
@@ -129,7 +129,7 @@ module geneva_bist
     .gated_clk   (return_clk)
   );
 
-  always_ff @(posedge return_clk or negedge rst_n) begin
+  always_ff @(posedge return_clk) begin
     if (!rst_n) begin
       bist_rdata <= '0;
     end else begin

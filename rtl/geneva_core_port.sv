@@ -2,7 +2,7 @@ module geneva_core_port
   import geneva_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst_n,  // the clocked table reset, a synchronous clear
   input  logic                  scan_en,
   input  logic                  rst_ring_n,
   input  logic                  scan_mode,
@@ -37,7 +37,8 @@ module geneva_core_port
 
   geneva_sync #(
     .STAGES      (2),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b1),
+    .SYNC_CLEAR  (1'b1)
   ) u_ring_reset_delay (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -49,7 +50,7 @@ module geneva_core_port
   logic [2:0] rearm_count;
   logic       rearm;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rearm_count <= 3'(REARM_CYCLES);
     end else if (ring_in_reset) begin
@@ -68,7 +69,8 @@ module geneva_core_port
 
   geneva_sync #(
     .STAGES      (3),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b0),
+    .SYNC_CLEAR  (1'b1)
   ) u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -78,7 +80,7 @@ module geneva_core_port
 
   // the expected level follows the synchronized toggle every cycle; during
   // re-arm the change is absorbed without a transfer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_expected <= 1'b0;
     end else begin
@@ -88,7 +90,7 @@ module geneva_core_port
 
   assign command_arrives = (request_seen != request_expected) & ~rearm;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
     end else begin
@@ -111,7 +113,7 @@ module geneva_core_port
   end
 
   // status snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_toggle <= 1'b0;
     end else if (status_take) begin

@@ -2,7 +2,7 @@ module geneva_feeder
   import geneva_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_n,  // the clocked table reset, a synchronous clear
   input  logic                    scan_en,
 
   input  logic [SAMPLE_WIDTH-1:0] adc_i,
@@ -32,7 +32,7 @@ module geneva_feeder
   logic [SAMPLE_WIDTH-1:0] capture_i;
   logic [SAMPLE_WIDTH-1:0] capture_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid_west <= 1'b0;
       capture_ramp_start_west <= 1'b0;
@@ -75,7 +75,7 @@ module geneva_feeder
     assign side_valid = (t % 2 == 0) ? capture_valid_west : capture_valid;
     assign side_boundary = (t % 2 == 0) ? capture_boundary_west : capture_boundary;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         tile_advance[t] <= 1'b0;
         tile_strobe[t] <= 1'b0;
@@ -88,7 +88,7 @@ module geneva_feeder
 
   logic delay_advance;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequencer_advance <= 1'b0;
       sequencer_boundary <= 1'b0;

@@ -26,7 +26,8 @@ module geneva_reset_sync #(
 
   // The same reset asserted on a clock edge as well. Two more flops take its
   // assertion, and they are cleared while rst_n_sync is released, so that the
-  // copy releases with rst_n_sync and can never assert between edges.
+  // copy releases with rst_n_sync and changes only after edges. The flops that
+  // take it use it as a synchronous clear.
   if (CLOCKED_ASSERT) begin : g_clocked
     logic assert_clear;
     logic assert_first;

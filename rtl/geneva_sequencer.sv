@@ -2,7 +2,7 @@ module geneva_sequencer
   import geneva_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                   rst_n,  // the clocked table reset, a synchronous clear
   input  logic                   core_rst_n,
   input  logic                   scan_en,
   input  logic                   advance,
@@ -138,7 +138,7 @@ module geneva_sequencer
     .gated_clk   (play_clk)
   );
 
-  always_ff @(posedge play_clk or negedge rst_n) begin
+  always_ff @(posedge play_clk) begin
     if (!rst_n) begin
       playing <= 1'b0;
       playing_bank <= 1'b0;
@@ -163,7 +163,7 @@ module geneva_sequencer
     end
   end
 
-  always_ff @(posedge play_clk or negedge rst_n) begin
+  always_ff @(posedge play_clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
       pending_bank <= 1'b0;
@@ -182,7 +182,7 @@ module geneva_sequencer
 
   assign load_done = advance & load_busy & (load_step == 4'(LOAD_STEPS - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_busy <= 1'b0;
       load_step <= '0;
@@ -196,7 +196,7 @@ module geneva_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_spoiled <= 1'b0;
     end else if (boundary) begin
@@ -206,7 +206,7 @@ module geneva_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_is_request <= 1'b0;
     end else if (boundary) begin
@@ -217,7 +217,7 @@ module geneva_sequencer
   // the reset shadows count as a finished load, so the first boundary is clean
   logic load_complete;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_complete <= 1'b1;
     end else if (boundary) begin
@@ -228,7 +228,7 @@ module geneva_sequencer
   end
 
   // a complete load is ready again once the sram ports leave bist
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_ready <= 1'b1;
     end else if (boundary || functional_idle) begin
@@ -241,7 +241,7 @@ module geneva_sequencer
   end
 
   // the strobe copies sample load_ready one clock before the boundary edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_sampled <= 1'b1;
     end else begin
@@ -250,7 +250,7 @@ module geneva_sequencer
   end
 
   // sram reads, local scatterer s at advancing edge 1 + s
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_bank <= 1'b0;
@@ -269,7 +269,7 @@ module geneva_sequencer
   end
 
   // table writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_tile <= '0;
@@ -309,7 +309,7 @@ module geneva_sequencer
     .gated_clk   (mute_clk)
   );
 
-  always_ff @(posedge mute_clk or negedge rst_n) begin
+  always_ff @(posedge mute_clk) begin
     if (!rst_n) begin
       mute <= '0;
     end else begin
@@ -327,7 +327,7 @@ module geneva_sequencer
   assign write_refused = (write_command & write_blocked) | (write_valid & functional_idle);
   assign play_refused = play_command & ~play_accepted;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       overrun_seen <= 1'b0;
       write_refused_seen <= 1'b0;
@@ -345,7 +345,7 @@ module geneva_sequencer
   logic [4:0] status_count;
   logic       status_warm;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_count <= '0;
       status_warm <= 1'b0;
@@ -377,7 +377,7 @@ module geneva_sequencer
 
   // Written to pass before the first reset edge in four-state runs, and held
   // off while in reset, where a random start state may break them. The
-  // clocked reset takes the sequencer only at the second edge of a power-up,
+  // clocked reset clears the sequencer only at the third edge of a power-up,
   // so the synchronized reset holds them off from the start.
   assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) (boundary === 1'b1) |-> advance);
   assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) (swap === 1'b1) |-> pending);

@@ -47,7 +47,8 @@ module geneva_top
 
   // The feeder, the sequencer, the BIST port and the core port drive the SRAM
   // pins or the registers that do. They take table_rst_n, whose assertion is
-  // clocked as well, so that a core reset moves no SRAM pin between edges.
+  // clocked as well, as a synchronous clear, so that a core reset reaches the
+  // SRAM pins only through their registers' data inputs, as a timed path.
   logic table_rst_n;
 
   geneva_reset_sync #(
