@@ -434,12 +434,9 @@ class Check:
         if sources and all(source.startswith("port ") and source[5:] in self.other_resets for source in sources):
             self.crossings[name] = (sources, label, {consumer})
             return []
-        if not sources:
-            state = "none"
-        elif sources == self.clocked_reset:
-            state = "clocked"
-        else:
-            state = "offender"
+        # The clocked reset is taken as a synchronous clear. On a clear pin
+        # its path through the clear arc to the SRAM goes untimed.
+        state = "offender" if sources else "none"
         self.registers[name] = (state, sources, label, gates)
         inputs = [(net, name) for net in self.design.relevant(name, kind.next_state)]
         for gate in gates:
@@ -498,7 +495,8 @@ def main():
     offenders = sorted(register for register, (state, *_) in registers.items() if state == "offender")
     for register in offenders:
         _, sources, label, _ = registers[register]
-        print(f"sram-resets: offender {register} is reset from {' and '.join(sorted(sources))} and reaches {label}")
+        print(f"sram-resets: offender {register} is reset asynchronously from {' and '.join(sorted(sources))} "
+              f"and reaches {label}")
     for (consumer, source), label in sorted(check.data_offenders.items()):
         print(f"sram-resets: offender {consumer} takes {register_name(source)} (asserted asynchronously) and reaches {label}")
     unsynchronized = []
@@ -513,13 +511,12 @@ def main():
     for register, label in sorted(check.synchronizer_flops.items()):
         print(f"sram-resets: synchronizer flop {register_name(register)} reaches {label}")
 
-    counts = {state: sum(1 for entry in registers.values() if entry[0] == state) for state in ("clocked", "none", "offender")}
+    counts = {state: sum(1 for entry in registers.values() if entry[0] == state) for state in ("none", "offender")}
     rows = [("SRAMs", len(memories)),
             ("SRAM input pins traced", f"{check.pins} ({check.constant_pins} tied)"),
             ("registers in the cones", len(registers)),
-            ("on the clocked reset", counts["clocked"]),
-            ("without reset", counts["none"]),
-            ("offenders", counts["offender"]),
+            ("without asynchronous reset", counts["none"]),
+            ("with asynchronous reset", counts["offender"]),
             ("crossings at the edge", len(check.crossings)),
             (f"{', '.join(arguments.other_clock)} registers at the edge", len(check.other_domain))]
     for title, value in rows:
@@ -533,11 +530,10 @@ def main():
             for register, (sources, label, _) in sorted(check.crossings.items()):
                 handle.write(f"{register}\tcrossing\t{','.join(sorted(sources))}\t-\t{label}\n")
 
-    clocked = " and ".join(sorted(arguments.clocked_reset))
     for register in sorted(set(arguments.clocked_reset) - flops):
         failures.append(f"the clocked reset's register {register} is not a register of {arguments.top_module}")
     if offenders:
-        failures.append(f"registers in the SRAM cones reset from other than {clocked}: {len(offenders)}")
+        failures.append(f"registers in the SRAM cones with an asynchronous clear or preset: {len(offenders)}")
     if check.data_offenders:
         failures.append(f"inputs in the SRAM cones that take a reset port or an asynchronously reset flop of "
                         f"{arguments.synchronizer}: {len(check.data_offenders)}")

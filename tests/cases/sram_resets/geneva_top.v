@@ -1,4 +1,4 @@
-// one table SRAM with a register of each kind in its cones, on the clocked table reset
+// one table SRAM with a register of each kind in its cones, cleared by the clocked table reset on their data inputs
 module geneva_top(clk_core, rst_core_n, clk_ring, rst_ring_n, adc_ramp_start, bist_en, bist_wdata, ring_in_valid,
     scan_en, scan_mode);
   input clk_core;
@@ -26,6 +26,14 @@ module geneva_top(clk_core, rst_core_n, clk_ring, rst_ring_n, adc_ramp_start, bi
   wire command_arrives;
   wire memory_enable;
   wire scan_off;
+  wire enable_first_next;
+  wire enable_second_next;
+  wire ring_flag_next;
+  wire request_next;
+  wire command_next;
+  wire boundary_next;
+  wire playing_next;
+  wire write_valid_next;
 
   // reset synchronizer with the clocked assertion
   sg13g2_tiehi _00_ (.L_HI(high));
@@ -41,8 +49,10 @@ module geneva_top(clk_core, rst_core_n, clk_ring, rst_ring_n, adc_ramp_start, bi
   sg13g2_inv_1 _07_ (.Y(table_in_reset), .A(table_rst_n_buffered));
 
   // bist port
-  sg13g2_dfrbpq_1 \u_bist.enable_first$_DFF_PP0_  (.Q(\u_bist.enable_first ), .CLK(clk_core), .D(bist_en), .RESET_B(table_rst_n_buffered));
-  sg13g2_sdfrbpq_1 \u_bist.enable_second$_DFF_PP0_  (.Q(\u_bist.enable_second ), .CLK(clk_core), .D(\u_bist.enable_first ), .RESET_B(table_rst_n_buffered), .SCD(\g_pair[0].u_table_pair.read_valid ), .SCE(scan_en));
+  sg13g2_and2_1 _15_ (.X(enable_first_next), .A(bist_en), .B(table_rst_n_buffered));
+  sg13g2_and2_1 _16_ (.X(enable_second_next), .A(\u_bist.enable_first ), .B(table_rst_n_buffered));
+  sg13g2_dfrbpq_1 \u_bist.enable_first$_DFF_PP0_  (.Q(\u_bist.enable_first ), .CLK(clk_core), .D(enable_first_next), .RESET_B(high));
+  sg13g2_sdfrbpq_1 \u_bist.enable_second$_DFF_PP0_  (.Q(\u_bist.enable_second ), .CLK(clk_core), .D(enable_second_next), .RESET_B(high), .SCD(\g_pair[0].u_table_pair.read_valid ), .SCE(scan_en));
   sg13g2_slgcp_1 \u_bist.u_data_gate.u_cell  (.GCLK(data_clk), .CLK(clk_core), .GATE(\u_bist.enable_first ), .SCE(scan_en));
   sg13g2_buf_4 _08_ (.X(data_clk_leaf), .A(data_clk));
   sg13g2_dfrbpq_1 \u_bist.write_data[0]$_DFF_P_  (.Q(\u_bist.write_data[0] ), .CLK(data_clk_leaf), .D(bist_wdata[0]), .RESET_B(high));
@@ -56,17 +66,23 @@ module geneva_top(clk_core, rst_core_n, clk_ring, rst_ring_n, adc_ramp_start, bi
   sg13g2_dfrbpq_1 \u_core_port.u_ring_reset_release.release_first$_DFF_PN0_  (.Q(\u_core_port.u_ring_reset_release.release_first ), .CLK(clk_core), .D(high), .RESET_B(rst_ring_n));
   sg13g2_dfrbpq_1 \u_core_port.u_ring_reset_release.release_second$_DFF_PN0_  (.Q(\u_core_port.u_ring_reset_release.release_second ), .CLK(clk_core), .D(\u_core_port.u_ring_reset_release.release_first ), .RESET_B(rst_ring_n));
   sg13g2_inv_1 _09_ (.Y(ring_flag), .A(\u_core_port.u_ring_reset_release.release_second ));
-  sg13g2_dfrbpq_1 \u_core_port.u_ring_reset_delay.stage[0]$_DFF_PP1_  (.Q(\u_core_port.u_ring_reset_delay.stage[0] ), .CLK(clk_core), .D(ring_flag), .RESET_B(table_rst_n_buffered));
-  sg13g2_dfrbpq_1 \u_core_port.u_request_sync.stage[0]$_DFF_PP0_  (.Q(\u_core_port.u_request_sync.stage[0] ), .CLK(clk_core), .D(\u_ring_node.request_toggle ), .RESET_B(table_rst_n_buffered));
+  sg13g2_or2_1 _17_ (.X(ring_flag_next), .A(ring_flag), .B(table_in_reset));
+  sg13g2_and2_1 _18_ (.X(request_next), .A(\u_ring_node.request_toggle ), .B(table_rst_n_buffered));
+  sg13g2_dfrbpq_1 \u_core_port.u_ring_reset_delay.stage[0]$_DFF_PP1_  (.Q(\u_core_port.u_ring_reset_delay.stage[0] ), .CLK(clk_core), .D(ring_flag_next), .RESET_B(high));
+  sg13g2_dfrbpq_1 \u_core_port.u_request_sync.stage[0]$_DFF_PP0_  (.Q(\u_core_port.u_request_sync.stage[0] ), .CLK(clk_core), .D(request_next), .RESET_B(high));
   sg13g2_nor2b_1 _10_ (.Y(command_arrives), .A(\u_core_port.u_ring_reset_delay.stage[0] ), .B_N(\u_core_port.u_request_sync.stage[0] ));
-  sg13g2_dfrbpq_1 \u_core_port.command_valid$_DFF_PP0_  (.Q(\u_core_port.command_valid ), .CLK(clk_core), .D(command_arrives), .RESET_B(table_rst_n_buffered));
+  sg13g2_and2_1 _19_ (.X(command_next), .A(command_arrives), .B(table_rst_n_buffered));
+  sg13g2_dfrbpq_1 \u_core_port.command_valid$_DFF_PP0_  (.Q(\u_core_port.command_valid ), .CLK(clk_core), .D(command_next), .RESET_B(high));
 
   // sequencer
-  sg13g2_dfrbpq_1 \u_feeder.sequencer_boundary$_DFF_PP0_  (.Q(\u_feeder.sequencer_boundary ), .CLK(clk_core), .D(adc_ramp_start), .RESET_B(table_rst_n_buffered));
+  sg13g2_and2_1 _20_ (.X(boundary_next), .A(adc_ramp_start), .B(table_rst_n_buffered));
+  sg13g2_dfrbpq_1 \u_feeder.sequencer_boundary$_DFF_PP0_  (.Q(\u_feeder.sequencer_boundary ), .CLK(clk_core), .D(boundary_next), .RESET_B(high));
   sg13g2_or2_1 _11_ (.X(play_enable), .A(\u_feeder.sequencer_boundary ), .B(table_in_reset));
   sg13g2_slgcp_1 \u_sequencer.u_play_gate.u_cell  (.GCLK(play_clk), .CLK(clk_core), .GATE(play_enable), .SCE(scan_en));
-  sg13g2_dfrbpq_1 \u_sequencer.playing$_DFFE_PP0P_  (.Q(\u_sequencer.playing ), .CLK(play_clk), .D(\u_feeder.sequencer_boundary ), .RESET_B(table_rst_n_buffered));
-  sg13g2_dfrbpq_1 \u_sequencer.write_valid$_DFF_PP0_  (.Q(\u_sequencer.write_valid ), .CLK(clk_core), .D(\u_core_port.command_valid ), .RESET_B(table_rst_n_buffered));
+  sg13g2_and2_1 _21_ (.X(playing_next), .A(\u_feeder.sequencer_boundary ), .B(table_rst_n_buffered));
+  sg13g2_and2_1 _22_ (.X(write_valid_next), .A(\u_core_port.command_valid ), .B(table_rst_n_buffered));
+  sg13g2_dfrbpq_1 \u_sequencer.playing$_DFFE_PP0P_  (.Q(\u_sequencer.playing ), .CLK(play_clk), .D(playing_next), .RESET_B(high));
+  sg13g2_dfrbpq_1 \u_sequencer.write_valid$_DFF_PP0_  (.Q(\u_sequencer.write_valid ), .CLK(clk_core), .D(write_valid_next), .RESET_B(high));
 
   // table sram
   sg13g2_inv_1 _12_ (.Y(scan_off), .A(scan_mode));
