@@ -234,10 +234,11 @@ test-checks-row:
 		FLOW_SETTINGS=$(CHECK_CASES)/floorplan/top_row_order.tcl,u_tile1 is in R0, not MY)
 	@echo "test-checks-row: every bad input was caught"
 
-# The clean case must pass, and each sed edit of it must fail: a register and
-# a clock gate moved to the core reset, a clock gate on the reset port, the
-# ring-in-reset flag taken without its delay flops, a cell that no library has
-# and a stray statement.
+# The clean case must pass, and each sed edit of it must fail: a register on
+# the core reset, a register cleared by the clocked reset on its clear pin, a
+# clock gate opened by the core reset and one by its port, the ring-in-reset
+# flag taken without its delay flops, a cell that no library has and a stray
+# statement.
 sram_resets_case = CHECK_SRAM_RESETS_NETLIST=$(1) CHECK_TILE_VIEW_slow= CHECK_TOP_MODULE=geneva_top CHECK_TILE_NAME=geneva_tile
 
 sram_resets_edit = sed -f $(CHECK_CASES)/sram_resets/$(1).sed $(CHECK_CASES)/sram_resets/geneva_top.v \
@@ -245,13 +246,14 @@ sram_resets_edit = sed -f $(CHECK_CASES)/sram_resets/$(1).sed $(CHECK_CASES)/sra
 
 test-sram-resets:
 	@rm -rf $(CHECKS)/cases/sram_resets $(CHECKS)/cases/sram-resets-* && mkdir -p $(CHECKS)/cases/sram_resets
-	@$(foreach edit,core-reset gate-enable port-enable ring-flag unknown-cell unparsed,$(call sram_resets_edit,$(edit)))
+	@$(foreach edit,core-reset clocked-clear gate-enable port-enable ring-flag unknown-cell unparsed,$(call sram_resets_edit,$(edit)))
 	@echo "case sram-resets-clean: check-sram-resets on the clean case"
 	@$(MAKE) --no-print-directory -f tools/checks.mk check-sram-resets CHECKS=$(CHECKS)/cases/sram-resets-clean \
 		$(call sram_resets_case,$(CHECK_CASES)/sram_resets/geneva_top.v) > $(CHECKS)/cases/sram-resets-clean.log 2>&1 \
 		|| { tail -n 20 $(CHECKS)/cases/sram-resets-clean.log; echo "case sram-resets-clean: FAIL, the clean case did not pass"; exit 1; }
 	@echo "case sram-resets-clean: $$(tail -n 1 $(CHECKS)/cases/sram-resets-clean.log)"
 	$(call expect_failure,sram-resets-core-reset,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/core-reset.v),offender u_sequencer.write_valid)
+	$(call expect_failure,sram-resets-clocked-clear,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/clocked-clear.v),is reset asynchronously from u_core_reset_sync.g_clocked.assert_second)
 	$(call expect_failure,sram-resets-gate-enable,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/gate-enable.v),offender u_sequencer.u_play_gate.u_cell takes u_core_reset_sync.release_second)
 	$(call expect_failure,sram-resets-port-enable,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/port-enable.v),offender u_sequencer.u_play_gate.u_cell takes port rst_core_n)
 	$(call expect_failure,sram-resets-ring-flag,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/ring-flag.v),takes the crossing u_core_port.u_ring_reset_release.release_second)
