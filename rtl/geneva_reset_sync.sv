@@ -45,7 +45,19 @@ module geneva_reset_sync #(
       end
     end
 
-    assign rst_n_clocked = scan_mode ? rst_n : release_second | ~assert_second;
+    logic clocked;
+
+    assign clocked = release_second | ~assert_second;
+
+    // The scan mode's choice is a cell of its own, so that synthesis builds no
+    // logic that reads the port beside it. Shared logic of that kind took
+    // rst_core_n around the synchronizer in the functional mode.
+    sg13g2_mux2_1 u_clocked_mux (
+      .A0 (clocked),
+      .A1 (rst_n),
+      .S  (scan_mode),
+      .X  (rst_n_clocked)
+    );
   end else begin : g_released
     assign rst_n_clocked = rst_n_sync;
   end
