@@ -50,15 +50,16 @@ CHECK_CONFIG ?= $(CONFIG)
 
 .PHONY: checks check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift \
 	check-ci-gate check-abstract-antennas compare-views check-drop-in test-checks test-checks-row \
-	check-sram-resets test-sram-resets
+	check-sram-resets test-sram-resets check-sram-timing test-sram-timing
 
 checks: check-flat-timing check-clock-tree check-utilization check-floorplan check-scan-shift check-ci-gate \
-	check-abstract-antennas compare-views check-sram-resets $(if $(filter geneva16_165,$(CONFIG)),check-drop-in)
+	check-abstract-antennas compare-views check-sram-resets check-sram-timing $(if $(filter geneva16_165,$(CONFIG)),check-drop-in)
 
-# flat timing: both netlists linked, each tile's parasitics under its instance, one session a mode and corner
+# flat timing: both netlists linked, each tile's parasitics under its instance
+# or, given a fourth argument, each tile by that timing view; one session a mode and corner
 flat_session = echo "$(3): $(1) mode, $(2) corner" && \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-	TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) TOP_SDC=$(CHECK_TOP_SDC) \
+	TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) TILE_SPEF=$(CHECK_TILE_SPEF_$(2)) TOP_SDC=$(CHECK_TOP_SDC) TILE_LIBERTY=$(4) \
 	CHECK_CAP_SCALE=$(CHECK_CAP_SCALE) \
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(CHECKS) $(CHECK_MODULES) \
 	$(CHECK_PNR) flow/checks/$(subst -,_,$(3)).tcl > $(CHECKS)/$(subst -,_,$(3))/$(1)-$(2).log 2>&1 \
@@ -148,6 +149,16 @@ check-sram-resets:
 	@mkdir -p $(CHECKS)/sram_resets
 	@$(CHECK_PYTHON) flow/checks/sram_resets.py $(CHECK_SRAM_RESETS_NETLIST) --liberty $(CHECK_SRAM_RESETS_LIBERTY) \
 		--top-module $(CHECK_TOP_MODULE) --block $(CHECK_TILE_NAME) --registers $(CHECKS)/sram_resets/registers.tsv
+
+# Every input pin of the table SRAMs but the clocks, timed with the clear and
+# preset arcs on, so that a reset assertion that a register passes on to an
+# SRAM pin is timed. The tiles are linked by their timing views, since none
+# drives an SRAM pin.
+check-sram-timing:
+	@rm -rf $(CHECKS)/sram_timing && mkdir -p $(CHECKS)/sram_timing
+	@$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_session,$(mode),$(corner),sram-timing,$(CHECK_TILE_VIEW_$(corner)))))
+	@$(CHECK_PYTHON) flow/checks/sram_timing.py \
+		$(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/sram_timing/$(mode)-$(corner).tsv))
 
 # antenna figures of each level's abstract against the cells behind its pins
 abstract_antennas = CHECK_LEVEL=$(1) CHECK_DATABASE=$(CHECK_FINAL_$(1)) CHECK_ABSTRACT=$(CHECK_ABSTRACT_$(1)) \
@@ -261,3 +272,43 @@ test-sram-resets:
 	$(call expect_failure,sram-resets-unparsed,check-sram-resets,$(call sram_resets_case,$(CHECKS)/cases/sram_resets/unparsed.v),expected 'module')
 	$(call expect_failure,sram-resets-missing,check-sram-resets,$(call sram_resets_case,$(CHECK_CASES)/sram_resets/absent.v),No such file or directory)
 	@echo "test-sram-resets: every bad input was caught"
+
+# The clean case must pass, its SRAM pins open in shift mode only under the
+# scan case analysis, and so must its mended form, with no SRAM pin behind the
+# clocked reset's flops. Each other sed edit of it must fail: the table reset
+# through a chain of delay cells, which the SRAM pins see only through the
+# clear arcs, the second assertion flop renamed, the SRAM taken out, and a
+# missing netlist.
+sram_timing_case = CHECK_TOP_NETLIST=$(1) CHECK_TOP_SDC=$(CHECK_CASES)/sram_timing/geneva_top.sdc \
+	CHECK_TOP_MODULE=geneva_top CHECK_TILE_NAME=geneva_tile \
+	$(foreach corner,slow fast,CHECK_TOP_SPEF_$(corner)=$(CHECK_CASES)/flat_design/geneva_top.spef \
+	CHECK_TILE_VIEW_$(corner)=$(CHECK_CASES)/compare_views/geneva_tile_$(corner).lib)
+
+sram_timing_edit = sed -f $(CHECK_CASES)/sram_timing/$(1).sed $(CHECK_CASES)/sram_timing/geneva_top.v \
+	> $(CHECKS)/cases/sram_timing/$(1).v;
+
+define expect_pass
+	@echo "case $(1): $(2) on its good input"
+	@$(MAKE) --no-print-directory -f tools/checks.mk $(2) CHECKS=$(CHECKS)/cases/$(1) $(3) > $(CHECKS)/cases/$(1).log 2>&1 \
+		|| { tail -n 20 $(CHECKS)/cases/$(1).log; echo "case $(1): FAIL, the good input did not pass"; exit 1; }
+	@grep -q -F -e "$(4)" $(CHECKS)/cases/$(1).log \
+		|| { tail -n 20 $(CHECKS)/cases/$(1).log; echo "case $(1): FAIL, the check did not say '$(4)'"; exit 1; }
+	@echo "case $(1): $$(tail -n 1 $(CHECKS)/cases/$(1).log)"
+endef
+
+test-sram-timing:
+	@rm -rf $(CHECKS)/cases/sram_timing $(CHECKS)/cases/sram-timing-* && mkdir -p $(CHECKS)/cases/sram_timing
+	@$(foreach edit,mended late-clear no-assert no-sram,$(call sram_timing_edit,$(edit)))
+	$(call expect_pass,sram-timing-clean,check-sram-timing,\
+		$(call sram_timing_case,$(CHECK_CASES)/sram_timing/geneva_top.v),shift slow: 3 pins have no setup or no hold check under the scan case analysis)
+	$(call expect_pass,sram-timing-mended,check-sram-timing,\
+		$(call sram_timing_case,$(CHECKS)/cases/sram_timing/mended.v),func slow: the clocked reset's flops reach no SRAM input pin)
+	$(call expect_failure,sram-timing-late-clear,check-sram-timing,\
+		$(call sram_timing_case,$(CHECKS)/cases/sram_timing/late-clear.v),SRAM input pins that the clocked reset's flops reach are late)
+	$(call expect_failure,sram-timing-no-assert,check-sram-timing,\
+		$(call sram_timing_case,$(CHECKS)/cases/sram_timing/no-assert.v),0 registers named u_core_reset_sync.g_clocked.assert_second)
+	$(call expect_failure,sram-timing-no-sram,check-sram-timing,\
+		$(call sram_timing_case,$(CHECKS)/cases/sram_timing/no-sram.v),no RM_IHPSG13_1P_256x64_c2_bm_bist instance)
+	$(call expect_failure,sram-timing-missing,check-sram-timing,\
+		$(call sram_timing_case,$(CHECK_CASES)/sram_timing/absent.v),is missing or empty)
+	@echo "test-sram-timing: every bad input was caught"
