@@ -224,6 +224,7 @@ signoff: tile top eco geneva16 geneva16_165 geneva16_top_eco geneva16_165_top_ec
 		signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff-run/$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks xcheck $(ECO_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory check-sram-timing CHECKS=build/checks-base || failed="$$failed base-checks"; \
 	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16 || failed="$$failed geneva16-checks"; \
 	$(MAKE) --no-print-directory checks xcheck CONFIG=geneva16_165 || failed="$$failed geneva16_165-checks"; \
 	$(MAKE) --no-print-directory checks-clip || failed="$$failed clip-checks"; \
@@ -257,7 +258,7 @@ ci-sources:
 
 ci-function-block:
 	$(MAKE) test
-	$(MAKE) check-sram-pins test-sram-pins test-sram-resets prove-mutants
+	$(MAKE) check-sram-pins test-sram-pins test-sram-resets test-sram-timing prove-mutants
 	$(CI_SIGNOFF) signoff/geneva_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-top
 	$(CI_SIGNOFF) signoff/geneva_tile.toml --only lock,design --out $(CI)/function-tile
 	$(CI_SIGNOFF) signoff/geneva_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-eco
@@ -278,22 +279,22 @@ ci-layout:
 	$(MAKE) tile top
 	$(MAKE) early-ci
 	$(MAKE) equiv-tile equiv-top
-	$(MAKE) check-floorplan check-ci-gate check-sram-resets test-checks check-tables
+	$(MAKE) check-floorplan check-ci-gate check-sram-resets check-sram-timing test-checks check-tables
 	$(MAKE) eco
 	$(MAKE) equiv-eco
-	$(MAKE) check-ci-gate check-sram-resets $(ECO_CHECKS)
+	$(MAKE) check-ci-gate check-sram-resets check-sram-timing $(ECO_CHECKS)
 	$(MAKE) geneva16
-	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-sram-resets
+	$(MAKE) CONFIG=geneva16 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-sram-resets check-sram-timing
 	$(MAKE) handoff-geneva16 HANDOFF_DIRTY=1 HANDOFF_geneva16=$(CI)/handoff16
 	$(MAKE) geneva16_165
-	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in check-sram-resets
+	$(MAKE) CONFIG=geneva16_165 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-drop-in check-sram-resets check-sram-timing
 	$(MAKE) handoff-geneva16_165 HANDOFF_DIRTY=1 HANDOFF_geneva16_165=$(CI)/handoff165
 	$(MAKE) geneva16_top_eco geneva16_165_top_eco
 	$(MAKE) equiv-geneva16_top_eco equiv-geneva16_165_top_eco
-	$(MAKE) check-ci-gate check-drop-in check-sram-resets $(call clip_checks,geneva16_top_eco)
-	$(MAKE) check-ci-gate check-drop-in check-sram-resets $(call clip_checks,geneva16_165_top_eco)
+	$(MAKE) check-ci-gate check-drop-in check-sram-resets check-sram-timing $(call clip_checks,geneva16_top_eco)
+	$(MAKE) check-ci-gate check-drop-in check-sram-resets check-sram-timing $(call clip_checks,geneva16_165_top_eco)
 	$(MAKE) geneva8
-	$(MAKE) CONFIG=geneva8 CHECKS=build/checks8 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-sram-resets test-checks-row
+	$(MAKE) CONFIG=geneva8 CHECKS=build/checks8 early-ci equiv-tile equiv-top check-floorplan check-ci-gate check-sram-resets check-sram-timing test-checks-row
 
 # the early sign-off on each level's placed design, into the CI folder
 .PHONY: early-ci
