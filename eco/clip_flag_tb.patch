@@ -1,6 +1,6 @@
 --- a/tb/geneva_tb.sv
 +++ b/tb/geneva_tb.sv
-@@ -217,6 +217,14 @@
+@@ -218,6 +218,14 @@
    int boundaries_seen = 0;
    int earliest_strobes = 0;
  
@@ -15,7 +15,7 @@
    // directed DAC cases: the sample driven with a tag, and the tag of each sample captured since the core reset
    typedef struct {
      string name_i;
-@@ -305,6 +313,12 @@
+@@ -306,6 +314,12 @@
        if (model.boundaries != boundaries_before && !model.last_boundary_overrun && load_kind_before == LOAD_RAMP &&
            load_edges_before == S + 4)
          earliest_strobes++;
@@ -28,7 +28,7 @@
        if (model.samples_computed != computed) begin
          note_corners();
          if (trace && model.boundaries != boundaries_seen)
-@@ -504,7 +518,7 @@
+@@ -505,7 +519,7 @@
          slot.accepted = slot.out_valid === 1'b1 && slot.out[44:40] === {KIND_REPLY, REPLY_ACCEPTED};
        end
        default: begin
@@ -37,7 +37,7 @@
              (!slot.relaxed && slot.out[STATUS_CORE_RESET] !== slot.core_flag))
            fail($sformatf("ring slot %0d: status reply %b %h (core reset seen %b)", slot.edge_number, slot.out_valid,
                           slot.out, slot.core_flag));
-@@ -690,6 +704,7 @@
+@@ -691,6 +705,7 @@
      wait_until(last_ring_release + RECOVERY_NS);
      wait_until(last_core_release + RECOVERY_NS);
      status_read(status);
@@ -45,7 +45,7 @@
      expected = model.status_levels();
      mask = model.status_level_mask();
      checked_status++;
-@@ -703,6 +718,11 @@
+@@ -704,6 +719,11 @@
        fail($sformatf("%s: play refused flag %b, expected %b", where, status[STATUS_PLAY_REFUSED], model.event_play_refused));
      if (!(model.event_overrun_maybe && !model.event_overrun) && status[STATUS_OVERRUN] !== model.event_overrun)
        fail($sformatf("%s: overrun flag %b, expected %b", where, status[STATUS_OVERRUN], model.event_overrun));
@@ -57,7 +57,7 @@
      if (status[STATUS_CORE_RESET] !== 1'b0) fail($sformatf("%s: core reset flag set at rest", where));
    endtask
  
-@@ -712,7 +732,8 @@
+@@ -713,7 +733,8 @@
      wait_ns(SETTLE_NS);
      status_clear(status);
      model.clear_events();
@@ -67,7 +67,7 @@
    endtask
  
    // bist tasks
-@@ -1210,9 +1231,11 @@
+@@ -1211,9 +1232,11 @@
      for (int k = 1; k < distance; k++) items.push_back(ring_item(0, '0));
      items.push_back(ring_item(1, control_word(OP_STATUS_READ, '0)));
      ring_burst(items, slots);
@@ -82,7 +82,7 @@
      checked_status++;
      model.clear_events();
    endtask
-@@ -1320,7 +1343,8 @@
+@@ -1321,7 +1344,8 @@
      for (int k = 0; k < 6; k++) items.push_back(ring_item(1, control_word(OP_STATUS_READ, '0)));
      ring_burst(items, slots);
      foreach (slots[k])
@@ -92,7 +92,7 @@
      model.clear_events();
  
      // overrun events racing a clear; the ramp index tells when the snapshot arrived
-@@ -2459,6 +2483,557 @@
+@@ -2522,6 +2546,557 @@
        fail("prepared: the boundaries at the earliest edge after a load are not those planned");
    endtask
  
@@ -650,7 +650,7 @@
    // watchdog
    initial begin
      if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 300.0;
-@@ -2506,6 +3081,11 @@
+@@ -2569,6 +3144,11 @@
        "races": test_races();
        "power_up": test_power_up();
        "prepared": test_prepared();
@@ -662,7 +662,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      core_flush();
-@@ -2516,6 +3096,8 @@
+@@ -2579,6 +3159,8 @@
               checked_status, checked_bist, checked_words, model.boundaries, model.overruns);
      if (uncertain_commands > 0)
        $display("commands in flight at a reset: %0d executed, %0d lost", executed_commands, lost_commands);
