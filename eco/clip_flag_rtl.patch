@@ -148,7 +148,7 @@
      write_refused_seen,
 --- a/rtl/geneva_top.sv
 +++ b/rtl/geneva_top.sv
-@@ -158,12 +158,13 @@
+@@ -164,12 +164,13 @@
    logic                  request_toggle;
    logic [RING_WIDTH-4:0] held_command;
    logic                  status_toggle;
@@ -164,7 +164,7 @@
  
    geneva_ring_node u_ring_node (
      .clk            (clk_ring),
-@@ -195,7 +196,7 @@
+@@ -201,7 +202,7 @@
      .status_take     (status_take),
      .status_snapshot (status_snapshot),
      .status_toggle   (status_toggle),
@@ -173,7 +173,7 @@
    );
  
    // table sequencer
-@@ -235,6 +236,7 @@
+@@ -241,6 +242,7 @@
      .write_data      (write_data),
      .write_high      (write_high),
      .mute            (mute),
@@ -181,7 +181,7 @@
      .status_take     (status_take),
      .status_snapshot (status_snapshot)
    );
-@@ -361,7 +363,8 @@
+@@ -367,7 +369,8 @@
      .tile_out_q (tile_out_q),
      .dac_i      (dac_i),
      .dac_q      (dac_q),

@@ -1,11 +1,12 @@
 module geneva_reset_sync #(
-  parameter bit CLOCKED_ASSERT = 1'b0
+  parameter bit CLOCKED_ASSERT = 1'b0,
+  parameter int CLOCKED_COPIES = 1
 ) (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic scan_mode,
-  output logic rst_n_sync,
-  output logic rst_n_clocked
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_mode,
+  output logic                      rst_n_sync,
+  output logic [CLOCKED_COPIES-1:0] rst_n_clocked
 );
 
   logic release_first;
@@ -51,15 +52,18 @@ module geneva_reset_sync #(
 
     // The scan mode's choice is a cell of its own, so that synthesis builds no
     // logic that reads the port beside it. Shared logic of that kind took
-    // rst_core_n around the synchronizer in the functional mode.
-    sg13g2_mux2_1 u_clocked_mux (
-      .A0 (clocked),
-      .A1 (rst_n),
-      .S  (scan_mode),
-      .X  (rst_n_clocked)
-    );
+    // rst_core_n around the synchronizer in the functional mode. Each copy
+    // has its own cell, which is placed by the unit that it clears.
+    for (genvar c = 0; c < CLOCKED_COPIES; c++) begin : g_copy
+      sg13g2_mux2_1 u_clocked_mux (
+        .A0 (clocked),
+        .A1 (rst_n),
+        .S  (scan_mode),
+        .X  (rst_n_clocked[c])
+      );
+    end
   end else begin : g_released
-    assign rst_n_clocked = rst_n_sync;
+    assign rst_n_clocked = {CLOCKED_COPIES{rst_n_sync}};
   end
 
 endmodule

@@ -46,19 +46,25 @@ module geneva_top
   logic ring_rst_n;
 
   // The feeder, the sequencer, the BIST port and the core port drive the SRAM
-  // pins or the registers that do. They take table_rst_n, whose assertion is
-  // clocked as well, as a synchronous clear, so that a core reset reaches the
-  // SRAM pins only through their registers' data inputs, as a timed path.
-  logic table_rst_n;
+  // pins or the registers that do. They take a copy of the core reset whose
+  // assertion is clocked as well, as a synchronous clear, so that a core reset
+  // reaches the SRAM pins only through their registers' data inputs, as a
+  // timed path. Each unit has a copy of its own, so that each clear net
+  // starts beside its unit.
+  logic feeder_rst_n;
+  logic bist_rst_n;
+  logic port_rst_n;
+  logic sequencer_rst_n;
 
   geneva_reset_sync #(
-    .CLOCKED_ASSERT (1'b1)
+    .CLOCKED_ASSERT (1'b1),
+    .CLOCKED_COPIES (4)
   ) u_core_reset_sync (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .scan_mode     (scan_mode),
     .rst_n_sync    (core_rst_n),
-    .rst_n_clocked (table_rst_n)
+    .rst_n_clocked ({sequencer_rst_n, port_rst_n, bist_rst_n, feeder_rst_n})
   );
 
   // one release register per tile, placed at its pins, so that the reset tree
@@ -98,7 +104,7 @@ module geneva_top
 
   geneva_feeder u_feeder (
     .clk                (clk_core),
-    .rst_n              (table_rst_n),
+    .rst_n              (feeder_rst_n),
     .scan_en            (scan_en),
     .adc_i              (adc_i),
     .adc_q              (adc_q),
@@ -130,7 +136,7 @@ module geneva_top
 
   geneva_bist u_bist (
     .clk             (clk_core),
-    .rst_n           (table_rst_n),
+    .rst_n           (bist_rst_n),
     .scan_en         (scan_en),
     .bist_en         (bist_en),
     .bist_select     (bist_select),
@@ -183,7 +189,7 @@ module geneva_top
 
   geneva_core_port u_core_port (
     .clk             (clk_core),
-    .rst_n           (table_rst_n),
+    .rst_n           (port_rst_n),
     .scan_en         (scan_en),
     .rst_ring_n      (rst_ring_n),
     .scan_mode       (scan_mode),
@@ -213,7 +219,7 @@ module geneva_top
 
   geneva_sequencer u_sequencer (
     .clk             (clk_core),
-    .rst_n           (table_rst_n),
+    .rst_n           (sequencer_rst_n),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .advance         (sequencer_advance),
