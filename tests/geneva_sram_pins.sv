@@ -13,7 +13,7 @@ module geneva_sram_pins (
   int unsigned writes = 0;
   int unsigned misses = 0;
 
-  // The clocked reset reaches the sequencer only at the second edge of a
+  // The clocked reset clears the sequencer only at the third edge of a
   // power-up, and until then the write enable and the pins are unknown. The
   // check starts at the first edge that finds the enable known.
   bit started = 1'b0;
