@@ -15,3 +15,11 @@ set groute_hooks {flow/top/tile_input_diodes.tcl}
 # The router left one Metal5 short beside the tiles' pins in the top with the
 # DAC range once the diodes stood there, so the level routes such nets again.
 set droute_repair_rounds 2
+
+# repair on the routed design
+# The write data nets to the eight SRAMs missed by 0.034 ns at the slow
+# corner's wire capacitance while the nominal extraction met with 0.305 ns to
+# spare, and a capture pipe net of 610.7 fF stood behind a sg13g2_buf_2 whose
+# limit is 600 fF.
+set eco_wire_share 0.012
+set eco_limit_repair 1
