@@ -30,6 +30,7 @@ set setup_margin 0.0
 set cts_max_fanout 0
 set keep_port_buffers 0
 set limit_margin 0
+set data_slew_limit {}
 set routed_stage 8_droute
 set place_hooks {}
 
@@ -86,6 +87,9 @@ proc read_constraints {} {
   read_sdc $::sdc
   unset_case_analysis [get_ports $::scan_enable_port]
   set_false_path -setup -from [get_ports $::scan_enable_port]
+  if {$::data_slew_limit ne ""} {
+    set_max_transition $::data_slew_limit [current_design]
+  }
   set_kit_rc
 }
 

@@ -15,6 +15,13 @@ set groute_hooks {flow/top/mouth_capacity.tcl flow/top/sram_pin_buffers.tcl}
 set sram_pin_slew 0.35
 set sram_pin_buffer sg13g2_buf_2
 
+# The repairs left sg13g2_buf_1 and sg13g2_inv_1 cells on nets of over
+# 200 fF, whose edges of 1.5 ns read slower at the sign-off than in the flow.
+# The routed repair ended at -0.082 ns, and the sign-off read a read address
+# into the SRAMs at -0.499 ns. The grade's nets are held to 0.8 ns, a third
+# of the library's limit, in the flow alone.
+set data_slew_limit 0.8
+
 # repair on the routed design
 # the timing repairs left a scan net of 268 fF behind a sg13g2_buf_1, whose
 # limit of 300 fF it passed at the slow corner's spread
