@@ -1212,8 +1212,8 @@ Review of the core reset at the SRAM pins
 
 A reset of the core domain alone must leave every SRAM word as it was, and
 the grade's function must be checked at its own clock. These faults of
-release 1.5's sources were found against those rules, with one that the
-new layouts brought up.
+release 1.5's sources were found against those rules, with two that the
+new layouts brought up (R-28 and R-29).
 
 .. list-table::
    :header-rows: 1
@@ -1237,9 +1237,9 @@ new layouts brought up.
      - high
      - Those units take a copy of the core reset whose assertion passes two
        more ``clk_core`` flops and which releases on the synchronized
-       reset's edge (specification, Reset). They run on for two or three
-       edges after ``rst_core_n`` falls, so an access on the pins is made
-       whole, and behave from the release on as before.
+       reset's edge (specification, Reset). They run on for some edges
+       after ``rst_core_n`` falls, so an access on the pins is made whole,
+       and behave from the release on as before.
      - the bench's check that no SRAM input pin moves off a ``clk_core``
        edge, in every run; the ``core_reset`` run's resets at offsets
        within the cycle; the SRAM reset check on every top's netlist; the
@@ -1261,3 +1261,23 @@ new layouts brought up.
      - The combiner registers the event, as at 8 targets (D-34), and the
        status is the same in every cycle.
      - the flag's further bench runs; the sign-off's timing
+   * - R-29
+     - The clocked copy of R-26 still entered its registers through their
+       asynchronous clear pins. The timer leaves preset and clear arcs off,
+       so only recovery and removal were timed there, and the path from the
+       copy's flops through the reset tree, the clear arcs and the SRAM
+       input logic was not. With the arcs on it reached the SRAM pins up to
+       10.5 ns after the edge that asserted it, and on the grade's top with
+       the clip flag 1,028 pins were late for the next edge (-3.276 ns), so
+       that a write presented at that edge could touch another word or half
+       of one.
+     - high
+     - The registers take the copy as a synchronous clear, through their
+       data inputs, one edge later (specification, Reset). The scan mode's
+       choice of the copy is a cell kept from synthesis, one for each unit,
+       so that no logic reads the reset port beside it and each clear net
+       starts beside its unit.
+     - the SRAM timing check, with the clear arcs on, at both corners and
+       in both modes, on every top; the SRAM reset check, which refuses any
+       asynchronous clear in the SRAM cones; the ``core_reset`` run's BIST
+       writes at the first three edges of a core reset

@@ -1261,11 +1261,14 @@ The layouts with the clocked table reset
 
 With the clocked table reset (specification, Reset) every top is laid out
 again with its release's floorplan, die, pins and TopMetal1 straps, and the
-tiles keep their released layouts. The synchronizer's second output,
-``table_rst_n``, reaches the feeder, the sequencer, the BIST port and the
-core port. Its two assertion flops are not fixed, and the placer puts them
-near their loads. Three changes to the layout steps came from the new runs
-(run ``reset-01-sram-pins``):
+tiles keep their released layouts. The synchronizer's clocked copy leaves
+it through four scan muxes (``g_copy[0]`` to ``g_copy[3]``), kit cells that
+synthesis keeps, one for each of the feeder, the BIST port, the core port and
+the sequencer. Each is placed by its unit and drives the data inputs of its
+registers as an ordinary net, which placement buffers and timing closes. The
+two assertion flops are not fixed, and the placer puts them near their
+loads. Three changes to the layout steps came from the first runs with the
+clocked reset (run ``reset-01-sram-pins``):
 
 * The 20-target tops put an antenna diode outside each tile's edge beside
   every signal input, since the tile of releases 1.0 to 1.2 has none, and a

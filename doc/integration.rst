@@ -546,9 +546,9 @@ synchronized core reset. Each reset must be held low for at least 160 ns,
 four ``clk_ring`` periods, with both clocks running. Either domain can be
 reset alone and in either order, and a reset of one domain creates no command
 in the other (specification, section Reset). The units that drive the table
-SRAMs are cleared two or three ``clk_core`` edges after ``rst_core_n`` falls,
-on an edge, so a core reset never cuts an SRAM access and leaves the tables
-as they were.
+SRAMs are cleared on the third or fourth ``clk_core`` edge after
+``rst_core_n`` falls, through their registers' data inputs, so a core reset
+never cuts an SRAM access and leaves the tables as they were.
 
 .. list-table::
    :header-rows: 1

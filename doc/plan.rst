@@ -473,9 +473,12 @@ The feeder, the table sequencer, the BIST port and the core side of the
 crossings drive the SRAM pins or the registers that do. They take a second
 copy of the core reset, whose assertion passes two more ``clk_core`` flops,
 which the synchronized reset clears, and which releases on the same edge as
-the synchronized reset. These units run on after ``rst_core_n`` falls and are
-cleared just after the second ``clk_core`` edge, or the third if the first
-flop resolves late, so that no SRAM pin changes between ``clk_core`` edges.
+the synchronized reset. Their registers take this copy as a synchronous
+clear, through their data inputs, so that a core reset reaches the SRAM pins
+only as a path from a ``clk_core`` edge that timing closes like any other.
+No register behind an SRAM input pin has an asynchronous clear or preset.
+These units run on after ``rst_core_n`` falls and take their reset values at
+the third ``clk_core`` edge, or the fourth if the first flop resolves late.
 An access that their registers took before that edge is made whole, and one
 presented to them at that edge is not made. From the release on, every unit
 runs exactly as if the whole core had been reset at once.
@@ -562,8 +565,8 @@ and a second register selects the pair. With ``c`` the edge at which the port
 registers sample ``bist_read``, the SRAM reads at ``c + 1`` and
 ``bist_rdata`` holds the word from edge ``c + 3`` until the next read
 changes it. A core reset clears ``bist_rdata`` to zero. An access that the
-port registers take at the first ``clk_core`` edge after ``rst_core_n`` falls
-is made whole (see Reset).
+port registers take at the first or second ``clk_core`` edge after
+``rst_core_n`` falls is made whole (see Reset).
 
 Clocks and modes
 ----------------
