@@ -44,3 +44,12 @@ set sram_clock_tap capture_gate
 # antenna rule once routed in detail, where the global routes had shown 6
 set groute_hooks {flow/top/mouth_capacity.tcl}
 set droute_antenna_rounds 3
+
+# repair on the routed design
+# The repairs left a sg13g2_buf_1 on 302 fF of the BIST port's clear net,
+# over its limit of 300 fF at the slow corner, and its 1.5 ns edge made that
+# clear path 0.137 ns late at the sign-off while the flow met with 0.375 ns
+# to spare. The 8-target top takes the grade's limit of 0.8 ns on edges and
+# the limit repair on the extracted wires.
+set data_slew_limit 0.8
+set eco_limit_repair 1
