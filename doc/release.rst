@@ -7,9 +7,10 @@ After release 1.5
 Release 1.5 stands as released. Its RTL let a core reset move the table
 SRAMs' pins between ``clk_core`` edges, inside the SRAM's setup and hold
 window, since the registers that drive them were cleared asynchronously
-(design review, R-26). The sources now give those units a copy of the core
-reset whose assertion is clocked (specification, Reset), in every
-configuration, and every top was laid out again:
+(design review, R-26 and R-29). The sources now give those units a copy of
+the core reset whose assertion is clocked, which they take as a synchronous
+clear (specification, Reset), in every configuration, and every top was laid
+out again:
 
 * The tiles keep the layouts of their releases, and the tops keep their
   dies, pins and TopMetal1 straps.
@@ -23,9 +24,14 @@ configuration, and every top was laid out again:
   every cycle.
 * The 165 MHz grade's design descriptions give ``clk_core`` at 6.06 ns, so
   its bench, coverage and mutant runs run at the grade's clock.
+* The flows of the grade and of the 8-target top hold nets to 0.8 ns edges.
+  The 20-target tops' routed repair reads the slow corner's wire
+  capacitance, as the 16-target tops' does, and the 20-target and 8-target
+  tops repair limits on the extracted wires, as the grade's do.
 
-These levels are not released. Run ``reset-01-sram-pins`` records their
-sign-off, and ``bench-02-grade-clock`` the grade's function checks.
+These levels are not released. Run ``reset-02-clear-timing`` records their
+sign-off, ``reset-01-sram-pins`` the clocked reset's first layouts and
+``bench-02-grade-clock`` the grade's function checks.
 
 Release 1.5
 -----------

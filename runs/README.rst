@@ -668,3 +668,13 @@ timing of each mode with that mode's constraints.
      - not run
      - unchanged
      - unchanged
+   * - ``reset-02-clear-timing``
+     - every level, the tops laid out again with the synchronous table clear
+     - sign-off, ten PASS and the 8-target top OPEN on its outline goal
+     - +0.070 (16-target base) to +0.642 (20-target tile)
+     - 0
+     - +0.021 (20-target top with the DAC range)
+     - not recorded
+     - 0
+     - see the record
+     - see the record
