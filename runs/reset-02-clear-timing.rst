@@ -169,8 +169,9 @@ Sign-off
 
 The levels were signed off with ``signoff run --record`` in the working build,
 whose sources are those of commit ``15847a2``, the tiles at three threads
-each and the tops beside one another. A CI run on a clean clone of that
-commit rebuilt every level's GDS bit for bit. Every level gave SIGNOFF PASS,
+each and the tops beside one another. ``.ci/run`` passed on a clean clone of
+that commit in 1,861 s, beside the sign-off runs, and rebuilt every level's
+GDS bit for bit. Every level gave SIGNOFF PASS,
 in both modes at the slow and fast corners, but the 8-target top, which is
 open only on its outline goal::
 
